@@ -1,0 +1,257 @@
+Segmenter interface
+===================
+
+This page gives what you see at the segmenter's ports and registers, fully
+enough to verify the block from. The function behind it is in :doc:`plan`.
+
+Ports
+-----
+
+====================  ====  =====  ==========================================================
+port                  dir   bits   function
+====================  ====  =====  ==========================================================
+``clk``               in    1      core clock, 137 MHz (7.30 ns)
+``rst_n``             in    1      core reset, active low
+``pix_tdata``         in    32     four pixels, pixel 0 in bits 7:0
+``pix_tvalid``        in    1      beat valid; there is no ready
+``pix_tuser``         in    1      first beat of a frame
+``pix_tlast``         in    1      beat 512 of a line
+``rec_tdata``         out   64     record
+``rec_tvalid``        out   1      record valid
+``rec_tready``        in    1      the detector takes the record
+``pclk``              in    1      APB clock, 50 MHz, asynchronous to ``clk``
+``presetn``           in    1      APB reset, active low
+``apb_paddr``         in    12     byte address
+``apb_psel``          in    1      APB select
+``apb_penable``       in    1      APB enable
+``apb_pwrite``        in    1      APB write
+``apb_pwdata``        in    32     APB write data
+``apb_prdata``        out   32     APB read data
+``apb_pready``        out   1      APB ready
+``apb_pslverr``       out   1      APB error
+``scan_en``           in    1      scan shift enable
+``scan_mode``         in    1      scan test mode
+``scan_in``           in    8      scan chain inputs
+``scan_out``          out   8      scan chain outputs
+====================  ====  =====  ==========================================================
+
+Pixels, records and ``rec_tready`` are timed on ``clk``; the APB ports on
+``pclk``. Every input and output is registered at the port, except
+``rec_tready``, which is the load enable of the record output register. In
+functional mode ``scan_en`` and ``scan_mode`` are held low, and ``scan_out``
+is low.
+
+Pixel stream
+~~~~~~~~~~~~
+
+A beat is taken in every cycle in which ``pix_tvalid`` is high. A frame starts
+at a beat with ``pix_tuser`` high. Beats before the first frame, and between
+the end of a frame and the next ``pix_tuser``, are ignored.
+
+A line is always 512 beats. ``pix_tlast`` is only checked: a line error is
+counted at the end of a line whose beat 511 has ``pix_tlast`` low, and at any
+other beat with ``pix_tlast`` high. Neither moves the line's beat count.
+
+The frame ends after ``FRAME_LINES`` lines. A beat with ``pix_tuser`` high at
+any other place than the first beat after a frame has ended is an early
+start: a frame error is counted, the current frame ends there, and the beat is
+the first of a new frame. A partial tile row at the end of a frame is never
+classified. A tile is classified once the last beat of its decision line has
+arrived. ``FRAME_LINES`` below 32 is not supported.
+
+Record stream
+~~~~~~~~~~~~~
+
+``rec_tvalid`` and ``rec_tdata`` follow the AXI4-Stream rule: once
+``rec_tvalid`` is high, it and ``rec_tdata`` hold until a cycle with
+``rec_tready`` high. The output register loads the next record from the FIFO
+in a cycle in which ``rec_tvalid`` is low or ``rec_tready`` is high, so a
+record can leave in every cycle. Bits 63:62 give the type.
+
+Tile record, type 0:
+
+=======  =====================================================
+bits     field
+=======  =====================================================
+63:62    0
+61:56    tile column ``c``
+55:49    tile row ``r`` in the frame
+48:47    class (0 blank, 1 logic, 2 array)
+46:39    label (bit 46 is 0)
+38:33    period (bit 38: 0 horizontal, 1 vertical; 37:33 lag; 0 none)
+32:17    contrast
+16:1     edge energy
+0        0
+=======  =====================================================
+
+Region record, type 1:
+
+=======  =====================================================
+bits     field
+=======  =====================================================
+63:62    1
+61:54    root label (bit 61 is 0)
+53:52    class
+51:46    first tile column
+45:40    last tile column
+39:33    first tile row
+32:26    last tile row
+25:13    area in tiles
+12:7     period of the region
+6:0      0
+=======  =====================================================
+
+Merge record, type 2:
+
+=======  =====================================================
+bits     field
+=======  =====================================================
+63:62    2
+61:54    old label (bit 61 is 0)
+53:46    root label (bit 53 is 0)
+45:40    tile column of the joining tile
+39:33    tile row of the joining tile
+32:0     0
+=======  =====================================================
+
+Parameter record, type 3:
+
+=======  =====================================================
+bits     field
+=======  =====================================================
+63:62    3
+61:60    class
+59:56    frame number
+55:48    0
+47:0     the class's threshold set: ``SETk_HIGH`` in 47:32, ``SETk_LOW`` in 31:0
+=======  =====================================================
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses, in the ``pclk`` domain. Every
+access takes no wait state: the response is registered in the setup cycle and
+the transfer ends in the first access cycle. An address that is not in the
+table reads 0 and answers with ``apb_pslverr`` high; a write to a read-only
+register does the same and changes nothing.
+
+=======  ================  ====  ============  ==============================================
+addr     name              type  reset         function
+=======  ================  ====  ============  ==============================================
+0x000    ``ID``            RO    0x53470100    block identity
+0x004    ``FRAME_LINES``   RW    0x400         11:0, lines in a frame (32 to 4095)
+0x008    ``CONTRAST_MIN``  RW    64            15:0, blank below this contrast ...
+0x00C    ``EDGE_MIN``      RW    64            15:0, ... and below this edge energy
+0x010    ``PERIOD_MATCH``  RW    1024          15:0, most difference at a period
+0x014    ``PERIOD_RISE``   RW    2048          15:0, least rise ahead of a period
+0x020    ``SET0_LOW``      RW    0             31:0, blank class threshold set, low part
+0x024    ``SET0_HIGH``     RW    0             15:0, blank class threshold set, high part
+0x028    ``SET1_LOW``      RW    0             logic class, low part
+0x02C    ``SET1_HIGH``     RW    0             logic class, high part
+0x030    ``SET2_LOW``      RW    0             array class, low part
+0x034    ``SET2_HIGH``     RW    0             array class, high part
+0x040    ``COMMIT``        WO    --            a write with bit 0 high commits; reads 0
+0x044    ``STATUS``        RO    0             see below
+0x048    ``TILE_DROPS``    RO    0             15:0, tile and merge records dropped
+0x04C    ``REGION_DROPS``  RO    0             15:0, region and parameter records dropped
+0x050    ``LINE_ERRORS``   RO    0             15:0, line errors
+0x054    ``FRAME_ERRORS``  RO    0             15:0, early frame starts
+0x058    ``FRAMES``        RO    0             15:0, frames started
+=======  ================  ====  ============  ==============================================
+
+Read-write registers read back what was written, in the bits listed; the other
+bits read 0. ``COMMIT`` is write-only and reads 0 without an error. The
+registers from 0x004 to 0x034 form the threshold set.
+
+``STATUS`` bits: 0, a copy to the core is in progress (busy); 1, the core
+holds a copy since its last reset; 2, a record has been dropped; 3, a line
+error has been seen; 4, a frame error has been seen. Bits 2 to 4 are the core's
+sticky bits, cleared only by ``rst_n``.
+
+The counters count in the core and saturate at 0xFFFF. The core sends them,
+with the status bits 1 to 4, to the APB side continuously; a value read is at
+most about 20 ``pclk`` cycles old. They read 0 after ``presetn`` until the
+next update.
+
+Commit
+~~~~~~
+
+Software writes the threshold set, then writes ``COMMIT``. The commit copies
+the whole set into holding registers, which ``presetn`` alone does not clear,
+and starts a four-phase copy to the core's shadow set. The core makes its
+shadow set the active set at the next frame start (:doc:`plan`, Shadow swap
+and parameter records). Registers written after a commit take effect only at
+the next commit.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a two-flop
+synchronizer in their own domain. Clocks must run while a reset is low.
+
+``rst_n`` clears the whole core domain: the input, the accumulator's state
+(not its macro contents), the classifier, the labeler and its rows, the record
+FIFO and output, the counters and sticky bits, and the core's shadow and
+active sets, which take the reset values of the register table. The APB
+registers, the holding registers and any frame in progress on the APB side are
+not touched. After release the core asks the APB side for a copy of the
+holding registers (the last commit), and the first frame's swap waits for it.
+The line-buffer and accumulator macros are not cleared; no stale word reaches
+a result (:doc:`plan`, Accumulator layout).
+
+``presetn`` clears the APB registers to their reset values, the APB side of
+both crossings and the counter mirrors. It leaves the holding registers, the
+core's sets and the whole core domain as they were. Its assertion reaches the
+register file and the copy control through a two-flop synchronizer, so a
+commit copy that has started always completes; the response registers
+(``apb_pready``, ``apb_pslverr``, ``apb_prdata``) are cleared at once.
+
+While both resets are low together, the holding registers take the reset
+values of the register table, so that after power-up the core's first copy is
+the documented reset set.
+
+=============  =============================================================
+reset          minimum length
+=============  =============================================================
+``rst_n``      4 ``clk`` cycles
+``presetn``    4 ``pclk`` cycles
+both           4 ``clk`` cycles and 4 ``pclk`` cycles, overlapping
+=============  =============================================================
+
+While a reset is in effect and for two cycles of its clock after it rises, its
+side accepts no transfer: ``rec_tvalid`` and ``apb_pready`` are low and pixel
+beats are ignored. A frame that was in progress when ``rst_n`` fell is lost;
+the core waits for the next ``pix_tuser``. An APB access that starts in the
+first cycle after ``presetn`` rises waits, with ``apb_pready`` low, until the
+APB side has left reset, and then completes normally.
+
+Requests that meet
+------------------
+
+=====================================  ===========================================================
+requests                               outcome
+=====================================  ===========================================================
+commit while a copy is in progress     ``apb_pslverr`` high, holding registers unchanged; the
+                                       ``STATUS`` busy bit shows this case beforehand
+commit against a frame start           the frame uses the last set whose copy reached the core
+                                       before its swap; the order is free within a few cycles
+core copy request against a commit     one copy serves both; it carries the committed set
+``rst_n`` during a copy                the copy is abandoned; the core asks again after release
+``presetn`` during a copy              the copy started from the holding registers completes
+APB write against ``presetn``          no transfer completes while ``apb_pready`` is low
+PAR, REC: slot against closing pass    never at once: a pass runs only between decision lines
+ACC: two tiles                         one tile line every eight cycles at most; no overlap
+FIFO: records against the output       one write and one read in the same cycle both happen
+FIFO full, tile or merge record        dropped at once, counted in ``TILE_DROPS``
+FIFO full, region or parameter record  waits until line 30 of the tile row, then dropped and
+                                       counted in ``REGION_DROPS``
+end pass against the new frame's swap  the swap waits for the end pass
+=====================================  ===========================================================
+
+Scan
+----
+
+In ``shift`` mode (``scan_en`` and ``scan_mode`` high, both clocks at
+40 ns) eight chains shift from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to
+6 hold the ``clk`` flops and chain 7 the ``pclk`` flops. With ``scan_mode``
+high every reset synchronizer output follows its reset pin.

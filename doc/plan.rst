@@ -1,0 +1,275 @@
+Array-region segmenter: design plan
+===================================
+
+The segmenter serves one tap of a TDI line-scan camera in a patterned-wafer
+inspector. It takes four 8-bit pixels a cycle and labels every 32x32-pixel
+tile of the wafer image as memory array, logic or blank. Neighbouring tiles of
+one class are joined into regions, and tile, merge, region and parameter
+records go east to the defect detector, which picks its thresholds by region.
+The block is one flat level, ``segmenter``, in IHP SG13G2 at 137 MHz
+(7.30 ns), with 13 SRAM macros and about 32,000 placed standard cells.
+
+This page is the specification. The ports, registers, record formats, resets
+and every case where two requests meet on one resource are in
+:doc:`interface`. The review of this plan is in :doc:`design_review`. The
+requirements are the customer's text, cited here as the requirements.
+
+Image and tiles
+---------------
+
+A line holds 2,048 pixels, which arrive as 512 beats of four pixels. Pixel
+``i`` of beat ``b`` (bits ``8i+7:8i`` of ``pix_tdata``) has column
+``x = 4b + i``. Line ``y`` counts from 0 at the first line of a frame.
+``p(x, y)`` is the pixel value, 0 to 255.
+
+Tile ``(c, r)`` covers columns ``32c`` to ``32c+31`` and lines ``32r`` to
+``32r+31``, so a line holds 64 tiles (``c`` = 0 to 63) and tile row ``r``
+holds lines ``32r`` to ``32r+31``. A tile column is eight beats wide. Line 31
+of a tile row is its decision line. A frame has ``FRAME_LINES`` lines, and a
+partial tile row at the end of a frame is never classified.
+
+Measures
+--------
+
+The sizing parameter ``LAGS`` (24 in this design) sets ``H = LAGS - 8``
+horizontal lags, ``dx`` = 1 to ``H``, and eight vertical lags, ``dy`` = 1 to 8.
+The RTL accepts ``LAGS`` from 16 to 28. Above 28 the texture fields would have
+to be scaled into one slice, and that layout is not built.
+
+For every tile and every line of the tile, these partial sums are formed over
+the 32 pixels of the tile in that line:
+
+===================  =============================================================  ======
+partial              sum over the tile's pixels of                                   bits
+===================  =============================================================  ======
+``PH[dx]``           ``|p(x,y) - p(x-dx,y)|``, only where ``x - dx >= 0``              13
+``PV[dy]``           ``|p(x,y) - p(x,y-dy)|``, only where ``y >= dy``                  13
+``PS``               ``p(x,y)``                                                        13
+``PQ``               ``p(x,y)^2``                                                      21
+``PGH``              ``(p(x,y) - p(x-1,y))^2``, only where ``x >= 1``                   21
+``PGV``              ``(p(x,y) - p(x,y-1))^2``, only where ``y >= 1``                   21
+===================  =============================================================  ======
+
+Pairs reach into the tile to the west within the same line, so only pairs that
+cross the start of a line are left out. Vertical pairs never reach above the
+first line of the frame. The vertical gradient is the square of the lag-1
+vertical difference, and the horizontal gradient that of the lag-1 horizontal
+difference.
+
+The tile's totals add its 32 lines. Lag partials are divided by four (shifted
+right by two, truncating) before they are added, so that a lag total fits in
+16 bits (at most 32 x 2,040 = 65,280). The texture totals are kept at full
+width.
+
+==============  ===========================================  ======
+total           definition                                   bits
+==============  ===========================================  ======
+``DH[dx]``      sum over the lines of ``PH[dx] >> 2``          16
+``DV[dy]``      sum over the lines of ``PV[dy] >> 2``          16
+``S``           sum over the lines of ``PS``                   18
+``Q``           sum over the lines of ``PQ``                   26
+``GH``          sum over the lines of ``PGH``                  26
+``GV``          sum over the lines of ``PGV``                  26
+==============  ===========================================  ======
+
+Accumulator layout
+~~~~~~~~~~~~~~~~~~
+
+Tile ``c`` owns address ``3c + k`` (``k`` = 0, 1, 2) of the three accumulator
+macros ACC0 to ACC2. A 192-bit word is one address of all three macros, and
+each 64-bit slice holds whole fields, so no field straddles two macros. At
+``LAGS`` = 24 the layout is:
+
+====  ==========================  ==========================  ==========================
+k     ACC0                        ACC1                        ACC2
+====  ==========================  ==========================  ==========================
+0     ``DH[1..4]``                ``DH[5..8]``                ``DH[9..12]``
+1     ``DH[13..16]``              ``DV[1..4]``                ``DV[5..8]``
+2     ``S`` (bits 17:0),          ``GH`` (25:0),              unused
+      ``Q`` (43:18)               ``GV`` (51:26)
+====  ==========================  ==========================  ==========================
+
+Four 16-bit lag fields fill a slice, with the lowest lag in bits 15:0. At
+other values of ``LAGS`` the lag fields fill the slices in the same order
+(horizontal, then vertical) and the texture slices follow.
+
+On line 0 of a tile row the partial sums are written without adding the word
+that was read, so stale contents (power-up, a frame that ended inside a tile
+row, a core reset, scan) never reach a total, and no clear is needed. On the
+decision line the totals go to the classifier, and nothing is written back.
+
+Classifier
+----------
+
+The classifier takes one tile every eight cycles on the decision line. It
+uses the thresholds of the active set (:doc:`interface`, Registers).
+
+Contrast and edge energy::
+
+    mean     = S >> 10
+    square   = Q >> 10
+    contrast = square - mean*mean   if square >= mean*mean, else 0   (16 bits)
+    edge     = (GH + GV) >> 11                                       (16 bits)
+
+Period search, done for each axis on its own, with ``D`` being ``DH`` (lags 1
+to ``H``) or ``DV`` (lags 1 to 8):
+
+1. ``m`` is the lag from 2 to the last at which ``D`` is least. Of equal values,
+   the smallest lag wins.
+2. ``peak`` is the largest ``D`` at lags 1 to ``m - 1``.
+3. The axis has a period ``m`` when ``D[m] <= PERIOD_MATCH`` and
+   ``peak >= D[m] + PERIOD_RISE``.
+
+A minimum is accepted only after a clear rise, because least difference alone
+picks a false period. A vertical stripe pattern of period 8 gives a rise from
+lag 1 to lag 4 and a fall to lag 8 on the horizontal axis, while a single
+vertical edge gives a difference that only grows with the lag. On an axis
+without structure every lag gives camera noise, and no rise passes
+``PERIOD_RISE``.
+
+The horizontal axis is not searched in tile column 0, and the vertical axis
+not in tile row 0 of a frame, because their short lags there count fewer pairs
+than the long ones.
+
+Period and class::
+
+    period = {0, m}  if the horizontal axis has a period m
+           = {1, m}  else if the vertical axis has a period m
+           = 0       otherwise                                       (6 bits)
+    class  = blank (0)  if contrast < CONTRAST_MIN and edge < EDGE_MIN
+           = array (2)  else if period != 0
+           = logic (1)  otherwise
+
+Region labeler
+--------------
+
+Labels are 7-bit numbers, 0 to 127. The labeler keeps two label rows of 64
+entries, the north row (the previous tile row) and the current row. An entry is
+a valid bit and a label, so the rows hold 128 entries of 8 bits. Every label
+held in a row is a root.
+
+PAR, a 256x16 macro, holds one word for each label at addresses 0 to 127:
+
+=======  =========================================
+bits     field
+=======  =========================================
+6:0      parent (equal to the label for a root)
+7        allocated
+14:8     next free label (free labels only)
+15       zero
+=======  =========================================
+
+Free labels form a list linked through PAR, with its head in a register. After
+a core reset the labeler writes the list (label ``i`` points to ``i + 1``)
+before it accepts a tile. REC, a 256x64 macro, holds one region record for
+each root label at addresses 0 to 127: class, bounding box (columns and rows),
+area in tiles and period, as in the region record of :doc:`interface`.
+
+Tile slot
+~~~~~~~~~
+
+For tile ``(c, r)`` of class ``k``:
+
+* ``W`` is the current row's entry ``c - 1`` when ``c > 0``, that entry is
+  valid and its region has class ``k``. ``N`` is the north row's entry ``c``
+  when the tile is not in tile row 0 of a frame, the entry is valid and its
+  region has class ``k``. The class of an entry's region is kept beside the
+  entry.
+* Neither: the tile takes the head of the free list as a new label, which is
+  written to PAR as its own root and to REC as a region of one tile.
+* One of them, or both with the same label: the tile joins that region, whose
+  record in REC is updated (bounding box, area plus one).
+* Both, with different labels: ``N`` wins and ``W`` loses. ``PAR[W]`` is set to
+  ``N``, REC's records of both are merged with the tile into ``REC[N]``, and
+  every entry of both rows that equals ``W`` is rewritten to ``N`` in the same
+  cycle. A merge record (old ``W``, root ``N``) is emitted. The merged region
+  keeps ``N``'s period.
+* The current row's entry ``c`` is set to the tile's label and class, and the
+  tile record is emitted after any merge record.
+
+A slot makes at most two PAR accesses (the read of the free-list head and the
+write of the new root, or the write of the loser) and three REC accesses (two
+reads and a write) in its eight cycles, whatever the region shapes. A find
+hop takes two cycles: the PAR read into a register, then compare, address
+select and the wire back to PAR in the next cycle.
+
+A new region's period is the tile's period.
+
+Closing pass
+~~~~~~~~~~~~
+
+After the slot of tile 63 of a decision line the current row becomes the
+north row, and a closing pass runs over labels 0 to 127 in order, one hop of
+two cycles each. For each allocated label:
+
+* a non-root is freed;
+* a root that no entry of the finished row holds (the row's 64 comparators
+  answer this) is closed: its region record is read from REC and emitted, and
+  the label is freed;
+* any other root stays.
+
+A freed label is pushed onto the free list. The pass waits for space in the
+record FIFO until line 30 of the current tile row starts, counted by the
+input; from then on a region record that finds the FIFO full is dropped and
+counted, so the pass always ends before the next decision line (128 hops of
+two cycles take 256 cycles, half a line).
+
+With at most 64 roots kept after a pass and at most 64 new labels in a row,
+no more than 128 labels are ever allocated, so the free list never runs dry.
+
+Frame end
+~~~~~~~~~
+
+A frame ends when its line count reaches ``FRAME_LINES`` of the active set or
+at an early ``pix_tuser``. At frame end the pass runs against an empty row, so
+every region closes, and both label rows are cleared.
+
+* When the frame's last line is a decision line, the pass after that line
+  runs against the empty row, and it is the only pass.
+* Otherwise the normal pass runs after each decision line, and one more pass
+  against the empty row runs at frame end, after any pass still running. The
+  input unit signals this frame end 64 cycles after it, later than any tile of
+  the frame can reach the labeler.
+
+Shadow swap and parameter records
+---------------------------------
+
+The thresholds in force for a frame are the active set. The core keeps a
+received copy (the shadow set) and the active set. The shadow set becomes the
+active set at a swap, which happens once a frame has started and all three
+hold:
+
+* the previous frame's end pass has finished, so its last tile and region
+  records are in the FIFO ahead of anything of the new frame;
+* since the last core reset, a copy from the APB side has arrived;
+* the new frame's start has been seen (``pix_tuser``).
+
+At the swap the frame number (4 bits, 0 after a core reset, counting up at
+each swap) is taken, and three parameter records (class 0, 1, 2) with the new
+active set are queued. They wait for FIFO space like region records, until
+line 30 of the frame's first tile row, and then are dropped and counted. The
+first tile decision of a frame comes at line 31, so every parameter record
+precedes the frame's tile records.
+
+Record order
+------------
+
+All records enter one 16-entry FIFO, in this order for each frame:
+
+1. three parameter records (class 0, 1, 2);
+2. for each decision line, for each tile in column order: a merge record if
+   the tile joined two regions, then its tile record;
+3. after each decision line, the region records of its closing pass, in
+   label order;
+4. at frame end, the region records of the end pass, in label order.
+
+Tile and merge records that find the FIFO full are dropped and counted at
+once. With ``rec_tready`` high in at least one cycle of every four, a tile
+slot's two records leave within its eight cycles, and none is dropped.
+
+Throughput
+----------
+
+Four pixels are taken every cycle in which ``pix_tvalid`` is high, with no
+backpressure. On a decision line one tile is classified and labelled every
+eight cycles, the rate at which its pixels arrive.
