@@ -106,11 +106,13 @@ uses the thresholds of the active set (:doc:`interface`, Registers).
 
 Contrast and edge energy::
 
-    mean     = S >> 10
-    square   = Q >> 10
-    contrast = square - mean*mean   if square >= mean*mean, else 0   (16 bits)
+    contrast = (Q - ((S * S) >> 10)) >> 10                          (16 bits)
     edge     = (GH + GV) >> 11                                       (16 bits)
 
+The contrast is the tile's variance. The square of the sum is divided before
+the mean is taken, because a truncated mean adds up to ``2 * mean`` of false
+variance, which made flat bright tiles read as logic. ``Q`` is never less than
+``(S * S) >> 10``, so the difference is never negative.
 Period search, done for each axis on its own, with ``D`` being ``DH`` (lags 1
 to ``H``) or ``DV`` (lags 1 to 8):
 

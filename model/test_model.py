@@ -1,0 +1,262 @@
+# Reference model checks
+
+import numpy as np
+import pytest
+
+import segmenter_model as model
+
+LINE = model.LINE_BEATS
+
+
+def frame_beats(image, user=True):
+    pixels = np.ascontiguousarray(image, dtype=np.uint8).reshape(-1)
+    words = pixels.view("<u4").astype(np.uint64)
+    words |= ((np.arange(len(words)) % LINE) == LINE - 1).astype(np.uint64) << np.uint64(33)
+    if user:
+        words[0] |= np.uint64(1) << np.uint64(32)
+    return words
+
+
+def commit(**registers):
+    names = {name: address for address, (name, _mask, _reset) in model.REGISTERS.items()}
+    actions = [(0, names[name], value) for name, value in registers.items()]
+    return actions + [(0, model.COMMIT, 1)]
+
+
+def decode_tile(word):
+    return {"column": (word >> 56) & 63, "row": (word >> 49) & 127, "class": (word >> 47) & 3,
+            "label": (word >> 39) & 255, "period": (word >> 33) & 63, "contrast": (word >> 17) & 0xFFFF,
+            "edge": (word >> 1) & 0xFFFF}
+
+
+def direct_totals(image, row, column, lags):
+    """Totals of one tile by a loop over its pixels."""
+    horizontal = lags - 8
+    lag_h = [0] * horizontal
+    lag_v = [0] * 8
+    total = square = grad_h = grad_v = 0
+    for y in range(row * 32, row * 32 + 32):
+        partial_h = [0] * horizontal
+        partial_v = [0] * 8
+        for x in range(column * 32, column * 32 + 32):
+            pixel = int(image[y, x])
+            total += pixel
+            square += pixel * pixel
+            for dx in range(1, horizontal + 1):
+                if x - dx >= 0:
+                    partial_h[dx - 1] += abs(pixel - int(image[y, x - dx]))
+            for dy in range(1, 9):
+                if y - dy >= 0:
+                    partial_v[dy - 1] += abs(pixel - int(image[y - dy, x]))
+            if x >= 1:
+                grad_h += (pixel - int(image[y, x - 1])) ** 2
+            if y >= 1:
+                grad_v += (pixel - int(image[y - 1, x])) ** 2
+        lag_h = [a + (b >> 2) for a, b in zip(lag_h, partial_h)]
+        lag_v = [a + (b >> 2) for a, b in zip(lag_v, partial_v)]
+    return lag_h, lag_v, total, square, grad_h, grad_v
+
+
+@pytest.mark.parametrize("row, column", [(0, 0), (0, 5), (1, 0), (1, 63)])
+def test_totals_match_pixel_loop(row, column):
+    image = np.random.default_rng(5).integers(0, 256, (64, 2048)).astype(np.int64)
+    fast = model.tile_totals(image, row, 24)
+    slow = direct_totals(image, row, column, 24)
+    assert list(fast[0][column]) == slow[0]
+    assert list(fast[1][column]) == slow[1]
+    assert [int(value[column]) for value in fast[2:]] == list(slow[2:])
+
+
+def test_flat_tile_totals():
+    image = np.full((32, 2048), 128, dtype=np.int64)
+    lag_h, lag_v, total, square, grad_h, grad_v = model.tile_totals(image, 0, 24)
+    assert total[3] == 1024 * 128
+    assert square[3] == 1024 * 128 * 128
+    assert lag_h.sum() == 0 and lag_v.sum() == 0 and grad_h.sum() == 0 and grad_v.sum() == 0
+
+
+def test_contrast_is_variance():
+    # half at 100, half at 101: variance 0.25, so a flat bright tile stays blank
+    settings = model.reset_registers()
+    total = 512 * 100 + 512 * 101
+    square = 512 * 100 * 100 + 512 * 101 * 101
+    klass, period, contrast, edge = model.classify(settings, 1, 1, [0] * 16, [0] * 8, total, square, 0, 0)
+    assert contrast == 0
+    assert klass == 0 and period == 0 and edge == 0
+    # half at 0, half at 200: variance 10,000
+    total = 512 * 200
+    square = 512 * 200 * 200
+    klass, period, contrast, edge = model.classify(settings, 1, 1, [0] * 16, [0] * 8, total, square, 0, 0)
+    assert contrast == (square - (total * total >> 10)) >> 10 == 10000
+    assert klass == 1
+
+
+def test_period_needs_rise():
+    # period 8 stripes: rise to lag 4, fall to lag 8
+    stripes = [9600, 19200, 28800, 38400, 28800, 19200, 9600, 300] + [9600 * k for k in range(1, 9)]
+    assert model.period_search(stripes, 1024, 2048) == 8
+
+    # single edge: difference grows with the lag
+    edge = [1200 * k for k in range(1, 17)]
+    assert model.period_search(edge, 1024, 2048) == 0
+
+    # equal minima: smallest lag wins
+    assert model.period_search([5000, 100, 5000, 100], 1024, 2048) == 2
+
+    # rise just short
+    assert model.period_search([3000, 953, 5000], 1024, 2048) == 0
+    assert model.period_search([3000, 952, 5000], 1024, 2048) == 2
+
+
+def test_period_axis_rules():
+    settings = model.reset_registers()
+    periodic = [9600, 19200, 28800, 38400, 28800, 19200, 9600, 300]
+    flat = [300] * 16
+    args = (1 << 20, 1 << 26, 1 << 24, 1 << 24)
+
+    # column 0 skips the horizontal axis, row 0 the vertical one
+    assert model.classify(settings, 0, 0, periodic + [300] * 8, periodic, *args)[:2] == (1, 0)
+    assert model.classify(settings, 0, 1, periodic + [300] * 8, periodic, *args)[:2] == (2, 32 | 8)
+    assert model.classify(settings, 1, 0, periodic + [300] * 8, periodic, *args)[:2] == (2, 8)
+    assert model.classify(settings, 1, 1, flat, periodic, *args)[:2] == (2, 32 | 8)
+
+
+def test_labeler_merge_north_wins():
+    labeler = model.Labeler()
+
+    # row 0: two regions of class 1 split by class 0
+    labels = [labeler.tile(column, 0, klass, 0, True)[0] for column, klass in enumerate([1, 0, 1])]
+    assert labels == [0, 1, 2]
+    for column in range(3, 64):
+        labeler.tile(column, 0, 0, 0, True)
+    assert labeler.row_done() == []
+
+    # row 1: tile 2 joins west region 0 and north region 2
+    assert labeler.tile(0, 1, 1, 0, False) == (0, [])
+    assert labeler.tile(1, 1, 1, 0, False) == (0, [])
+    label, records = labeler.tile(2, 1, 1, 0, False)
+    assert label == 2
+    assert records == [model.merge_record(0, 2, 2, 1)]
+    assert labeler.current[:3] == [(2, 1), (2, 1), (2, 1)]
+    assert labeler.north[0] == (2, 1)
+
+
+def test_closing_pass_frees_in_label_order():
+    labeler = model.Labeler()
+    for column in range(64):
+        labeler.tile(column, 0, column % 2, 0, True)
+    assert labeler.row_done() == []
+    for column in range(64):
+        labeler.tile(column, 1, 1 - column % 2, 0, False)
+    closed = labeler.row_done()
+
+    # every row-0 region closes, in label order, and its label goes to the head of the free list
+    assert [(word >> 54) & 255 for word in closed] == list(range(64))
+    assert labeler.head == 63
+    assert labeler.next_free[63] == 62
+
+
+def test_end_pass_and_parameter_records():
+    image = np.full((64, 2048), 40, dtype=np.uint8)
+    image[:, 100:900] = np.random.default_rng(1).integers(0, 256, (64, 800))
+    beats = np.concatenate([np.zeros(1024, dtype=np.uint64), frame_beats(image), frame_beats(image)])
+    actions = commit(FRAME_LINES=64, SET1_LOW=0x12345678, SET1_HIGH=0xABCD)
+    records, counters = model.run_case(beats, actions)
+    kinds = [word >> 62 for word in records]
+
+    # parameter records first, frame numbers 0 then 1
+    assert records[1] == (3 << 62) | (1 << 60) | (0xABCD << 32) | 0x12345678
+    assert kinds[:3] == [3, 3, 3]
+    second = kinds.index(3, 3)
+    assert (records[second] >> 56) & 15 == 1
+
+    # the first frame's regions close before the second frame's parameter records
+    assert kinds[second - 1] == 1
+    assert counters["FRAMES"] == 2 and counters["LINE_ERRORS"] == 0
+
+
+def test_line_and_frame_errors():
+    image = np.zeros((40, 2048), dtype=np.uint8)
+    first = frame_beats(image)
+    first[5] |= np.uint64(1) << np.uint64(33)
+    first[LINE + 511] &= ~(np.uint64(1) << np.uint64(33))
+    second = frame_beats(image)
+    beats = np.concatenate([np.zeros(1024, dtype=np.uint64), first[:20 * LINE], second])
+    records, counters = model.run_case(beats, commit(FRAME_LINES=32))
+    assert counters["LINE_ERRORS"] == 2
+    assert counters["FRAME_ERRORS"] == 1
+    assert counters["FRAMES"] == 2
+
+
+def test_ready_window_keeps_seventeen():
+    image = np.full((64, 2048), 30, dtype=np.uint8)
+    idle = np.zeros(1024, dtype=np.uint64)
+    beats = np.concatenate([idle, frame_beats(image), idle])
+    actions = commit(FRAME_LINES=64) + [(1024 + 40 * LINE, model.READY_LOW, 0),
+                                        (len(beats), model.READY_NORMAL, 0)]
+    records, counters = model.run_case(beats, actions)
+
+    # 17 tile records in flight, the rest dropped; the end pass waits for ready
+    row_one = [word for word in records if word >> 62 == 0 and (word >> 49) & 127 == 1]
+    assert [(word >> 56) & 63 for word in row_one] == list(range(17))
+    assert counters["TILE_DROPS"] == 64 - 17
+    assert counters["REGION_DROPS"] == 0
+    assert records[-1] >> 62 == 1
+
+
+def test_reset_too_close_to_records_is_refused():
+    image = np.zeros((64, 2048), dtype=np.uint8)
+    beats = np.concatenate([np.zeros(1024, dtype=np.uint64), frame_beats(image)])
+    actions = commit(FRAME_LINES=64) + [(1024 + 32 * LINE + 10, model.CORE_RESET, 4)]
+    with pytest.raises(model.ModelError):
+        model.run_case(beats, actions)
+
+
+def components(classes):
+    """Four-connected regions of equal class: (class, first column, last column, first row, last row, area)."""
+    rows, columns = classes.shape
+    seen = np.zeros_like(classes, dtype=bool)
+    found = []
+    for row in range(rows):
+        for column in range(columns):
+            if seen[row, column]:
+                continue
+            klass = classes[row, column]
+            stack = [(row, column)]
+            seen[row, column] = True
+            cells = []
+            while stack:
+                y, x = stack.pop()
+                cells.append((y, x))
+                for ny, nx in ((y - 1, x), (y + 1, x), (y, x - 1), (y, x + 1)):
+                    if 0 <= ny < rows and 0 <= nx < columns and not seen[ny, nx] and classes[ny, nx] == klass:
+                        seen[ny, nx] = True
+                        stack.append((ny, nx))
+            ys = [y for y, _x in cells]
+            xs = [x for _y, x in cells]
+            found.append((int(klass), min(xs), max(xs), min(ys), max(ys), len(cells)))
+    return sorted(found)
+
+
+@pytest.mark.parametrize("seed", range(6))
+def test_regions_are_connected_components(seed):
+    rng = np.random.default_rng(seed)
+    rows = 7
+    classes = rng.integers(0, 3, (rows, 64))
+    if seed % 2:
+        classes = np.where(rng.random((rows, 64)) < 0.7, 1, classes)
+    labeler = model.Labeler()
+    regions = []
+    for frame in range(2):
+        for row in range(rows):
+            for column in range(64):
+                label, records = labeler.tile(column, row, int(classes[row, column]), 0, row == 0)
+                assert 0 <= label < 128
+            if row < rows - 1:
+                regions += labeler.row_done()
+        regions += labeler.frame_done()
+        assert not any(labeler.allocated)
+
+    decoded = sorted((int((w >> 52) & 3), int((w >> 46) & 63), int((w >> 40) & 63), int((w >> 33) & 127),
+                      int((w >> 26) & 127), int((w >> 13) & 0x1FFF)) for w in regions)
+    assert decoded == sorted(components(classes) * 2)

@@ -1,0 +1,82 @@
+// Record output
+
+module record_output (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        record_write,
+  input  logic [63:0] record_word,
+  output logic        fifo_full,
+  output logic [63:0] rec_tdata,
+  output logic        rec_tvalid,
+  input  logic        rec_tready
+);
+
+  logic [63:0] entry_word [16];
+  logic [15:0] entry_clock;
+  logic [3:0]  write_pointer;
+  logic [3:0]  read_pointer;
+  logic [4:0]  count;
+  logic        write_accept;
+  logic        output_load;
+  logic        read_accept;
+
+  assign write_accept = record_write && !fifo_full;
+  assign output_load  = !rec_tvalid || rec_tready;
+  assign read_accept  = output_load && count != 5'd0;
+
+  // Store each record in its own gated entry
+  for (genvar index = 0; index < 16; index++) begin : g_entry
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (write_accept && write_pointer == index),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock[index])
+    );
+
+    logic [63:0] stored;
+
+    always_ff @(posedge entry_clock[index] or negedge rst_n) begin
+      if (!rst_n) begin
+        stored <= '0;
+      end else begin
+        stored <= record_word;
+      end
+    end
+
+    assign entry_word[index] = stored;
+  end
+
+  // Move the pointers and count
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
+      fifo_full     <= 1'b0;
+    end else begin
+      if (write_accept) begin
+        write_pointer <= write_pointer + 4'd1;
+      end
+      if (read_accept) begin
+        read_pointer <= read_pointer + 4'd1;
+      end
+      count     <= count + {4'd0, write_accept} - {4'd0, read_accept};
+      fifo_full <= count + {4'd0, write_accept} - {4'd0, read_accept} == 5'd16;
+    end
+  end
+
+  // Load the output register; rec_tready is not registered, so a record can leave every cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_tvalid <= 1'b0;
+      rec_tdata  <= '0;
+    end else if (output_load) begin
+      rec_tvalid <= count != 5'd0;
+      if (read_accept) begin
+        rec_tdata <= entry_word[read_pointer];
+      end
+    end
+  end
+
+endmodule
