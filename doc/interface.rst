@@ -46,13 +46,18 @@ Pixel stream
 
 A beat is taken in every cycle in which ``pix_tvalid`` is high. A frame starts
 at a beat with ``pix_tuser`` high. Beats before the first frame, and between
-the end of a frame and the next ``pix_tuser``, are ignored.
+the end of a frame and the next ``pix_tuser``, are ignored, and a
+``pix_tuser`` on any beat while no frame is open starts a frame without an
+error. ``FRAMES`` counts every frame start.
 
 A line is always 512 beats. ``pix_tlast`` is only checked: a line error is
 counted at the end of a line whose beat 511 has ``pix_tlast`` low, and at any
-other beat with ``pix_tlast`` high. Neither moves the line's beat count.
+other beat with ``pix_tlast`` high. Neither moves the line's beat count. Line
+errors are counted only inside a frame, and a line cut short by an early start
+counts none.
 
-The frame ends after ``FRAME_LINES`` lines. A beat with ``pix_tuser`` high at
+The frame ends after ``FRAME_LINES`` lines, compared at the start of each line
+with the active set's value. A beat with ``pix_tuser`` high at
 any other place than the first beat after a frame has ended is an early
 start: a frame error is counted, the current frame ends there, and the beat is
 the first of a new frame. A partial tile row at the end of a frame is never
@@ -66,7 +71,9 @@ Record stream
 ``rec_tvalid`` is high, it and ``rec_tdata`` hold until a cycle with
 ``rec_tready`` high. The output register loads the next record from the FIFO
 in a cycle in which ``rec_tvalid`` is low or ``rec_tready`` is high, so a
-record can leave in every cycle. Bits 63:62 give the type.
+record can leave in every cycle. The FIFO holds 16 records and the output
+register one more, so with ``rec_tready`` held low from an empty state the
+first 17 records are kept. Bits 63:62 give the type.
 
 Tile record, type 0:
 
@@ -168,7 +175,7 @@ holds a copy since its last reset; 2, a record has been dropped; 3, a line
 error has been seen; 4, a frame error has been seen. Bits 2 to 4 are the core's
 sticky bits, cleared only by ``rst_n``.
 
-The counters count in the core and saturate at 0xFFFF. The core sends them,
+The counters count in the core from its last reset and saturate at 0xFFFF. The core sends them,
 with the status bits 1 to 4, to the APB side continuously; a value read is at
 most about 20 ``pclk`` cycles old. They read 0 after ``presetn`` until the
 next update.

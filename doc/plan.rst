@@ -228,10 +228,16 @@ every region closes, and both label rows are cleared.
 
 * When the frame's last line is a decision line, the pass after that line
   runs against the empty row, and it is the only pass.
-* Otherwise the normal pass runs after each decision line, and one more pass
-  against the empty row runs at frame end, after any pass still running. The
-  input unit signals this frame end 64 cycles after it, later than any tile of
-  the frame can reach the labeler.
+* Otherwise the normal pass runs after each decision line whose tile 63 was
+  labelled, and one more pass against the empty row runs at frame end, after
+  any pass still running. The input unit signals this frame end 64 cycles
+  after it, later than any tile of the frame can reach the labeler (a tile's
+  totals reach the classifier 11 cycles after its last beat, and the labeler
+  10 cycles later). Frame ends that come closer together than 64 cycles are
+  signalled one after another, 64 cycles apart, up to three waiting.
+
+A decision line cut short by an early ``pix_tuser`` still classifies every
+tile whose eight beats arrived.
 
 Shadow swap and parameter records
 ---------------------------------
@@ -246,12 +252,27 @@ hold:
 * since the last core reset, a copy from the APB side has arrived;
 * the new frame's start has been seen (``pix_tuser``).
 
-At the swap the frame number (4 bits, 0 after a core reset, counting up at
-each swap) is taken, and three parameter records (class 0, 1, 2) with the new
+At the swap the frame number (4 bits; the first frame after a core reset is
+0, and the count goes up after each swap) is taken, and three parameter records (class 0, 1, 2) with the new
 active set are queued. They wait for FIFO space like region records, until
 line 30 of the frame's first tile row, and then are dropped and counted. The
 first tile decision of a frame comes at line 31, so every parameter record
 precedes the frame's tile records.
+
+Each frame gets its swap, its records and its end pass, in that order, before
+the next frame's swap. A frame that starts and ends (by an early
+``pix_tuser``) before its own swap has taken place is still given its swap
+first, so the labeler keeps a count of waiting frame starts and waiting end
+passes, each up to three. While no copy has arrived since the core reset, end
+passes run at once and the swaps follow when the copy arrives.
+
+A waiting record (region or parameter) is written only when no other write is
+in flight, so the FIFO cannot fill between the check and the write. From line
+30 on it is written at once and counted if the FIFO is full. The stream's
+position in the tile row is given by the input unit: ``late`` rises after the
+last beat of line 29 and falls after the last beat of line 31 or at frame end.
+An end pass that waits with no frame streaming waits until line 30 of the
+next frame.
 
 Record order
 ------------

@@ -31,14 +31,19 @@ module apb_registers (
 
   localparam int FIELDS = 11;
 
-  localparam logic [11:0] FIELD_ADDRESS [FIELDS] = '{
-    12'h004, 12'h008, 12'h00C, 12'h010, 12'h014,
-    12'h020, 12'h024, 12'h028, 12'h02C, 12'h030, 12'h034
+  // Field tables, field 0 in the lowest position
+  localparam logic [12*FIELDS-1:0] FIELD_ADDRESS = {
+    12'h034, 12'h030, 12'h02C, 12'h028, 12'h024, 12'h020,
+    12'h014, 12'h010, 12'h00C, 12'h008, 12'h004
   };
 
-  localparam int FIELD_LSB [FIELDS] = '{0, 12, 28, 44, 60, 76, 108, 124, 156, 172, 204};
+  localparam logic [8*FIELDS-1:0] FIELD_LSB = {
+    8'd204, 8'd172, 8'd156, 8'd124, 8'd108, 8'd76, 8'd60, 8'd44, 8'd28, 8'd12, 8'd0
+  };
 
-  localparam int FIELD_WIDTH [FIELDS] = '{12, 16, 16, 16, 16, 32, 16, 32, 16, 32, 16};
+  localparam logic [6*FIELDS-1:0] FIELD_WIDTH = {
+    6'd16, 6'd32, 6'd16, 6'd32, 6'd16, 6'd32, 6'd16, 6'd16, 6'd16, 6'd16, 6'd12
+  };
 
   localparam logic [219:0] SETTINGS_RESET = {144'd0, 16'd2048, 16'd1024, 16'd64, 16'd64, 12'h400};
 
@@ -59,7 +64,7 @@ module apb_registers (
   logic               mirror_clock;
   logic [219:0]       settings;
   logic [FIELDS-1:0]  field_hit;
-  logic [31:0]        field_read [FIELDS];
+  logic [32*FIELDS-1:0] field_read;
   logic [83:0]        status_mirror;
   logic [31:0]        read_value;
   logic               identity_hit;
@@ -72,7 +77,7 @@ module apb_registers (
   logic               commit_refused;
   logic               slave_error;
 
-  // Reset the register file and copy control at a clock edge
+  // Reset the register file at a clock edge
   // The assertion of presetn waits for a clock edge here, so that a commit
   // load into the holding registers is never cut in half. This stage has no
   // reset of its own for that reason.
@@ -85,7 +90,7 @@ module apb_registers (
 
   assign register_reset_n = scan_mode ? apb_reset_n : register_reset_synced;
 
-  // Synchronize the core's handshake signals
+  // Synchronize the core's handshake
   synchronizer u_acknowledge_synchronizer (
     .clk      (pclk),
     .rst_n    (register_reset_n),
@@ -107,18 +112,20 @@ module apb_registers (
     .data_out (status_request_synced)
   );
 
-  // Answer in the setup cycle, or once reset has ended
+  // Answer in the setup cycle or after reset
   assign transfer = apb_psel & (~apb_penable | ~apb_pready) & register_reset_n;
 
-  // Threshold registers
+  // Store the threshold registers
+  // Every bank's clock also runs while its reset is low, so that a simulator
+  // that sees no reset edge at power-up still loads the reset values.
   for (genvar field = 0; field < FIELDS; field++) begin : g_field
-    localparam int LSB = FIELD_LSB[field];
-    localparam int WIDTH = FIELD_WIDTH[field];
+    localparam int LSB = int'(FIELD_LSB[8*field +: 8]);
+    localparam int WIDTH = int'(FIELD_WIDTH[6*field +: 6]);
 
     logic             field_clock;
     logic [WIDTH-1:0] value;
 
-    assign field_hit[field] = apb_paddr == FIELD_ADDRESS[field];
+    assign field_hit[field] = apb_paddr == FIELD_ADDRESS[12*field +: 12];
 
     clock_gate u_gate (
       .clk         (pclk),
@@ -136,7 +143,7 @@ module apb_registers (
     end
 
     assign settings[LSB +: WIDTH] = value;
-    assign field_read[field] = field_hit[field] ? 32'(value) : 32'd0;
+    assign field_read[32*field +: 32] = field_hit[field] ? 32'(value) : 32'd0;
   end
 
   // Decode the other registers
@@ -144,28 +151,34 @@ module apb_registers (
     identity_hit = 1'b0;
     commit_hit   = 1'b0;
     status_hit   = 1'b0;
-    counter_hit  = 1'b1;
+    counter_hit  = 1'b0;
     counter_read = '0;
 
     case (apb_paddr)
-      12'h000: begin
-        identity_hit = 1'b1;
-        counter_hit  = 1'b0;
+      12'h000: identity_hit = 1'b1;
+      12'h040: commit_hit = 1'b1;
+      12'h044: status_hit = 1'b1;
+      12'h048: begin
+        counter_hit  = 1'b1;
+        counter_read = status_mirror[19:4];
       end
-      12'h040: begin
-        commit_hit  = 1'b1;
-        counter_hit = 1'b0;
+      12'h04C: begin
+        counter_hit  = 1'b1;
+        counter_read = status_mirror[35:20];
       end
-      12'h044: begin
-        status_hit  = 1'b1;
-        counter_hit = 1'b0;
+      12'h050: begin
+        counter_hit  = 1'b1;
+        counter_read = status_mirror[51:36];
       end
-      12'h048: counter_read = status_mirror[19:4];
-      12'h04C: counter_read = status_mirror[35:20];
-      12'h050: counter_read = status_mirror[51:36];
-      12'h054: counter_read = status_mirror[67:52];
-      12'h058: counter_read = status_mirror[83:68];
-      default: counter_hit = 1'b0;
+      12'h054: begin
+        counter_hit  = 1'b1;
+        counter_read = status_mirror[67:52];
+      end
+      12'h058: begin
+        counter_hit  = 1'b1;
+        counter_read = status_mirror[83:68];
+      end
+      default: ;
     endcase
   end
 
@@ -177,7 +190,7 @@ module apb_registers (
     read_value = {16'd0, counter_read};
 
     for (int field = 0; field < FIELDS; field++) begin
-      read_value = read_value | field_read[field];
+      read_value = read_value | field_read[32*field +: 32];
     end
 
     if (identity_hit) begin
@@ -189,12 +202,12 @@ module apb_registers (
     end
   end
 
-  // Judge the access
+  // Check the access
   assign commit_write = transfer & apb_pwrite & commit_hit & apb_pwdata[0];
   assign commit_refused = commit_hit & apb_pwdata[0] & copy_busy;
   assign slave_error = ~address_known | (apb_pwrite & (read_only_hit | commit_refused));
 
-  // Response registers
+  // Register the response
   always_ff @(posedge pclk or negedge apb_reset_n) begin
     if (!apb_reset_n) begin
       apb_pready  <= 1'b0;
@@ -227,7 +240,7 @@ module apb_registers (
   assign holding_load = commit_write & ~copy_busy;
   assign copy_start = ~copy_busy & (commit_write | copy_pending | fetch_synced);
 
-  // Copy control
+  // Run the copy handshake
   // A copy that presetn cut short may never have reached the core, so the
   // holding registers are sent again after every presetn.
   always_ff @(posedge pclk or negedge register_reset_n) begin
@@ -247,7 +260,7 @@ module apb_registers (
     end
   end
 
-  // Holding registers
+  // Capture the holding registers
   clock_gate u_holding_gate (
     .clk         (pclk),
     .enable      (holding_load | ~holding_reset_n),
@@ -263,7 +276,7 @@ module apb_registers (
     end
   end
 
-  // Status and counter mirrors
+  // Take the status word
   assign mirror_load = status_request_synced & ~status_acknowledge;
 
   clock_gate u_mirror_gate (

@@ -69,7 +69,9 @@ module core_settings (
     end
   end
 
-  // Shadow set
+  // Hold the received set
+  // Every bank's clock also runs while rst_n is low, so that a simulator
+  // that sees no reset edge at power-up still loads the reset values.
   clock_gate u_shadow_gate (
     .clk         (clk),
     .enable      (settings_load | ~rst_n),
@@ -85,7 +87,7 @@ module core_settings (
     end
   end
 
-  // Active set
+  // Swap in the shadow set
   clock_gate u_active_gate (
     .clk         (clk),
     .enable      (swap | ~rst_n),
@@ -108,7 +110,7 @@ module core_settings (
   assign period_rise = active[75:60];
   assign threshold_sets = active[219:76];
 
-  // Saturating counters
+  // Count events up to saturation
   assign events = {frame_started, frame_error, line_error, region_drop, tile_drop};
 
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
@@ -133,7 +135,7 @@ module core_settings (
     assign counts[16*index +: 16] = count;
   end
 
-  // Sticky status bits
+  // Keep the sticky status bits
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       record_dropped   <= 1'b0;
@@ -178,7 +180,7 @@ module core_settings (
     end
   end
 
-  // Status source registers
+  // Hold the source word
   // These keep their value through rst_n, because the APB side may be
   // sampling them when the reset arrives.
   clock_gate u_status_gate (

@@ -65,6 +65,8 @@ module pixel_input (
   logic        stage_last_line;
 
   logic [6:0]  end_timer;
+  logic [1:0]  end_waiting;
+  logic        timer_free;
   logic [2:0]  drain_count;
   logic        start_pulse;
 
@@ -216,17 +218,30 @@ module pixel_input (
   assign frame_start   = start_pulse;
   assign frame_started = start_pulse;
 
-  // Delay the frame end for the labeler
+  // Delay each frame end for the labeler
+  // A frame end that comes while the timer runs waits its turn, so that no
+  // end is lost when two frames end within the delay.
+  assign timer_free = end_timer == 7'd0 || end_timer == 7'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       end_timer       <= '0;
+      end_waiting     <= '0;
       frame_end_event <= 1'b0;
     end else begin
-      frame_end_event <= (end_timer == 7'd1) & ~end_trigger;
-      if (end_trigger) begin
-        end_timer <= END_DELAY;
-      end else if (end_timer != 7'd0) begin
+      frame_end_event <= end_timer == 7'd1;
+      if (!timer_free) begin
         end_timer <= end_timer - 7'd1;
+        if (end_trigger && end_waiting != 2'd3) begin
+          end_waiting <= end_waiting + 2'd1;
+        end
+      end else if (end_waiting != 2'd0) begin
+        end_timer   <= END_DELAY;
+        end_waiting <= end_waiting - 2'd1 + {1'b0, end_trigger};
+      end else if (end_trigger) begin
+        end_timer <= END_DELAY;
+      end else begin
+        end_timer <= '0;
       end
     end
   end

@@ -122,7 +122,7 @@ module segmenter #(
   logic        tile_drop;
   logic        region_drop;
 
-  // Reset synchronizers
+  // Synchronize the resets
   reset_sync u_core_reset (
     .clk         (clk),
     .reset_in_n  (rst_n),
@@ -146,7 +146,7 @@ module segmenter #(
     .reset_out_n (holding_reset_n)
   );
 
-  // Scan outputs until the chains are stitched
+  // Tie the scan outputs low
   assign scan_out = '0;
 
   // Pixel input
