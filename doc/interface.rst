@@ -39,7 +39,7 @@ Pixels, records and ``rec_tready`` are timed on ``clk``; the APB ports on
 ``pclk``. Every input and output is registered at the port, except
 ``rec_tready``, which is the load enable of the record output register. In
 functional mode ``scan_en`` and ``scan_mode`` are held low, and ``scan_out``
-is low.
+shows the last flop of each chain and carries no function.
 
 Pixel stream
 ~~~~~~~~~~~~
@@ -139,8 +139,9 @@ Registers
 Registers are 32 bits wide at word addresses, in the ``pclk`` domain. Every
 access takes no wait state: the response is registered in the setup cycle and
 the transfer ends in the first access cycle. An address that is not in the
-table reads 0 and answers with ``apb_pslverr`` high; a write to a read-only
-register does the same and changes nothing.
+table, or with bits 1:0 not zero, reads 0 and answers with ``apb_pslverr``
+high; a write to a read-only register does the same and changes nothing.
+Writes take effect at the end of the setup cycle.
 
 =======  ================  ====  ============  ==============================================
 addr     name              type  reset         function
@@ -243,6 +244,8 @@ commit while a copy is in progress     ``apb_pslverr`` high, holding registers u
 commit against a frame start           the frame uses the last set whose copy reached the core
                                        before its swap; the order is free within a few cycles
 core copy request against a commit     one copy serves both; it carries the committed set
+commit during the copy after reset     ``apb_pslverr`` high, as for any commit during a copy;
+                                       after ``rst_n`` wait 40 ``pclk`` cycles, then for busy low
 ``rst_n`` during a copy                the copy is abandoned; the core asks again after release
 ``presetn`` during a copy              the copy started from the holding registers completes
 APB write against ``presetn``          no transfer completes while ``apb_pready`` is low

@@ -31,10 +31,12 @@ partial tile row at the end of a frame is never classified.
 Measures
 --------
 
-The sizing parameter ``LAGS`` (24 in this design) sets ``H = LAGS - 8``
+The sizing parameter ``LAGS`` (16 in this design) sets ``H = LAGS - 8``
 horizontal lags, ``dx`` = 1 to ``H``, and eight vertical lags, ``dy`` = 1 to 8.
 The RTL accepts ``LAGS`` from 16 to 28. Above 28 the texture fields would have
-to be scaled into one slice, and that layout is not built.
+to be scaled into one slice, and that layout is not built. ``LAGS`` was set
+from the first synthesis, as the value that comes nearest the planned 32,000
+cells (see Size below).
 
 For every tile and every line of the tile, these partial sums are formed over
 the 32 pixels of the tile in that line:
@@ -78,20 +80,22 @@ Accumulator layout
 Tile ``c`` owns address ``3c + k`` (``k`` = 0, 1, 2) of the three accumulator
 macros ACC0 to ACC2. A 192-bit word is one address of all three macros, and
 each 64-bit slice holds whole fields, so no field straddles two macros. At
-``LAGS`` = 24 the layout is:
+``LAGS`` = 16 the layout is:
 
 ====  ==========================  ==========================  ==========================
 k     ACC0                        ACC1                        ACC2
 ====  ==========================  ==========================  ==========================
-0     ``DH[1..4]``                ``DH[5..8]``                ``DH[9..12]``
-1     ``DH[13..16]``              ``DV[1..4]``                ``DV[5..8]``
-2     ``S`` (bits 17:0),          ``GH`` (25:0),              unused
-      ``Q`` (43:18)               ``GV`` (51:26)
+0     ``DH[1..4]``                ``DH[5..8]``                ``DV[1..4]``
+1     ``DV[5..8]``                ``S`` (bits 17:0),          ``GH`` (25:0),
+                                  ``Q`` (43:18)               ``GV`` (51:26)
+2     spare                       spare                       spare
 ====  ==========================  ==========================  ==========================
 
 Four 16-bit lag fields fill a slice, with the lowest lag in bits 15:0. At
 other values of ``LAGS`` the lag fields fill the slices in the same order
-(horizontal, then vertical) and the texture slices follow.
+(horizontal, then vertical) and the texture slices follow. The spare word is
+still read and written (as zero) in every tile line, so that the schedule and
+the layout hold up to ``LAGS`` = 28 unchanged.
 
 On line 0 of a tile row the partial sums are written without adding the word
 that was read, so stale contents (power-up, a frame that ended inside a tile

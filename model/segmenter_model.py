@@ -2,6 +2,9 @@
 
 import numpy as np
 
+# Total lag count of the design
+LAGS = 16
+
 LINE_BEATS = 512
 LINE_PIXELS = 2048
 TILE = 32
@@ -248,7 +251,7 @@ class Labeler:
 class Segmenter:
     """Runs a case: beats (34-bit words), actions (beat index, address, data)."""
 
-    def __init__(self, lags=24):
+    def __init__(self, lags=LAGS):
         self.lags = lags
         self.notes = []
 
@@ -529,7 +532,7 @@ class Segmenter:
         return records, counters
 
 
-def run_case(beats, actions, lags=24):
+def run_case(beats, actions, lags=LAGS):
     """Record stream and counters of one case."""
     return Segmenter(lags).run(beats, actions)
 

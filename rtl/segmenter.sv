@@ -1,7 +1,7 @@
 // Array-region segmenter
 
 module segmenter #(
-  parameter int LAGS = 24
+  parameter int LAGS = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,0 +1,22 @@
+// Flop with reset
+
+module sg13g2_dfrbp_2 (
+  input      CLK,
+  input      D,
+  input      RESET_B,
+  output reg Q,
+  output     Q_N
+);
+
+  assign Q_N = ~Q;
+
+  // Capture on the rising edge, clear at once
+  always @(posedge CLK or negedge RESET_B) begin
+    if (!RESET_B) begin
+      Q <= 1'b0;
+    end else begin
+      Q <= D;
+    end
+  end
+
+endmodule

@@ -1,0 +1,21 @@
+// Scan flop with reset, Q only
+
+module sg13g2_sdfrbpq_2 (
+  input      CLK,
+  input      D,
+  input      RESET_B,
+  input      SCD,
+  input      SCE,
+  output reg Q
+);
+
+  // Capture on the rising edge, clear at once
+  always @(posedge CLK or negedge RESET_B) begin
+    if (!RESET_B) begin
+      Q <= 1'b0;
+    end else begin
+      Q <= SCE ? SCD : D;
+    end
+  end
+
+endmodule
