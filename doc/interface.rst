@@ -39,7 +39,7 @@ Pixels, records and ``rec_tready`` are timed on ``clk``; the APB ports on
 ``pclk``. Every input and output is registered at the port, except
 ``rec_tready``, which is the load enable of the record output register. In
 functional mode ``scan_en`` and ``scan_mode`` are held low, and ``scan_out``
-shows the last flop of each chain and carries no function.
+is low, because each chain's output is gated by ``scan_mode``.
 
 Pixel stream
 ~~~~~~~~~~~~

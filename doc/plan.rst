@@ -237,7 +237,7 @@ every region closes, and both label rows are cleared.
   any pass still running. The input unit signals this frame end 64 cycles
   after it, later than any tile of the frame can reach the labeler (a tile's
   totals reach the classifier 11 cycles after its last beat, and the labeler
-  10 cycles later). Frame ends that come closer together than 64 cycles are
+  11 cycles later). Frame ends that come closer together than 64 cycles are
   signalled one after another, 64 cycles apart, up to three waiting.
 
 A decision line cut short by an early ``pix_tuser`` still classifies every

@@ -34,7 +34,6 @@ module accumulator #(
   localparam int TEXTURE_SLICE = (LAGS + 3) / 4;
 
   logic [10:0] lag_terms [LAGS];
-  logic [4:0]  tile_line;
   logic [12:0] term_sum;
   logic [20:0] term_square;
   logic [20:0] term_grad_h;
@@ -52,14 +51,12 @@ module accumulator #(
   logic [63:0] write_word [3];
   logic [63:0] totals     [9];
 
-  assign decision_line = tile_line == 5'd31;
-  assign first_line    = tile_line == 5'd0;
-
   // Take the lag partial sums and the tile tag
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tile_column    <= '0;
-      tile_line      <= '0;
+      first_line     <= 1'b0;
+      decision_line  <= 1'b0;
       tile_row       <= '0;
       tile_first_row <= 1'b0;
       tile_last_row  <= 1'b0;
@@ -68,7 +65,8 @@ module accumulator #(
       end
     end else if (lag_ready) begin
       tile_column    <= tag_column;
-      tile_line      <= tag_line;
+      first_line     <= tag_line == 5'd0;
+      decision_line  <= tag_line == 5'd31;
       tile_row       <= tag_row;
       tile_first_row <= tag_first_row;
       tile_last_row  <= tag_last_row;

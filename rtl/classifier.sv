@@ -63,12 +63,12 @@ module classifier #(
   logic               busy;
   logic [2:0]         step;
   logic               final_step;
+  logic               decide_step;
   axis_t              horizontal;
   axis_t              vertical;
   axis_t              horizontal_next;
   axis_t              vertical_next;
-  logic [26:0]        product_low;
-  logic [26:0]        product_high;
+  logic [23:0]        product;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [35:0]        total_square;
   logic [25:0]        spread;
@@ -78,6 +78,7 @@ module classifier #(
   logic               vertical_found;
   logic [5:0]         period;
   logic               blank;
+  logic               class_blank;
 
   logic               capture_clock;
   logic               search_clock;
@@ -136,11 +137,13 @@ module classifier #(
   // Count the search steps
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy       <= 1'b0;
-      step       <= '0;
-      final_step <= 1'b0;
+      busy        <= 1'b0;
+      step        <= '0;
+      final_step  <= 1'b0;
+      decide_step <= 1'b0;
     end else begin
-      final_step <= busy && step == 3'd7;
+      final_step  <= busy && step == 3'd7;
+      decide_step <= final_step;
       if (tile_valid) begin
         busy <= 1'b1;
         step <= '0;
@@ -186,23 +189,31 @@ module classifier #(
     end
   end
 
-  // Compute the contrast over three steps
-  assign total_square = {9'd0, product_low} + {product_high, 9'd0};
-  assign contrast     = spread[25:10];
+  // Compute the contrast over five steps
+  // The square of the sum is built from three products of six bits each, highest first, and each add
+  // runs a step behind its multiply, so that no step holds a whole multiplier and adder.
+  assign contrast = spread[25:10];
 
   always_ff @(posedge search_clock or negedge rst_n) begin
     if (!rst_n) begin
-      product_low  <= '0;
-      product_high <= '0;
+      product      <= '0;
+      total_square <= '0;
       spread       <= '0;
     end else begin
       if (step == 3'd0) begin
-        product_low <= total * total[8:0];
+        product      <= total * total[17:12];
+        total_square <= '0;
       end
       if (step == 3'd1) begin
-        product_high <= total * total[17:9];
+        product <= total * total[11:6];
       end
       if (step == 3'd2) begin
+        product <= total * total[5:0];
+      end
+      if (step >= 3'd1 && step <= 3'd3) begin
+        total_square <= {total_square[29:0], 6'd0} + {12'd0, product};
+      end
+      if (step == 3'd4) begin
         spread <= square - total_square[35:10];
       end
     end
@@ -247,19 +258,30 @@ module classifier #(
 
   assign blank = class_contrast < contrast_min && class_edge < edge_min;
 
+  // Take the period and the blank test
+  // The search registers are rewritten by the next tile from the cycle after the last step, so the
+  // period is taken in that cycle and the class follows a cycle later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      class_period <= '0;
+      class_blank  <= 1'b0;
+    end else if (final_step) begin
+      class_period <= period;
+      class_blank  <= blank;
+    end
+  end
+
   // Classify
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      class_valid  <= 1'b0;
-      class_code   <= '0;
-      class_period <= '0;
+      class_valid <= 1'b0;
+      class_code  <= '0;
     end else begin
-      class_valid <= final_step;
-      if (final_step) begin
-        class_period <= period;
-        if (blank) begin
+      class_valid <= decide_step;
+      if (decide_step) begin
+        if (class_blank) begin
           class_code <= 2'd0;
-        end else if (period != 6'd0) begin
+        end else if (class_period != 6'd0) begin
           class_code <= 2'd2;
         end else begin
           class_code <= 2'd1;

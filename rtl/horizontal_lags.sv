@@ -19,13 +19,12 @@ module horizontal_lags #(
 
   logic [31:0]         history [HISTORY];
   logic [8*WINDOW-1:0] window;
-  logic [9:0]          lag_sum  [H];
-  logic [31:0]         lag_one_next;
+  logic [31:0]         differences [H];
 
   logic                sum_valid;
   logic                sum_start;
   logic                sum_end;
-  logic [9:0]          beat_sum [H];
+  logic [31:0]         sum_differences [H];
 
   // Keep the previous beats of the line
   always_ff @(posedge clk or negedge rst_n) begin
@@ -50,24 +49,18 @@ module horizontal_lags #(
 
   // Compare each lane with the pixel dx to its left
   always_comb begin
-    lag_one_next = '0;
     for (int lag = 0; lag < H; lag++) begin
-      lag_sum[lag] = '0;
       for (int lane = 0; lane < 4; lane++) begin
         logic [7:0]  left;
         logic [8:0]  delta;
-        logic [7:0]  difference;
         logic [10:0] column;
         left = window[8*(4*HISTORY+lane-lag-1) +: 8];
         delta = {1'b0, pixel_data[8*lane +: 8]} - {1'b0, left};
-        difference = delta[8] ? 8'(-delta) : delta[7:0];
         column = {pixel_beat, 2'b00} + 11'(lane);
         if (column < 11'(lag + 1)) begin
-          difference = 8'd0;
-        end
-        lag_sum[lag] = lag_sum[lag] + {2'b00, difference};
-        if (lag == 0) begin
-          lag_one_next[8*lane +: 8] = difference;
+          differences[lag][8*lane +: 8] = 8'd0;
+        end else begin
+          differences[lag][8*lane +: 8] = delta[8] ? 8'(-delta) : delta[7:0];
         end
       end
     end
@@ -75,27 +68,29 @@ module horizontal_lags #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_valid    <= 1'b0;
-      sum_start    <= 1'b0;
-      sum_end      <= 1'b0;
-      lag_one_diff <= '0;
+      sum_valid <= 1'b0;
+      sum_start <= 1'b0;
+      sum_end   <= 1'b0;
       for (int lag = 0; lag < H; lag++) begin
-        beat_sum[lag] <= '0;
+        sum_differences[lag] <= '0;
       end
     end else begin
       sum_valid <= pixel_valid;
       if (pixel_valid) begin
-        sum_start    <= pixel_beat[2:0] == 3'd0;
-        sum_end      <= pixel_beat[2:0] == 3'd7;
-        lag_one_diff <= lag_one_next;
+        sum_start <= pixel_beat[2:0] == 3'd0;
+        sum_end   <= pixel_beat[2:0] == 3'd7;
         for (int lag = 0; lag < H; lag++) begin
-          beat_sum[lag] <= lag_sum[lag];
+          sum_differences[lag] <= differences[lag];
         end
       end
     end
   end
 
+  assign lag_one_diff = sum_differences[0];
+
   // Accumulate each lag over the tile line
+  // The four differences are added straight into the line total, because the difference and the sum
+  // do not fit one cycle together.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lag_sums  <= '0;
@@ -104,11 +99,12 @@ module horizontal_lags #(
       lag_ready <= sum_valid & sum_end;
       if (sum_valid) begin
         for (int lag = 0; lag < H; lag++) begin
-          if (sum_start) begin
-            lag_sums[13*lag +: 13] <= {3'b000, beat_sum[lag]};
-          end else begin
-            lag_sums[13*lag +: 13] <= lag_sums[13*lag +: 13] + {3'b000, beat_sum[lag]};
+          logic [12:0] total;
+          total = sum_start ? 13'd0 : lag_sums[13*lag +: 13];
+          for (int lane = 0; lane < 4; lane++) begin
+            total = total + {5'd0, sum_differences[lag][8*lane +: 8]};
           end
+          lag_sums[13*lag +: 13] <= total;
         end
       end
     end

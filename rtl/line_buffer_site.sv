@@ -24,13 +24,14 @@ module line_buffer_site (
   logic [63:0] stored_word;
   logic [31:0] previous_pixels;
   logic [31:0] differences;
-  logic [9:0]  difference_sum;
 
   logic        sum_valid;
   logic        sum_start;
+  logic        sum_counted;
   logic        sum_lag_one;
   logic [31:0] sum_differences;
-  logic [9:0]  beat_sum;
+  logic [12:0] beat_sum;
+  logic [12:0] sum_base;
 
   // Gate the clock outside active lines
   clock_gate u_gate (
@@ -65,12 +66,10 @@ module line_buffer_site (
   assign previous_pixels = pixel_phase[0] ? stored_word[63:32] : stored_word[31:0];
 
   always_comb begin
-    difference_sum = '0;
     for (int lane = 0; lane < 4; lane++) begin
       logic [8:0] delta;
       delta = {1'b0, pixel_data[8*lane +: 8]} - {1'b0, previous_pixels[8*lane +: 8]};
       differences[8*lane +: 8] = delta[8] ? 8'(-delta) : delta[7:0];
-      difference_sum = difference_sum + {2'b00, differences[8*lane +: 8]};
     end
   end
 
@@ -78,30 +77,39 @@ module line_buffer_site (
     if (!rst_n) begin
       sum_valid       <= 1'b0;
       sum_start       <= 1'b0;
+      sum_counted     <= 1'b0;
       sum_lag_one     <= 1'b0;
       sum_differences <= '0;
-      beat_sum        <= '0;
     end else begin
       sum_valid <= pixel_valid;
       if (pixel_valid) begin
         sum_start       <= pixel_phase == 3'd0;
+        sum_counted     <= counted;
         sum_lag_one     <= lag_one;
         sum_differences <= differences;
-        beat_sum        <= counted ? difference_sum : 10'd0;
       end
     end
   end
 
   // Accumulate the tile line
+  // The four differences are added straight into the line total, because the difference and the sum
+  // do not fit one cycle together.
+  always_comb begin
+    beat_sum = '0;
+    if (sum_counted) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        beat_sum = beat_sum + {5'd0, sum_differences[8*lane +: 8]};
+      end
+    end
+  end
+
+  assign sum_base = sum_start ? 13'd0 : partial_sum;
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       partial_sum <= '0;
     end else if (sum_valid) begin
-      if (sum_start) begin
-        partial_sum <= {3'b000, beat_sum};
-      end else begin
-        partial_sum <= partial_sum + {3'b000, beat_sum};
-      end
+      partial_sum <= sum_base + beat_sum;
     end
   end
 

@@ -16,25 +16,23 @@ module texture_energy (
 );
 
   // Pipeline flags, one set a stage
-  logic [3:1]  stage_valid;
-  logic [3:1]  stage_start;
-  logic [3:1]  stage_end;
+  logic [4:1]  stage_valid;
+  logic [4:1]  stage_start;
+  logic [4:1]  stage_end;
 
+  logic [9:0]  pixel_total  [1:4];
   logic [15:0] pixel_squares [4];
-  logic [9:0]  pixel_total;
-  logic [9:0]  pixel_total_late;
-  logic [9:0]  pixel_total_last;
-  logic [17:0] square_total;
-  logic [17:0] square_total_last;
+  logic [16:0] square_pairs [2];
+  logic [17:0] square_total [3:4];
+
+  logic [31:0] horizontal_input;
+  logic [31:0] vertical_input;
   logic [15:0] horizontal_squares [4];
   logic [15:0] vertical_squares [4];
-  logic [17:0] horizontal_total;
-  logic [17:0] vertical_total;
+  logic [16:0] horizontal_pairs [2];
+  logic [16:0] vertical_pairs [2];
 
   logic [9:0]  pixel_sum_next;
-  logic [17:0] square_sum_next;
-  logic [17:0] horizontal_sum_next;
-  logic [17:0] vertical_sum_next;
 
   // Move the flags along
   always_ff @(posedge clk or negedge rst_n) begin
@@ -43,9 +41,9 @@ module texture_energy (
       stage_start <= '0;
       stage_end   <= '0;
     end else begin
-      stage_valid <= {stage_valid[2:1], pixel_valid};
-      stage_start <= {stage_start[2:1], pixel_phase == 3'd0};
-      stage_end   <= {stage_end[2:1], pixel_phase == 3'd7};
+      stage_valid <= {stage_valid[3:1], pixel_valid};
+      stage_start <= {stage_start[3:1], pixel_phase == 3'd0};
+      stage_end   <= {stage_end[3:1], pixel_phase == 3'd7};
     end
   end
 
@@ -59,65 +57,71 @@ module texture_energy (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pixel_total <= '0;
+      pixel_total[1] <= '0;
       for (int lane = 0; lane < 4; lane++) begin
         pixel_squares[lane] <= '0;
       end
     end else if (pixel_valid) begin
-      pixel_total <= pixel_sum_next;
+      pixel_total[1] <= pixel_sum_next;
       for (int lane = 0; lane < 4; lane++) begin
         pixel_squares[lane] <= pixel_data[8*lane +: 8] * pixel_data[8*lane +: 8];
       end
     end
   end
 
-  // Square the gradients and add the pixel squares
-  always_comb begin
-    square_sum_next = '0;
-    for (int lane = 0; lane < 4; lane++) begin
-      square_sum_next = square_sum_next + {2'b00, pixel_squares[lane]};
+  // Add the pixel squares in pairs and take in the lag-one differences
+  // The differences come from the far side of the block, so they are registered here before any logic.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pixel_total[2]   <= '0;
+      square_pairs[0]  <= '0;
+      square_pairs[1]  <= '0;
+      horizontal_input <= '0;
+      vertical_input   <= '0;
+    end else if (stage_valid[1]) begin
+      pixel_total[2]   <= pixel_total[1];
+      square_pairs[0]  <= {1'b0, pixel_squares[0]} + {1'b0, pixel_squares[1]};
+      square_pairs[1]  <= {1'b0, pixel_squares[2]} + {1'b0, pixel_squares[3]};
+      horizontal_input <= horizontal_diff;
+      vertical_input   <= vertical_diff;
     end
   end
 
+  // Square the differences and total the pixel squares
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pixel_total_late <= '0;
-      square_total     <= '0;
+      pixel_total[3]  <= '0;
+      square_total[3] <= '0;
       for (int lane = 0; lane < 4; lane++) begin
         horizontal_squares[lane] <= '0;
         vertical_squares[lane]   <= '0;
       end
-    end else if (stage_valid[1]) begin
-      pixel_total_late <= pixel_total;
-      square_total     <= square_sum_next;
+    end else if (stage_valid[2]) begin
+      pixel_total[3]  <= pixel_total[2];
+      square_total[3] <= {1'b0, square_pairs[0]} + {1'b0, square_pairs[1]};
       for (int lane = 0; lane < 4; lane++) begin
-        horizontal_squares[lane] <= horizontal_diff[8*lane +: 8] * horizontal_diff[8*lane +: 8];
-        vertical_squares[lane]   <= vertical_diff[8*lane +: 8] * vertical_diff[8*lane +: 8];
+        horizontal_squares[lane] <= horizontal_input[8*lane +: 8] * horizontal_input[8*lane +: 8];
+        vertical_squares[lane]   <= vertical_input[8*lane +: 8] * vertical_input[8*lane +: 8];
       end
     end
   end
 
-  // Add the gradient squares
-  always_comb begin
-    horizontal_sum_next = '0;
-    vertical_sum_next   = '0;
-    for (int lane = 0; lane < 4; lane++) begin
-      horizontal_sum_next = horizontal_sum_next + {2'b00, horizontal_squares[lane]};
-      vertical_sum_next   = vertical_sum_next + {2'b00, vertical_squares[lane]};
-    end
-  end
-
+  // Add the gradient squares in pairs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pixel_total_last  <= '0;
-      square_total_last <= '0;
-      horizontal_total  <= '0;
-      vertical_total    <= '0;
-    end else if (stage_valid[2]) begin
-      pixel_total_last  <= pixel_total_late;
-      square_total_last <= square_total;
-      horizontal_total  <= horizontal_sum_next;
-      vertical_total    <= vertical_sum_next;
+      pixel_total[4]  <= '0;
+      square_total[4] <= '0;
+      for (int pair = 0; pair < 2; pair++) begin
+        horizontal_pairs[pair] <= '0;
+        vertical_pairs[pair]   <= '0;
+      end
+    end else if (stage_valid[3]) begin
+      pixel_total[4]  <= pixel_total[3];
+      square_total[4] <= square_total[3];
+      for (int pair = 0; pair < 2; pair++) begin
+        horizontal_pairs[pair] <= {1'b0, horizontal_squares[2*pair]} + {1'b0, horizontal_squares[2*pair+1]};
+        vertical_pairs[pair]   <= {1'b0, vertical_squares[2*pair]} + {1'b0, vertical_squares[2*pair+1]};
+      end
     end
   end
 
@@ -130,18 +134,18 @@ module texture_energy (
       texture_grad_v <= '0;
       texture_ready  <= 1'b0;
     end else begin
-      texture_ready <= stage_valid[3] & stage_end[3];
-      if (stage_valid[3]) begin
-        if (stage_start[3]) begin
-          texture_sum    <= {3'b000, pixel_total_last};
-          texture_square <= {3'b000, square_total_last};
-          texture_grad_h <= {3'b000, horizontal_total};
-          texture_grad_v <= {3'b000, vertical_total};
+      texture_ready <= stage_valid[4] & stage_end[4];
+      if (stage_valid[4]) begin
+        if (stage_start[4]) begin
+          texture_sum    <= {3'b000, pixel_total[4]};
+          texture_square <= {3'b000, square_total[4]};
+          texture_grad_h <= {4'd0, horizontal_pairs[0]} + {4'd0, horizontal_pairs[1]};
+          texture_grad_v <= {4'd0, vertical_pairs[0]} + {4'd0, vertical_pairs[1]};
         end else begin
-          texture_sum    <= texture_sum + {3'b000, pixel_total_last};
-          texture_square <= texture_square + {3'b000, square_total_last};
-          texture_grad_h <= texture_grad_h + {3'b000, horizontal_total};
-          texture_grad_v <= texture_grad_v + {3'b000, vertical_total};
+          texture_sum    <= texture_sum + {3'b000, pixel_total[4]};
+          texture_square <= texture_square + {3'b000, square_total[4]};
+          texture_grad_h <= texture_grad_h + {4'd0, horizontal_pairs[0]} + {4'd0, horizontal_pairs[1]};
+          texture_grad_v <= texture_grad_v + {4'd0, vertical_pairs[0]} + {4'd0, vertical_pairs[1]};
         end
       end
     end
