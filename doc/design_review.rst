@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in
 it and who were given only the requirements and the plan. Each fault below
 came with a failing case, and the plan in :doc:`plan` carries its fix. A
-second reading of the plan added cases S1 to S6. The last column names the
+second reading of the plan added cases SR1 to SR6. The last column names the
 bench run (``tb/README.rst``) or layout run (``runs/``) that covers the case.
 
 .. list-table::
@@ -23,111 +23,111 @@ bench run (``tb/README.rst``) or layout run (``runs/``) that covers the case.
      - high
      - The site serving lag 1 sends its four differences to the texture unit
        in channel C.
-     - RUN_R1
+     - bench ``traffic`` (case ``stripes``)
    * - R2
      - Accumulator fields overflowed the 576-bit word: 18-bit lag fields left
        one slice for 96 bits of texture.
      - high
      - 16-bit lag fields (partials divided by four), full-width texture in two
        slices up to ``LAGS`` = 28.
-     - RUN_R2
+     - bench ``traffic`` (case ``extremes``)
    * - R3
      - Tile 63 finishes in the next line or frame, after the lag rotation and
        the shadows have moved on.
      - high
      - Each tile's sums carry their own tag; the swap waits for the previous
        frame's end pass.
-     - RUN_R3
+     - bench ``workload``, ``thresholds`` (case ``back_to_back``)
    * - R4
      - Regions touching a frame's last tile row never closed, or joined
        across frames.
      - medium
      - End pass against an empty row; no north neighbours in tile row 0.
-     - RUN_R4
+     - bench ``regions`` (case ``bottom_edge``)
    * - R5
      - A registered ``rec_tready`` repeats or loses records.
      - medium
      - ``rec_tready`` is the output register's load enable.
-     - RUN_R5
+     - bench ``traffic``, ``regions`` (random ``rec_tready``, hold check); sign-off slack on ``rec_tready``
    * - R6
      - With ``rec_tready`` low the closing pass ran into the next decision
        line and freed labels in use.
      - high
      - The pass waits for FIFO space only until line 30, then drops and
        counts.
-     - RUN_R6
+     - bench ``fifo_full``
    * - R7
      - A toggle handshake broke when one domain was reset alone.
      - high
      - Four-phase request and acknowledge, each cleared by its own reset;
        data held in registers that the source's reset does not clear.
-     - RUN_R7
+     - bench ``core_reset``, ``apb_reset``, ``reset_sweep``; sign-off crossings
    * - R8
      - The accumulator added onto stale words after power-up, a short frame,
        a core reset or scan.
      - high
      - Line 0 of a tile row is written without adding the word read.
-     - RUN_R8
+     - bench ``frames`` (case ``partial_frame``), ``core_reset``
    * - R9
      - A threshold set written in several writes could be split by a frame
        start.
      - medium
      - Commit register; the core takes the copy at the next swap.
-     - RUN_R9
+     - bench ``thresholds`` (case ``commit_straddle``), ``registers``
    * - R10
      - The corridor was asked to carry 390 bits, 1.9 times its supply.
      - high
      - Partial-sum and lag-1 buses cross the columns on Metal5.
-     - RUN_R10
+     - global-route congestion in ``runs/``
    * - R11
      - Metal5 straps could not cross the SRAMs' Metal4 supply strips.
      - high
      - Macro-grid Metal5 straps laid on chosen supply strips.
-     - RUN_R11
+     - power-grid check of the placed run; sign-off grid and ir
    * - R12
      - SRAM input hold failed at the slow corner by 0.46 ns on 888 pins.
      - medium
      - SRAM clock pins about 0.8 ns ahead of the registers around them.
-     - RUN_R12
+     - hold on SRAM pins at both corners after the clock tree, in ``runs/``
    * - R13
      - A register at each channel crossing added 1,340 flops.
      - medium
      - Buses are registered only at source and destination.
-     - RUN_R13
-   * - S1
+     - unit cell and flop counts at first synthesis, in ``runs/``
+   * - SR1
      - Least mean difference picks a false period: vertical stripes of
        period 8 and a single vertical edge gave the same period and contrast.
      - high
      - Each axis is searched on its own, and a minimum counts only after a
        rise of ``PERIOD_RISE``.
-     - RUN_S1
-   * - S2
+     - bench ``traffic`` (case ``period``)
+   * - SR2
      - A new frame's parameter records overtook the previous frame's region
        records.
      - medium
      - The swap and its parameter records wait for the end pass.
-     - RUN_S2
-   * - S3
+     - bench ``workload``, ``regions``, ``thresholds``
+   * - SR3
      - A commit during a copy mixed thresholds or was lost.
      - medium
      - A commit while a copy is active answers ``apb_pslverr`` and changes
        nothing; ``STATUS`` shows busy.
-     - RUN_S3
-   * - S4
+     - bench ``registers``
+   * - SR4
      - After power-up the core loaded thresholds from holding registers that
        were never reset.
      - medium
      - Holding registers take the reset set while both resets are low.
-     - RUN_S4
-   * - S5
+     - bench ``frames`` (case ``power_up``), ``registers``, ``reset_sweep``
+   * - SR5
      - A frame starting just after ``rst_n`` ran with reset thresholds.
      - medium
      - The first swap after a core reset waits for the copy.
-     - RUN_S5
-   * - S6
+     - bench ``core_reset``
+   * - SR6
      - ``presetn`` during the commit copy could leave the holding registers
        with a mixed set.
      - medium
      - ``presetn`` reaches the register file and copy control through a
        synchronizer, so a started copy completes.
-     - RUN_S6
+     - bench ``apb_reset``, ``reset_sweep``

@@ -300,3 +300,119 @@ Throughput
 Four pixels are taken every cycle in which ``pix_tvalid`` is high, with no
 backpressure. On a decision line one tile is classified and labelled every
 eight cycles, the rate at which its pixels arrive.
+
+Size
+----
+
+The first synthesis at each ``LAGS`` gave these cell counts (flat netlist,
+registers kept, before scan). ``LAGS`` = 16, the smallest value the
+requirements allow, comes nearest the planned 32,000 cells, so the design uses
+it.
+
+======  ======  ==========================================
+LAGS    cells   note
+======  ======  ==========================================
+16      38,471  chosen
+20      41,315
+24      43,986  planned value
+28      46,786  largest with full-width texture fields
+======  ======  ==========================================
+
+The region labeler is the largest unit (about 11,600 cells against a guide of
+7,500), because its 128 row entries each carry a comparator and a rewrite
+multiplexer. After the pipelining for the clock, synthesis at ``LAGS`` = 16
+gives 38,513 cells with 7,688 flops. The first placed trial holds 46,470
+cells, with 0.838 mm2 of standard-cell area after scan and repair.
+
+Floorplan
+---------
+
+The SRAMs are 784.48 x 118.78 um with every pin on one long edge, and they
+block Metal1 to Metal4. Metal2 and Metal4 run north to south, Metal3 and Metal5
+east to west, so only Metal5 crosses a macro. The macros therefore stand
+upright, two to a column, with their pins facing a channel of logic, and the
+west-to-east data flow crosses the columns on Metal5.
+
+=====================  ============  ===================================================
+region, west to east   width (um)    contents
+=====================  ============  ===================================================
+west strip             210.24        pixel input, horizontal lag unit, APB registers and
+                                     scan ports at the south end
+column 1, pins east    118.78        LB0 (south), LB1 (north)
+channel A              80.16         sites of LB0 to LB3
+columns 2 and 3        2 x 118.78    LB2, LB3 (pins west); LB4, LB5 (pins east), 4.80
+                                     apart
+channel B              80.16         sites of LB4 to LB7
+columns 4 and 5        2 x 118.78    LB6, LB7 (pins west); ACC0, ACC1 (pins east)
+channel C              the rest      texture unit, accumulator, classifier, labeler with
+                                     PAR at the north end (pins south), record FIFO
+column 6, pins west    118.78        ACC2 (south), REC (north)
+east strip             20.76         record output registers and pins
+=====================  ============  ===================================================
+
+The macros sit against the south and north edges of the core, so the corridor
+between them is the core height less two macro lengths: 71.56 um at a core
+height of 1,640.52 um. It carries the pixel stream and the record path. The
+partial-sum and lag-1 buses cross the columns on Metal5, registered only at
+their source and destination, because a 730 um Metal5 wire adds only about
+16 ps. Each macro has a placement keep-out of 4.80 um on its pin side and
+1.92 um elsewhere.
+
+Utilization is standard-cell area over the core area less the macro area. The
+12 wide macros and PAR take 1.146 mm2. With ``A`` the standard-cell area of the
+routed design, the core for 52% is ``A / 0.52 + 1.146`` mm2, and at the fixed
+height the width follows. The floorplan script takes the core width and height
+as parameters (``CORE_WIDTH``, ``CORE_HEIGHT``), and channel C takes whatever
+the width leaves. The narrowed revision removes 7% of the free area from the
+east, which channel C absorbs, and keeps every west and south pin where it is.
+
+Clocks and timing budgets
+-------------------------
+
+``clk`` (7.30 ns) and ``pclk`` (20 ns) are asynchronous. Only the two
+four-phase copies cross between them, each line through a two-flop
+synchronizer, with the data held still in source registers while the other
+side samples it.
+
+At the slow corner an SRAM's clock-to-output is 5.0 to 5.4 ns, and its data
+and address inputs need about 1.0 ns of hold. The SRAM clock pins are
+therefore clocked about 0.8 ns ahead of the registers around them. The inputs
+then meet hold at both corners and keep more than 3.5 ns of setup margin, and
+the read path keeps about 2 ns for the wire and the capturing register after
+derate and uncertainty. Every SRAM output goes straight into a register placed
+at its pins.
+
+Any other stage has about 6.0 ns for logic and wire after clock-to-output,
+setup, 5% derate, 0.22 ns of uncertainty and the scan multiplexer. Synthesis
+aims at 82% of the period with the derate counted, which left at least 0.61 ns
+on every endpoint of the first pipelined netlist.
+
+Port budgets count from the mean clock arrival at the port registers. A pixel
+input has 7.30 - 3.3 = 4.0 ns, less uncertainty and setup, for the wire to its
+register at the west edge, and a record output 7.30 - 2.55 = 4.75 ns for
+clock-to-output and the wire to the east edge. ``rec_tready`` enables the 65
+output flops directly, so its buffer tree must fit in the same 4.0 ns.
+
+Power
+-----
+
+VDD and VSS run as Metal1 rails, Metal5 straps and TopMetal1 straps, which are
+the block's supply pins (3 um wide, each net every 75.6 um). Over an upright
+SRAM its Metal4 supply strips run east to west, parallel to Metal5, so the
+macro grid lays a Metal5 strap on eight chosen ``VDD!`` strips of each macro
+and on the ``VSS!`` strip beside each, joined along the whole overlap.
+``VDDARRAY!`` joins VDD. TopMetal2 belongs to the chip. The chip's TopMetal2
+straps are assumed horizontal, each net every 151.2 um, and they feed the
+block where they cross its TopMetal1 straps; those crossings are the sources
+of the IR analysis. The static drop limit is 3% per rail for this flat level.
+
+Scan
+----
+
+Every flop is a scan flop. Eight chains are stitched by location after the
+first global placement: chains 0 to 6 hold the ``clk`` flops in equal parts,
+and chain 7 the ``pclk`` flops, so that no chain crosses a clock. No chain
+ends on a synchronizer's first stage. Each ``scan_out`` is gated by
+``scan_mode``. Clock gates take ``scan_en`` as their test enable, and with
+``scan_mode`` high every reset synchronizer passes its reset pin straight
+through.
