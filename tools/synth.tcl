@@ -58,7 +58,7 @@ if {$keep ne ""} {
   write_netlist $out/units.v
   report_cell_usage > $out/unit_usage.txt
 } else {
-  synthesize -stages $out/stages
+  synthesize -stages $out/stages -removed $out/removed.txt
   write_hints $out/hints
   write_netlist $out/$top.v
   report_cell_usage -flat > $out/cell_usage.txt

@@ -1,0 +1,68 @@
+# Tool commands of the segmenter build
+#
+# The top-level Makefile includes this file. Everything that names a tool of
+# this team, or holds its options, is here; the Makefile only calls the macros.
+
+SYNTHESIS_EXE ?= gatesyn
+LAYOUT_EXE ?= /usr/local/bin/laypnr
+EQUIVALENCE_EXE ?= eqcheck
+TOOL_THREADS ?= 4
+
+# Synthesis inputs
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+STDCELL_LIB_SLOW := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIBS_SLOW := $(foreach m,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+SYNTH_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(foreach m,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lef/$(m).lef)
+SYNTH_DONT_USE := sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2
+
+# Synthesize the design: $(1) output folder, $(2) modules kept whole for the unit report (empty: flat)
+define synthesize
+	mkdir -p $(1)
+	SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(abspath $(RTL_FILES))" SYNTH_SDC=$(abspath $(FUNC_SDC)) \
+	SYNTH_LIBS="$(STDCELL_LIB_SLOW) $(SRAM_LIBS_SLOW)" SYNTH_LEFS="$(SYNTH_LEFS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_KEEP="$(2)" \
+	SYNTH_OUT=$(abspath $(1)) SYNTH_THREADS=$(TOOL_THREADS) \
+	$(SYNTHESIS_EXE) tools/synth.tcl > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; exit 1)
+	grep -E '^(Warning|Note: \[FLOW-040\])' $(1)/synth.log || true
+endef
+
+# Run stages of OpenROAD-flow-scripts in the layout tool: $(1) the do- targets
+define run_flow
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+	  WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_VARIANT=$(FLOW_VARIANT) OPENROAD_EXE=$(LAYOUT_EXE) \
+	  NUM_CORES=$(NUM_CORES) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) $(1)
+endef
+
+# Run a script of OpenROAD commands in the flow's settings: $(1) script, $(2) log name, $(3) more variables
+define run_script
+	$(call run_flow,run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2) $(3))
+endef
+
+# Write DEF and Verilog of a layout database: $(1) database, $(2) DEF, $(3) Verilog
+define export_layout
+	$(call run_script,tools/export_layout.tcl,export_$(notdir $(basename $(2))),LAYOUT_ODB=$(abspath $(1)) LAYOUT_DEF=$(abspath $(2)) LAYOUT_VERILOG=$(abspath $(3))) > $(2).log 2>&1 || (tail -20 $(2).log; exit 1)
+endef
+
+# Check a layout database: $(1) database, $(2) script, $(3) log, $(4) 1 to check cell legality
+define check_layout_db
+	$(call run_script,$(2),check_$(notdir $(basename $(3))),CHECK_ODB=$(abspath $(1)) CHECK_SDC=$(abspath $(FUNC_SDC)) CHECK_LOG=$(abspath $(3)) CHECK_LEGAL=$(4)) > $(3) 2>&1; \
+	  status=$$?; grep -E '^(CHECK|\[ERROR)' $(3); exit $$status
+endef
+
+# Prove a netlist equal to the RTL: $(1) netlist, $(2) work folder (no link in its path), $(3) synthesis hints
+define prove_equal
+	rm -rf $(2) && mkdir -p $(2)/in
+	python3 tools/drop_ports.py $(1) $(2)/in/netlist.v $(SCAN_OUTPUTS)
+	$(SYNTHESIS_EXE) ref --top $(DESIGN) $(foreach l,$(STDCELL_LIB_SLOW) $(SRAM_LIBS_SLOW),--lib $(l)) \
+	  $(foreach p,$(SCAN_OUTPUTS),--remove-port $(p)) --findings $(2)/in/findings.txt \
+	  -o $(2)/in/reference.v $(abspath $(RTL_FILES)) > $(2)/ref.log 2>&1 || (tail -20 $(2)/ref.log; exit 1)
+	cp -r $(3) $(2)/in/hints
+	sed -e 's|@TOP@|$(DESIGN)|g' -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach l,$(STDCELL_LIB_SLOW) $(SRAM_LIBS_SLOW),'$(l)'))|" \
+	  -e 's|@THREADS@|$(TOOL_THREADS)|' tools/eqcheck.yml.in > $(2)/job.yml
+	cd $(2) && $(EQUIVALENCE_EXE) --config job.yml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; \
+	  echo "equivalence exit $$status"; exit $$status
+endef
+
+space := $(subst ,, )
+comma := ,
