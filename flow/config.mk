@@ -1,0 +1,76 @@
+# Segmenter: OpenROAD-flow-scripts settings, by stage
+
+export DESIGN_NAME = segmenter
+export DESIGN_NICKNAME = segmenter
+export PLATFORM = ihp-sg13g2
+
+# Project and kit
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))..)
+FLOW_SCRIPTS := $(PROJECT_ROOT)/flow
+SRAM_HOME := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+
+# Synthesis
+# The netlist comes from the project's own synthesis (SYNTH_NETLIST_FILES,
+# set by the Makefile), so the flow's synthesis is never run.
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+export SDC_SCAN_EN_FREE = 1
+
+# Libraries and corners
+# Timing repair sees the slow and the fast corner together, SRAMs included.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach m,$(SRAM_MACROS),$(SRAM_HOME)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach m,$(SRAM_MACROS),$(SRAM_HOME)/lib/$(m)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach m,$(SRAM_MACROS),$(SRAM_HOME)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_HOME)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_HOME)/gds/$(m).gds)
+
+# Floorplan
+# The outline follows the plan's floorplan. The narrowed revision changes only
+# CORE_WIDTH and CHANNEL_C_WIDTH; the core sits three rows and 21 x-tracks in.
+export CORE_WIDTH ?= 1520.16
+export CORE_HEIGHT ?= 1640.52
+export EAST_PIN_OFFSET ?=
+export CHANNEL_C_WIDTH ?= 406.56
+export DIE_AREA = 0 0 $(shell echo "$(CORE_WIDTH) + 20.16" | bc) $(shell echo "$(CORE_HEIGHT) + 22.68" | bc)
+export CORE_AREA = 10.08 11.34 $(shell echo "$(CORE_WIDTH) + 10.08" | bc) $(shell echo "$(CORE_HEIGHT) + 11.34" | bc)
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export MACRO_PLACE_HALO = 10 10
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+
+# Placement
+# Timing-driven global placement is off, because scan flops are swapped in
+# before it. Chains are stitched by location after global placement.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export GPL_TIMING_DRIVEN = 0
+export PLACE_DENSITY ?= 0.60
+export HOLD_SLACK_MARGIN = 0.1
+export TNS_END_PERCENT = 100
+
+# Clock tree
+# IHP's fanout limit of 8 binds the tree too. The tree builder spends skew on
+# timing unless it is bounded, and the port budgets count from the mean
+# register arrival, so skew is held to 0.3 ns. CTS_ARGS replaces the cluster
+# size and buffer distance, so both are given there. Port budgets follow the
+# built tree, so timing repair waits for the constraints to be read again.
+export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 100 -max_skew 0.3
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
+export CLOCK_TREE_SDC = $(PROJECT_ROOT)/constraints/func.sdc
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
+
+# Finishing
+# Decap cells break rule M1.b, so fill uses filler cells alone.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export ECO_HOLD_MARGIN = 0.02

@@ -1,0 +1,58 @@
+# Timing ECO on the routed design
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+
+# Time the routed design on extracted wires
+# Extraction drops the router's patches from the session, so a database
+# without edits is copied from the file and never written from here. Timing
+# sees the extraction only through a SPEF file.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_0_eco.spef
+read_spef $::env(RESULTS_DIR)/6_0_eco.spef
+set setup_slack [worst_slack -max]
+set hold_slack [worst_slack -min]
+puts [format "eco: routed setup slack %.3f ns, hold slack %.3f ns" $setup_slack $hold_slack]
+
+set margin $::env(ECO_HOLD_MARGIN)
+set needed [expr {$setup_slack < 0 || $hold_slack < $margin}]
+if {!$needed} {
+  puts "eco: nothing to repair"
+  file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/6_1_fill.odb
+}
+
+# Open the placement for the repair
+if {$needed} {
+  remove_fillers
+  global_route -start_incremental
+
+  # Repair on extracted wires
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  if {$setup_slack < 0} {
+    repair_timing -setup -repair_tns 100
+  }
+  if {$hold_slack < $margin} {
+    repair_timing -hold -hold_margin $margin
+  }
+
+  # Place and route the changed cells
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+  if {[repair_antennas]} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+  }
+  check_antennas
+
+  # Fill and join the new cells to the supplies
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+}
+file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
