@@ -576,6 +576,8 @@ module segmenter_tb;
 
   task automatic power_up(input int order);
     both_resets(order);
+    comparing = 1'b0;
+    collected.delete();
     monitoring = 1'b1;
     apb_monitoring = 1'b1;
     mirror_reset();
@@ -585,6 +587,12 @@ module segmenter_tb;
     frame_errors_seen = 0;
     frame_open = 1'b0;
     wait_copy_done("power-up");
+
+    // Check that no record left before a frame started
+    if (collected.size() != 0) begin
+      fail($sformatf("%0d records after power-up with no frame start, first %s", collected.size(),
+                     describe(collected[0])));
+    end
   endtask
 
   // Pixel driver
@@ -1460,6 +1468,10 @@ module segmenter_tb;
       end
       "regions": begin
         names = '{"merges", "bottom_edge"};
+        test_cases(names);
+      end
+      "labels": begin
+        names = '{"label_rewrites", "quick_frames"};
         test_cases(names);
       end
       "frames": begin

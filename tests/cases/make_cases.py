@@ -598,9 +598,84 @@ def case_workload():
     return stream
 
 
+def rewrite_rows(rng, patterns, spread_labels):
+    """Class map of logic rows joined through islands in the row above, so that each join's loser also sits in
+    both label rows: west of the joining tile in the current row and east of it in the north row."""
+    columns = np.arange(COLUMNS)
+    rows = []
+
+    # allocate all 128 labels in two rows, so that later ones come from the top of the free list
+    if spread_labels:
+        rows.append(np.where(columns % 2 == 0, BLANK, ARRAY))
+        second = np.where(columns % 2 == 0, ARRAY, BLANK)
+        second[0] = LOGIC
+        rows.append(second)
+    rows.append(np.full(COLUMNS, LOGIC))
+
+    for pattern in range(patterns):
+        step = rng.integers(5, 10)
+        first = rng.integers(2, 6)
+        islands = [int(column) for column in range(first, 62, step)]
+        if islands[-1] < 60 and pattern % 2 == 0:
+            islands.append(int(rng.choice([62, 63])))
+
+        # leave a blank gap above each island and blank on either side of it, then a full logic row
+        gap = np.full(COLUMNS, LOGIC)
+        island = np.full(COLUMNS, LOGIC)
+        join = np.full(COLUMNS, LOGIC)
+        near = set()
+        for column in islands:
+            gap[max(column - 1, 0):column + 2] = BLANK
+            island[column - 1] = BLANK
+            near.update(range(column - 3, column + 3))
+            if column + 1 < COLUMNS:
+                island[column + 1] = BLANK
+                if rng.random() < 0.5:
+                    join[column + 1] = BLANK
+
+        # pair array tiles across the island and join rows, whose labels no join may rewrite
+        for column in range(1, COLUMNS):
+            if column not in near and rng.random() < 0.35:
+                island[column] = ARRAY
+                join[column] = ARRAY
+        rows += [gap, island, join]
+
+    # read every entry of the last join row from a final logic row
+    rows.append(np.full(COLUMNS, LOGIC))
+    return np.array(rows)
+
+
+def case_label_rewrites():
+    rng = np.random.default_rng(115)
+    stream = Stream("label_rewrites", "U-shaped logic regions that enclose islands in the row above: each join's "
+                    "loser sits west in the current row and east in the north row, where later tiles of the row "
+                    "read it; losers from the bottom and from the top of the free list")
+    settings = dict(PERIOD_MATCH=6000, PERIOD_RISE=3000, CONTRAST_MIN=40, EDGE_MIN=40)
+    maps = [rewrite_rows(rng, 5, False), rewrite_rows(rng, 5, True)]
+    stream.commit(0, FRAME_LINES=maps[0].shape[0] * TILE, **settings)
+    stream.idle(2 * LINE)
+    first = stream.frame(paint(maps[0], rng))
+    stream.commit(first + 40 * LINE, FRAME_LINES=maps[1].shape[0] * TILE, **settings)
+    stream.frame(paint(maps[1], rng))
+    return stream
+
+
+def case_quick_frames():
+    rng = np.random.default_rng(116)
+    stream = Stream("quick_frames", "a frame of 32 lines, then four frames of one beat each: three frame ends "
+                    "within one end delay wait their turn, and the last frame stays open")
+    stream.commit(0, FRAME_LINES=32, PERIOD_MATCH=6000, PERIOD_RISE=3000)
+    stream.idle(2 * LINE)
+    stream.frame(wafer(32, rng))
+    stream.idle(2 * LINE)
+    for _ in range(4):
+        stream.frame(wafer(1, rng)[:, :4])
+    return stream
+
+
 CASES = [case_power_up, case_array_pitches, case_extremes, case_stripes, case_period,
          case_merges, case_back_to_back, case_bottom_edge, case_fifo_full, case_partial_frame, case_commit_straddle,
-         case_frame_edges, case_resets, case_workload]
+         case_frame_edges, case_resets, case_workload, case_label_rewrites, case_quick_frames]
 
 
 def main():
