@@ -50,10 +50,11 @@ define check_layout_db
 	  status=$$?; grep -E '^(CHECK|\[ERROR)' $(3); exit $$status
 endef
 
-# Prove a netlist equal to the RTL: $(1) netlist, $(2) work folder (no link in its path), $(3) synthesis hints
+# Prove a netlist equal to the RTL: $(1) netlist, $(2) work folder (no link in its path), $(3) synthesis hints,
+# $(4) the exit status that passes (0, or 1 for the self-test), $(5) more options of drop_ports.py
 define prove_equal
 	rm -rf $(2) && mkdir -p $(2)/in
-	python3 tools/drop_ports.py $(1) $(2)/in/netlist.v $(SCAN_OUTPUTS)
+	python3 tools/drop_ports.py $(1) $(2)/in/netlist.v $(SCAN_OUTPUTS) $(5)
 	$(SYNTHESIS_EXE) ref --top $(DESIGN) $(foreach l,$(STDCELL_LIB_SLOW) $(SRAM_LIBS_SLOW),--lib $(l)) \
 	  $(foreach p,$(SCAN_OUTPUTS),--remove-port $(p)) --findings $(2)/in/findings.txt \
 	  -o $(2)/in/reference.v $(abspath $(RTL_FILES)) > $(2)/ref.log 2>&1 || (tail -20 $(2)/ref.log; exit 1)
@@ -61,7 +62,7 @@ define prove_equal
 	sed -e 's|@TOP@|$(DESIGN)|g' -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach l,$(STDCELL_LIB_SLOW) $(SRAM_LIBS_SLOW),'$(l)'))|" \
 	  -e 's|@THREADS@|$(TOOL_THREADS)|' tools/eqcheck.yml.in > $(2)/job.yml
 	cd $(2) && $(EQUIVALENCE_EXE) --config job.yml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; \
-	  echo "equivalence exit $$status"; exit $$status
+	  echo "equivalence exit $$status, $(4) passes"; test $$status -eq $(4)
 endef
 
 space := $(subst ,, )
