@@ -50,7 +50,7 @@ FLOW_SETTINGS = $(NUM_CORES) $(FLOW_VARIANT) $(CORE_WIDTH) $(CORE_HEIGHT) $(CHAN
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan global-place place ci-flow equivalence early bench test check-layout check-layout-selftest FORCE
+.PHONY: model-test all synth floorplan global-place place ci-flow equivalence early bench test check-layout check-layout-selftest FORCE
 
 all: place
 
@@ -118,13 +118,19 @@ ci-flow: $(GLOBAL_PLACE_DEF)
 
 # Equivalence of the last netlist of the flow with the RTL
 equivalence: $(EQUIVALENCE_NETLIST) $(SYNTH_NETLIST)
-	$(call prove_equal,$(EQUIVALENCE_NETLIST),$(realpath $(BUILD))/equivalence,$(SYNTH_DIR)/hints)
+	$(call prove_equal,$(EQUIVALENCE_NETLIST),$(realpath $(BUILD))/equivalence,$(SYNTH_DIR)/hints,0)
+
+# Check that a copy of the netlist with one gate changed is found unequal
+.PHONY: equivalence-selftest
+
+equivalence-selftest: $(EQUIVALENCE_NETLIST) $(SYNTH_NETLIST)
+	$(call prove_equal,$(EQUIVALENCE_NETLIST),$(realpath $(BUILD))/equivalence_selftest,$(SYNTH_DIR)/hints,1,--change-gate)
 
 # Sign-off
 early: $(EARLY_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) -j $(NUM_CORES)
 
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff_bench -j $(NUM_CORES)
@@ -139,7 +145,11 @@ check-layout-selftest:
 	python3 scripts/check_layout.py --self-test
 
 # What continuous integration runs
-test: bench ci-flow equivalence early check-layout-selftest check-layout
+# Reference model's own tests
+model-test:
+	python3 -m pytest -q model/test_model.py
+
+test: model-test bench ci-flow equivalence early check-layout-selftest check-layout
 
 # Clock tree, routing, ECO and finishing
 # These stages follow placement in the same flow folder. Each keeps its
@@ -154,6 +164,7 @@ ROUTE_CUTS := $(BUILD)/route_cuts.txt
 CTS_SCRIPTS := flow/cts.tcl $(FUNC_SDC)
 ROUTE_SCRIPTS := flow/global_route.tcl
 ECO_SCRIPT := flow/eco.tcl
+FLOORPLAN_SCRIPTS += flow/well_keepout.tcl
 
 .PHONY: cts grt route eco gds final signoff
 
@@ -203,13 +214,17 @@ gds: $(FINAL_GDS)
 final: $(FINAL_DEF) $(FINAL_GDS)
 
 # Whole sign-off, then the project's own checks on the final layout
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
+# figures.
 ifeq ($(filter mk/checks.mk,$(MAKEFILE_LIST)),)
 include mk/checks.mk
 endif
 
 signoff: $(FINAL_DEF) $(FINAL_GDS)
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
-	$(MAKE) --no-print-directory checks
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
 	python3 scripts/check_layout.py --def $(FINAL_DEF) --utilization 52 --tolerance 2 \
 	  $(if $(strip $(CHANNEL_C_WIDTH)),--channel-c $(CHANNEL_C_WIDTH)) \
-	  --setting MIN_ROUTING_LAYER=Metal2 --setting MAX_ROUTING_LAYER=Metal5
+	  --setting MIN_ROUTING_LAYER=Metal2 --setting MAX_ROUTING_LAYER=Metal5 || status=1; \
+	exit $$status
