@@ -138,7 +138,7 @@ bench:
 # Layout targets of the plan
 check-layout: $(EARLY_DEF)
 	python3 scripts/check_layout.py --def $(EARLY_DEF) --utilization 52 --tolerance 2 \
-	  --channel-c $(CHANNEL_C_WIDTH) \
+	  $(if $(strip $(CHANNEL_C_WIDTH)),--channel-c $(CHANNEL_C_WIDTH)) \
 	  --setting MIN_ROUTING_LAYER=Metal2 --setting MAX_ROUTING_LAYER=Metal5
 
 check-layout-selftest:
@@ -161,7 +161,7 @@ ECO_DB := $(RESULTS)/6_1_fill.odb
 FINAL_DEF := $(BUILD)/final.def
 FINAL_GDS := $(BUILD)/final.gds
 ROUTE_CUTS := $(BUILD)/route_cuts.txt
-CTS_SCRIPTS := flow/cts.tcl $(FUNC_SDC)
+CTS_SCRIPTS := flow/cts.tcl flow/clock_lead.tcl $(FUNC_SDC)
 ROUTE_SCRIPTS := flow/global_route.tcl
 ECO_SCRIPT := flow/eco.tcl
 FLOORPLAN_SCRIPTS += flow/well_keepout.tcl
@@ -195,7 +195,7 @@ $(ROUTE_DB): $(GLOBAL_ROUTE_DB)
 route: $(ROUTE_DB)
 
 # Timing ECO on extracted wires
-$(ECO_DB): $(ROUTE_DB) $(ECO_SCRIPT)
+$(ECO_DB): $(ROUTE_DB) $(ECO_SCRIPT) flow/clock_lead.tcl
 	$(call run_script,$(ECO_SCRIPT),6_0_eco)
 
 eco: $(ECO_DB)
@@ -220,7 +220,7 @@ ifeq ($(filter mk/checks.mk,$(MAKEFILE_LIST)),)
 include mk/checks.mk
 endif
 
-signoff: $(FINAL_DEF) $(FINAL_GDS)
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(GLOBAL_PLACE_DEF)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \

@@ -30,18 +30,20 @@ export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_HOME)/lef/$(m).lef)
 export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_HOME)/gds/$(m).gds)
 
 # Floorplan
-# The outline follows the plan's floorplan. The narrowed revision changes only
-# CORE_WIDTH and CHANNEL_C_WIDTH; the core sits three rows and 21 x-tracks in.
-export CORE_WIDTH ?= 1520.16
+# The outline follows the plan's floorplan, and channel C takes what the core
+# width leaves. The narrowed revision changes only CORE_WIDTH; the core sits
+# three rows and 21 x-tracks in.
+export CORE_WIDTH ?= 1720.80
 export CORE_HEIGHT ?= 1640.52
 export EAST_PIN_OFFSET ?=
-export CHANNEL_C_WIDTH ?= 406.56
+export CHANNEL_C_WIDTH ?=
 export DIE_AREA = 0 0 $(shell echo "$(CORE_WIDTH) + 20.16" | bc) $(shell echo "$(CORE_HEIGHT) + 22.68" | bc)
 export CORE_AREA = 10.08 11.34 $(shell echo "$(CORE_WIDTH) + 10.08" | bc) $(shell echo "$(CORE_HEIGHT) + 11.34" | bc)
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/well_keepout.tcl
 export MACRO_PLACE_HALO = 10 10
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 

@@ -16,6 +16,10 @@ set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 puts [format "eco: routed setup slack %.3f ns, hold slack %.3f ns" $setup_slack $hold_slack]
 
+# Report the SRAM clock lead on the routed wires
+source [file join [file dirname [info script]] clock_lead.tcl]
+report_sram_lead [ord::get_db_block] $::env(REPORTS_DIR)/6_sram_clock_lead.txt
+
 set margin $::env(ECO_HOLD_MARGIN)
 set needed [expr {$setup_slack < 0 || $hold_slack < $margin}]
 if {!$needed} {

@@ -518,6 +518,10 @@ def check_scan(check, design, cells):
     for index in range(CHAIN_COUNT):
         out_name = next((p for p in design["pins"] if normal(p) == f"scan_out[{index}]"), None)
         source = driver.get(pin_net.get(("PIN", out_name)))
+
+        # Step back over the port buffer
+        while source is not None and source[0] != "PIN" and re.search(r"_buf_", components[source[0]]["master"]):
+            source = driver.get(pin_net.get((source[0], pass_through(design, cells, source[0]))))
         if source is None or source[0] == "PIN" or not re.match(r"sg13g2_and2_", components[source[0]]["master"]) \
                 or "scan_mode" not in [trace_back(pin_net.get((source[0], pin)), design, cells, pin_net, driver) for pin in ("A", "B")]:
             ungated.append(f"scan_out[{index}]")

@@ -33,6 +33,7 @@ SCAN_FLOP = re.compile(r"^sg13g2_sdf\w+$")
 FLOP = re.compile(r"^sg13g2_s?df\w+$")
 BUFFER = re.compile(r"^sg13g2_(buf_\d+|dlygate\w+)$")
 INVERTER = re.compile(r"^sg13g2_inv_\d+$")
+AND_GATE = re.compile(r"^sg13g2_and2_\d+$")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_\d+$")
 
 
@@ -165,7 +166,7 @@ class Netlist:
 # Chain tracing
 
 def next_on_chain(netlist, net):
-    """Scan flops and scan outputs that a net reaches through buffers and inverters."""
+    """Scan flops and scan outputs that a net reaches through buffers, inverters and scan_mode gates."""
     found = []
     frontier = [(net, False)]
     visited = set()
@@ -184,7 +185,25 @@ def next_on_chain(netlist, net):
                 frontier.append((netlist.pin(name, "X"), inverted))
             elif INVERTER.match(cell) and pin == "A" and netlist.pin(name, "Y"):
                 frontier.append((netlist.pin(name, "Y"), not inverted))
+            elif AND_GATE.match(cell) and pin in ("A", "B") and netlist.pin(name, "X"):
+                other = netlist.pin(name, "B" if pin == "A" else "A")
+                if input_behind_buffers(netlist, other) == "scan_mode":
+                    frontier.append((netlist.pin(name, "X"), inverted))
     return found
+
+
+def input_behind_buffers(netlist, net):
+    """Input port that drives a net, through buffers only, or None."""
+    for _ in range(64):
+        if net is None:
+            return None
+        if net in netlist.inputs:
+            return netlist.inputs[net]
+        driver = netlist.driver.get(net)
+        if driver is None or not BUFFER.match(netlist.cell(driver[0])):
+            return None
+        net = netlist.pin(driver[0], "A")
+    return None
 
 
 def trace_chain(netlist, chain):

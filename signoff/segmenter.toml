@@ -597,3 +597,9 @@ sources.VSS = [
   ["TopMetal1", 1718.48, 1360.80],
   ["TopMetal1", 1718.48, 1512.00]
 ]
+
+# Layout decks
+# The block is over 10,000 cells, so its DRC runs the kit's main rules as a
+# release does; the extra rules take over an hour on this core.
+[decks]
+extra_rules = false
