@@ -30,7 +30,7 @@ GLOBAL_PLACE_DB := $(RESULTS)/3_3_place_gp.odb
 PLACE_DB := $(RESULTS)/3_6_place_repair_timing.odb
 GLOBAL_PLACE_DEF := $(BUILD)/global_place.def
 PLACE_DEF := $(BUILD)/placed.def
-EARLY_DEF ?= $(GLOBAL_PLACE_DEF)
+EARLY_DEF ?= $(PLACE_DEF)
 EQUIVALENCE_NETLIST ?= $(GLOBAL_PLACE_DEF:.def=.v)
 
 # Stage inputs
@@ -136,19 +136,22 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff_bench -j $(NUM_CORES)
 
 # Layout targets of the plan
+# The placed design is checked with 3 points of tolerance on utilization,
+# because the clock tree and hold repair still add about 2 points; the final
+# layout is held to 2 points in the signoff target.
 check-layout: $(EARLY_DEF)
-	python3 scripts/check_layout.py --def $(EARLY_DEF) --utilization 52 --tolerance 2 \
+	python3 scripts/check_layout.py --def $(EARLY_DEF) --utilization 52 --tolerance 3 \
 	  $(if $(strip $(CHANNEL_C_WIDTH)),--channel-c $(CHANNEL_C_WIDTH)) \
 	  --setting MIN_ROUTING_LAYER=Metal2 --setting MAX_ROUTING_LAYER=Metal5
 
 check-layout-selftest:
 	python3 scripts/check_layout.py --self-test
 
-# What continuous integration runs
 # Reference model's own tests
 model-test:
 	python3 -m pytest -q model/test_model.py
 
+# What continuous integration runs
 test: model-test bench ci-flow equivalence early check-layout-selftest check-layout
 
 # Clock tree, routing, ECO and finishing

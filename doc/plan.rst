@@ -366,6 +366,17 @@ as parameters (``CORE_WIDTH``, ``CORE_HEIGHT``), and channel C takes whatever
 the width leaves. The narrowed revision removes 7% of the free area from the
 east, which channel C absorbs, and keeps every west and south pin where it is.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The routed design of the frozen RTL holds 0.872 mm2 of standard cells (fill
+and macros aside). At 52% that needs 0.872 / 0.52 = 1.677 mm2 of free core,
+so the core is 1.677 + 1.146 = 2.823 mm2. At the core height of 1,640.52 um
+(two macro lengths and the 71.56 um corridor) the core is 1,720.80 um wide,
+on the 0.48 um site grid. With the core three rows and 21 tracks inside the
+die, the die is 1,740.96 x 1,663.20 um (2.896 mm2). Channel C is then
+607.20 um wide.
+
 Clocks and timing budgets
 -------------------------
 
@@ -379,7 +390,10 @@ and address inputs need about 1.0 ns of hold. The SRAM clock pins are
 therefore clocked about 0.8 ns ahead of the registers around them. The inputs
 then meet hold at both corners and keep more than 3.5 ns of setup margin, and
 the read path keeps about 2 ns for the wire and the capturing register after
-derate and uncertainty. Every SRAM output goes straight into a register placed
+derate and uncertainty. A lead from 0.6 to 1.5 ns serves: below 0.6 ns the
+inputs lose hold at the slow corner, and above 1.5 ns the inputs keep less
+than 2.8 ns of setup margin. The project's clock check holds every SRAM clock
+pin of the routed design to that range at the slow corner. Every SRAM output goes straight into a register placed
 at its pins.
 
 Any other stage has about 6.0 ns for logic and wire after clock-to-output,

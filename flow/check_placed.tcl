@@ -97,7 +97,13 @@ foreach net {VDD VSS} {
   if {![llength [$supply getBTerms]]} {
     fail "supply net $net has no block pin"
   }
-  if {[catch {check_power_grid -net $net} message]} {
+  # Before legalization the cells sit off their rows, so only the grid and the
+  # fixed instances are traced.
+  set grid_options {}
+  if {![info exists ::env(CHECK_LEGAL)] || !$::env(CHECK_LEGAL)} {
+    set grid_options -floorplanning
+  }
+  if {[catch {check_power_grid -net $net {*}$grid_options} message]} {
     fail "power grid of $net: $message"
   }
 }

@@ -94,7 +94,6 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 estimate_parasitics -placement
-report_sram_lead $block $::env(REPORTS_DIR)/4_sram_clock_lead.txt
 
 # Repair setup and hold against the built tree
 repair_timing_helper

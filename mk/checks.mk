@@ -32,6 +32,27 @@ scan-shift-selftest: $(SCAN_PREREQUISITE)
 	python3 scripts/scan_shift_check.py --selftest --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS)
 
 # Both checks and their self-tests
-checks: xcheck scan-shift
+checks: xcheck scan-shift clock-check
 
-checks-selftest: xcheck-selftest scan-shift-selftest
+checks-selftest: xcheck-selftest scan-shift-selftest clock-check-selftest
+
+# Clock insertion, skew, SRAM clock lead and SRAM hold on the routed design
+CLOCK_DEF ?= $(or $(FINAL_DEF),build/segmenter/final.def)
+CLOCK_PARASITICS ?= build/signoff/segmenter/parasitics
+CLOCK_BAD_DEF ?= $(or $(PLACE_DEF),build/segmenter/placed.def)
+
+.PHONY: clock-check clock-check-selftest
+
+clock-check:
+	CLOCK_CORNER=slow CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_PARASITICS)/slow_1p08V_125C.spef \
+	  openroad -no_init -exit scripts/clock_check.tcl 2>&1 | grep '^clock_check' > build/clock_check_slow.txt; \
+	  status=$$?; cat build/clock_check_slow.txt; grep -q '^clock_check: PASS' build/clock_check_slow.txt
+	CLOCK_CORNER=fast CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_PARASITICS)/fast_1p32V_m40C.spef \
+	  openroad -no_init -exit scripts/clock_check.tcl 2>&1 | grep '^clock_check' > build/clock_check_fast.txt; \
+	  cat build/clock_check_fast.txt; grep -q '^clock_check: PASS' build/clock_check_fast.txt
+
+# The placed design has no clock tree, so no SRAM clock leads: the check must fail there
+clock-check-selftest:
+	CLOCK_CORNER=slow CLOCK_DEF=$(CLOCK_BAD_DEF) CLOCK_SPEF=none \
+	  openroad -no_init -exit scripts/clock_check.tcl 2>&1 | grep '^clock_check' > build/clock_check_bad.txt; \
+	  cat build/clock_check_bad.txt; grep -q 'lead .* FAIL (outside' build/clock_check_bad.txt

@@ -38,3 +38,7 @@ chain trace stopped at each chain's ``scan_out`` gate (an AND with
 ``scan_mode``), which it did not know, and so failed. The trace now passes
 through an AND gate whose other input is ``scan_mode``, and the check passes on
 the same netlist; its self-test still fails on the swapped chains.
+
+A second ``make signoff`` from the committed defaults (no outline given on the
+command line, no ``--record``) rebuilt the layout to the same routed slack and
+passed every check, ``record`` included, and the project's three checks.
