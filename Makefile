@@ -50,7 +50,7 @@ FLOW_SETTINGS = $(NUM_CORES) $(FLOW_VARIANT) $(CORE_WIDTH) $(CORE_HEIGHT) $(CHAN
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: model-test all synth floorplan global-place place ci-flow equivalence early bench test check-layout check-layout-selftest FORCE
+.PHONY: picture model-test all synth floorplan global-place place ci-flow equivalence early bench test check-layout check-layout-selftest FORCE
 
 all: place
 
@@ -231,3 +231,8 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) $(GLOBAL_PLACE_DEF)
 	  $(if $(strip $(CHANNEL_C_WIDTH)),--channel-c $(CHANNEL_C_WIDTH)) \
 	  --setting MIN_ROUTING_LAYER=Metal2 --setting MAX_ROUTING_LAYER=Metal5 || status=1; \
 	exit $$status
+
+# Layout picture of the final database, committed as runs/layout.png
+picture: $(FINAL_DEF)
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=runs/layout.png PICTURE_SCALE=4.0 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit scripts/layout_picture.tcl

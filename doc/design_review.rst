@@ -78,22 +78,22 @@ bench run (``tb/README.rst``) or layout run (``runs/``) that covers the case.
      - The corridor was asked to carry 390 bits, 1.9 times its supply.
      - high
      - Partial-sum and lag-1 buses cross the columns on Metal5.
-     - global-route congestion in ``runs/``
+     - column crossings in ``runs/first_route.rst``
    * - R11
      - Metal5 straps could not cross the SRAMs' Metal4 supply strips.
      - high
      - Macro-grid Metal5 straps laid on chosen supply strips.
-     - power-grid check of the placed run; sign-off grid and ir
+     - sign-off grid and ir, ``runs/sram_pins.rst``
    * - R12
      - SRAM input hold failed at the slow corner by 0.46 ns on 888 pins.
      - medium
      - SRAM clock pins about 0.8 ns ahead of the registers around them.
-     - hold on SRAM pins at both corners after the clock tree, in ``runs/``
+     - clock check and sign-off hold, ``runs/sram_pins.rst``
    * - R13
      - A register at each channel crossing added 1,340 flops.
      - medium
      - Buses are registered only at source and destination.
-     - unit cell and flop counts at first synthesis, in ``runs/``
+     - unit counts in ``runs/synth_lags.rst``
    * - SR1
      - Least mean difference picks a false period: vertical stripes of
        period 8 and a single vertical edge gave the same period and contrast.
