@@ -50,7 +50,7 @@ FLOW_SETTINGS = $(NUM_CORES) $(FLOW_VARIANT) $(CORE_WIDTH) $(CORE_HEIGHT) $(CHAN
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: picture model-test all synth floorplan global-place place ci-flow equivalence early bench test check-layout check-layout-selftest FORCE
+.PHONY: views picture model-test all synth floorplan global-place place ci-flow equivalence early bench test check-layout check-layout-selftest FORCE
 
 all: place
 
@@ -236,3 +236,22 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) $(GLOBAL_PLACE_DEF)
 picture: $(FINAL_DEF)
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=runs/layout.png PICTURE_SCALE=4.0 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/layout_picture.tcl
+
+# Hand-off views: GDS, DEF, LEF, Liberty per corner, netlist, SPEF and SDC
+# The timing models and SPEF come from sign-off's extraction, so run them after
+# the signoff target.
+VIEWS := $(BUILD)/views
+SIGNOFF_PARASITICS := build/signoff/$(DESIGN)/parasitics
+
+views: $(FINAL_DEF) $(FINAL_GDS)
+	mkdir -p $(VIEWS)
+	VIEW_CORNER=slow VIEW_CELL_CORNER=slow_1p08V_125C VIEW_SRAM_CORNER=slow_1p08V_125C VIEW_DEF=$(FINAL_DEF) \
+	  VIEW_SPEF=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef VIEW_DIR=$(VIEWS) \
+	  openroad -no_init -exit flow/views.tcl > $(VIEWS)/slow.log 2>&1 || (tail -5 $(VIEWS)/slow.log; exit 1)
+	VIEW_CORNER=fast VIEW_CELL_CORNER=fast_1p32V_m40C VIEW_SRAM_CORNER=fast_1p32V_m55C VIEW_DEF=$(FINAL_DEF) \
+	  VIEW_SPEF=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef VIEW_DIR=$(VIEWS) \
+	  openroad -no_init -exit flow/views.tcl > $(VIEWS)/fast.log 2>&1 || (tail -5 $(VIEWS)/fast.log; exit 1)
+	cp $(FINAL_DEF) $(FINAL_GDS) $(RESULTS)/6_final.v $(VIEWS)/
+	cp $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef $(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef $(VIEWS)/
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS)/
+	ls $(VIEWS)
