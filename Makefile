@@ -16,6 +16,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 # Sources and constraints
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
 SRAM_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 SCAN_OUTPUTS := scan_out
 UNIT_MODULES ?= pixel_input line_buffer_site horizontal_lags texture_energy accumulator classifier \
