@@ -18,20 +18,20 @@ LAGS    cells   flops       worst slack (ns)
 it. Per unit at ``LAGS`` = 16, after the pipelining below, with the
 architecture's size guide:
 
-===================  ======  ======  =======
-unit                 cells   flops   guide
-===================  ======  ======  =======
-pixel input          779     209     1,000
-line-buffer sites    8 x 707 8 x 113 8 x 700
-horizontal lags      4,313   428     6,000
-texture energy       4,073   523     2,500
-accumulator          5,587   1,052   3,500
-classifier           2,898   578     3,500
-region labeler       11,581  1,698   7,500
-record output        2,352   1,103   2,000
-APB registers        1,007   569     2,000
-core settings        818     618     --
-===================  ======  ======  =======
+===================  ========  ========  ========
+unit                 cells     flops     guide
+===================  ========  ========  ========
+pixel input          779       209       1,000
+line-buffer sites    8 x 707   8 x 113   8 x 700
+horizontal lags      4,313     428       6,000
+texture energy       4,073     523       2,500
+accumulator          5,587     1,052     3,500
+classifier           2,898     578       3,500
+region labeler       11,581    1,698     7,500
+record output        2,352     1,103     2,000
+APB registers        1,007     569       2,000
+core settings        818       618       --
+===================  ========  ========  ========
 
 No register was added at a channel crossing (design review R13): the lag-1
 buses are registered only on arrival at the texture unit.
