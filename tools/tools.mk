@@ -8,6 +8,9 @@ LAYOUT_EXE ?= /usr/local/bin/laypnr
 EQUIVALENCE_EXE ?= eqcheck
 TOOL_THREADS ?= 4
 
+# Hold repair of the ECO stage pads only the endpoints under its margin
+export ECO_HOLD_ARGS := -hold_missed_only
+
 # Synthesis inputs
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 STDCELL_LIB_SLOW := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
