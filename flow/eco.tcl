@@ -45,7 +45,13 @@ if {$needed} {
     repair_timing -setup -repair_tns 100
   }
   if {$hold_slack < $margin} {
-    repair_timing -hold -hold_margin $margin
+
+    # Pad only the endpoints under the margin
+    # ECO_HOLD_ARGS holds the router's option for that: its hold repair
+    # otherwise also pads the many endpoints that meet the margin narrowly
+    # (runs/eco_trial.rst).
+    set hold_args [expr {[info exists ::env(ECO_HOLD_ARGS)] ? $::env(ECO_HOLD_ARGS) : {}}]
+    repair_timing -hold -hold_margin $margin {*}$hold_args
   }
 
   # Legalize the new and resized cells alone
