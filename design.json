@@ -50,7 +50,7 @@
     ],
     "inc": [],
     "data": [
-      "tb/vectors"
+      "tests/cases/vectors"
     ],
     "seconds": 40,
     "plusargs": [

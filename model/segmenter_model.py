@@ -546,7 +546,7 @@ def main():
     import argparse
 
     parser = argparse.ArgumentParser(description="Run a vector case through the model and compare")
-    parser.add_argument("case", help="path without extension, for example tb/vectors/workload")
+    parser.add_argument("case", help="path without extension, for example tests/cases/vectors/workload")
     arguments = parser.parse_args()
 
     # read the case

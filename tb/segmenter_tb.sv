@@ -53,7 +53,7 @@ module segmenter_tb;
   bit     trace = 1'b0;
   bit     settings_ready = 1'b0;
   int     failures = 0;
-  string  vector_folder = "tb/vectors";
+  string  vector_folder = "tests/cases/vectors";
 
   // Ports
   logic        clk = 1'b0;

@@ -679,9 +679,9 @@ CASES = [case_power_up, case_array_pitches, case_extremes, case_stripes, case_pe
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write tb/vectors through the reference model")
+    parser = argparse.ArgumentParser(description="Write tests/cases/vectors through the reference model")
     parser.add_argument("names", nargs="*", help="cases to write (default all)")
-    parser.add_argument("--out", default=os.path.join(ROOT, "tb", "vectors"))
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases", "vectors"))
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
     total = 0
