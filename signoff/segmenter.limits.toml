@@ -70,3 +70,8 @@ min = 4.0
 [[goal]]
 figure = "bench_decision_cycles"
 max = 8
+
+# Outline at RTL freeze: 52% utilization of the free core
+[[goal]]
+figure = "die_area_um2"
+max = 2896000                  # die 1,740.96 x 1,663.20 um
