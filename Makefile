@@ -1,17 +1,61 @@
 # Segmenter build
 #
-# Each stage keeps its database under build/segmenter and runs again only when
-# the content of its inputs changes: every stage has a stamp that lists the
-# hashes of its inputs and is rewritten only when they differ.
+# Each stage keeps its database under the revision's build folder and runs
+# again only when the content of its inputs changes: every stage has a stamp
+# that lists the hashes of its inputs and is rewritten only when they differ.
+#
+# REVISION selects the outline. The base (build/segmenter) is synthesized and
+# laid out at 52% utilization. The narrowed revision (build/segmenter_narrow)
+# gives up a strip along the east edge: it reads the base's synthesized
+# netlist unchanged, stitches the scan chains in the base's order, and redoes
+# floorplan, grid, placement, clock tree and routing at 56%.
 
 DESIGN := segmenter
 NUM_CORES ?= 4
-FLOW_VARIANT ?= base
-BUILD := build/$(DESIGN)
+REVISION ?= base
+BASE_BUILD := build/$(DESIGN)
+FLOW_CONFIG := flow/config.mk
+
+# Outline and placement settings of each revision
+# flow/config.mk holds the base's values. Each revision sets its own here, so
+# that neither inherits the other's through the environment when one build
+# calls the other; the command line may still change them.
+flow_default = $(shell sed -n 's/^export $(1) ?= *//p' $(FLOW_CONFIG))
+CORE_HEIGHT := $(call flow_default,CORE_HEIGHT)
+CHANNEL_C_WIDTH := $(call flow_default,CHANNEL_C_WIDTH)
+EAST_PIN_OFFSET := $(call flow_default,EAST_PIN_OFFSET)
+ifeq ($(REVISION),base)
+REVISION_NAME := $(DESIGN)
+UTILIZATION_TARGET := 52
+CORE_WIDTH := $(call flow_default,CORE_WIDTH)
+PLACE_DENSITY := $(call flow_default,PLACE_DENSITY)
+CHANNEL_C_EXPECTED := 607.20
+SCAN_CHAIN_ORDER :=
+REFERENCE_DEF :=
+EARLY_REFERENCE_DEF :=
+else ifeq ($(REVISION),narrow)
+REVISION_NAME := $(DESIGN)_narrow
+UTILIZATION_TARGET := 56
+CORE_WIDTH := 1648.80
+PLACE_DENSITY := $(call flow_default,PLACE_DENSITY)
+CHANNEL_C_EXPECTED := 535.20
+SCAN_CHAIN_ORDER := $(BASE_BUILD)/flow/reports/ihp-sg13g2/$(DESIGN)/base/scan_chains.txt
+REFERENCE_DEF := $(BASE_BUILD)/final.def
+EARLY_REFERENCE_DEF := $(BASE_BUILD)/global_place.def
+# The four-state reset check runs on the revision's own routed netlist
+XCHECK_NETLIST = $(RESULTS)/6_final.v
+XCHECK_PREREQUISITE = $(FINAL_DEF)
+else
+$(error REVISION is base or narrow, not '$(REVISION)')
+endif
+FLOW_VARIANT := $(REVISION)
+BUILD := build/$(REVISION_NAME)
 STAMPS := $(BUILD)/stamps
 FLOW_WORK := $(BUILD)/flow
 RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/$(FLOW_VARIANT)
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/$(DESIGN)/$(FLOW_VARIANT)
+SIGNOFF_NAME := $(REVISION_NAME)
+SIGNOFF_CONFIG := signoff/$(REVISION_NAME).toml
 
 # Sources and constraints
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -23,9 +67,10 @@ UNIT_MODULES ?= pixel_input line_buffer_site horizontal_lags texture_energy accu
   region_labeler record_output apb_registers core_settings
 
 # Results of each stage
-SYNTH_DIR := $(BUILD)/synth
+# Every revision reads the base's synthesized netlist.
+SYNTH_DIR := $(BASE_BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
-UNIT_REPORT := $(BUILD)/synth_units.txt
+UNIT_REPORT := $(BASE_BUILD)/synth_units.txt
 FLOORPLAN_DB := $(RESULTS)/2_floorplan.odb
 GLOBAL_PLACE_DB := $(RESULTS)/3_3_place_gp.odb
 PLACE_DB := $(RESULTS)/3_6_place_repair_timing.odb
@@ -35,18 +80,14 @@ EARLY_DEF ?= $(PLACE_DEF)
 EQUIVALENCE_NETLIST ?= $(GLOBAL_PLACE_DEF:.def=.v)
 
 # Stage inputs
-FLOW_CONFIG := flow/config.mk
 FLOORPLAN_SCRIPTS := flow/tracks.tcl flow/scan_replace.tcl flow/pins.tcl flow/floorplan.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/scan_stitch.tcl
 CHECK_SCRIPT := flow/check_placed.tcl
 
-# Outline parameters: flow/config.mk holds the defaults, the command line may change them
-flow_default = $(shell sed -n 's/^export $(1) ?= *//p' $(FLOW_CONFIG))
-CORE_WIDTH ?= $(call flow_default,CORE_WIDTH)
-CORE_HEIGHT ?= $(call flow_default,CORE_HEIGHT)
-CHANNEL_C_WIDTH ?= $(call flow_default,CHANNEL_C_WIDTH)
-EAST_PIN_OFFSET ?= $(call flow_default,EAST_PIN_OFFSET)
-FLOW_SETTINGS = $(NUM_CORES) $(FLOW_VARIANT) $(CORE_WIDTH) $(CORE_HEIGHT) $(CHANNEL_C_WIDTH) $(EAST_PIN_OFFSET)
+# The flow reads the outline and placement settings from the environment
+export CORE_WIDTH CORE_HEIGHT CHANNEL_C_WIDTH EAST_PIN_OFFSET PLACE_DENSITY
+export SCAN_CHAIN_ORDER := $(if $(SCAN_CHAIN_ORDER),$(abspath $(SCAN_CHAIN_ORDER)))
+FLOW_SETTINGS = $(NUM_CORES) $(FLOW_VARIANT) $(CORE_WIDTH) $(CORE_HEIGHT) $(CHANNEL_C_WIDTH) $(EAST_PIN_OFFSET) $(PLACE_DENSITY)
 
 include tools/tools.mk
 
@@ -63,7 +104,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(1): inputs changed"; fi
 endef
 
-# Synthesis
+# Synthesis, in the base's build folder only
+ifeq ($(REVISION),base)
 $(STAMPS)/synth: FORCE
 	$(call stamp,synth,design.json $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk tools/unit_report.py,$(UNIT_MODULES))
 
@@ -72,6 +114,18 @@ $(SYNTH_NETLIST): $(STAMPS)/synth
 	$(call synthesize,$(BUILD)/synth_units,$(UNIT_MODULES))
 	python3 tools/unit_report.py $(BUILD)/synth_units/units.v $(BUILD)/synth_units/unit_usage.txt \
 	  $(SYNTH_DIR)/cell_usage.txt $(UNIT_REPORT)
+else
+
+# A later revision takes the base's netlist and chain order, built in the base's folder
+$(SYNTH_NETLIST): FORCE
+	$(MAKE) --no-print-directory REVISION=base synth
+
+$(SCAN_CHAIN_ORDER): FORCE
+	$(MAKE) --no-print-directory REVISION=base global-place
+
+$(REFERENCE_DEF) $(EARLY_REFERENCE_DEF): FORCE
+	$(MAKE) --no-print-directory REVISION=base $@
+endif
 
 synth: $(SYNTH_NETLIST)
 
@@ -88,8 +142,8 @@ $(FLOORPLAN_DB): $(STAMPS)/floorplan
 floorplan: $(FLOORPLAN_DB)
 
 # Global placement with the scan chains stitched
-$(STAMPS)/global-place: FORCE | $(FLOORPLAN_DB)
-	$(call stamp,global-place,$(STAMPS)/floorplan $(PLACE_SCRIPTS),)
+$(STAMPS)/global-place: FORCE | $(FLOORPLAN_DB) $(SCAN_CHAIN_ORDER)
+	$(call stamp,global-place,$(STAMPS)/floorplan $(PLACE_SCRIPTS) $(SCAN_CHAIN_ORDER),$(PLACE_DENSITY))
 
 $(GLOBAL_PLACE_DB): $(STAMPS)/global-place
 	$(call run_flow,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
@@ -137,23 +191,55 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff_bench -j $(NUM_CORES)
 
 # Layout targets of the plan
+# Layout check of a DEF: $(1) DEF, $(2) tolerance on utilization in points,
+# $(3) the base's DEF whose west and south pins and east order the revision keeps
+layout_check = python3 scripts/check_layout.py --def $(1) --utilization $(UTILIZATION_TARGET) --tolerance $(2) \
+  --channel-c $(or $(strip $(CHANNEL_C_WIDTH)),$(CHANNEL_C_EXPECTED)) $(if $(3),--reference-def $(3)) \
+  --setting MIN_ROUTING_LAYER=Metal2 --setting MAX_ROUTING_LAYER=Metal5
+
 # The placed design is checked with 3 points of tolerance on utilization,
 # because the clock tree and hold repair still add about 2 points; the final
-# layout is held to 2 points in the signoff target.
-check-layout: $(EARLY_DEF)
-	python3 scripts/check_layout.py --def $(EARLY_DEF) --utilization 52 --tolerance 3 \
-	  $(if $(strip $(CHANNEL_C_WIDTH)),--channel-c $(CHANNEL_C_WIDTH)) \
-	  --setting MIN_ROUTING_LAYER=Metal2 --setting MAX_ROUTING_LAYER=Metal5
+# layout is held to 2 points in the signoff target. A later revision's pins
+# are compared with the base's globally placed DEF, whose pins are final.
+check-layout: $(EARLY_DEF) $(EARLY_REFERENCE_DEF)
+	$(call layout_check,$(EARLY_DEF),3,$(EARLY_REFERENCE_DEF))
 
 check-layout-selftest:
 	python3 scripts/check_layout.py --self-test
+
+# Routing model: per-layer supply against demand in each region, calibrated
+# on the routed base (runs/routing_model.rst). It predicts a revision from its
+# global placement, and compares the prediction with the revision's global
+# and detailed routes once they exist. It is a judgement aid with no pass or
+# fail of its own, but fails on input that it cannot read.
+ROUTING_FACTORS := $(BUILD)/routing_factors.json
+BASE_GLOBAL_PLACE_DEF := $(BASE_BUILD)/global_place.def
+BASE_FINAL_DEF := $(BASE_BUILD)/final.def
+
+.PHONY: routing-predict routing-compare
+
+$(ROUTING_FACTORS): $(BASE_GLOBAL_PLACE_DEF) $(BASE_FINAL_DEF) scripts/routing_model.py
+	mkdir -p $(BUILD)
+	python3 scripts/routing_model.py calibrate --placed $(BASE_GLOBAL_PLACE_DEF) --routed $(BASE_FINAL_DEF) \
+	  --factors $@ > $(BUILD)/routing_calibration.txt
+
+routing-predict: $(ROUTING_FACTORS) $(GLOBAL_PLACE_DEF)
+	python3 scripts/routing_model.py predict --placed $(GLOBAL_PLACE_DEF) --factors $(ROUTING_FACTORS) \
+	  | tee $(BUILD)/routing_prediction.txt
+
+routing-compare: $(ROUTING_FACTORS) $(GLOBAL_PLACE_DEF) $(FINAL_DEF)
+	python3 scripts/routing_model.py compare --placed $(GLOBAL_PLACE_DEF) --factors $(ROUTING_FACTORS) \
+	  --guide $(RESULTS)/route.guide --routed $(FINAL_DEF) | tee $(BUILD)/routing_comparison.txt
 
 # Reference model's own tests
 model-test:
 	python3 -m pytest -q model/test_model.py
 
-# What continuous integration runs
+# What continuous integration runs: the base through placement with the
+# bench, equivalence and early sign-off, then the narrowed revision through
+# placement with its checks and early sign-off
 test: model-test bench ci-flow equivalence early check-layout-selftest check-layout
+	$(MAKE) --no-print-directory REVISION=narrow ci-flow early check-layout
 
 # Clock tree, routing, ECO and finishing
 # These stages follow placement in the same flow folder. Each keeps its
@@ -170,7 +256,7 @@ ROUTE_SCRIPTS := flow/global_route.tcl
 ECO_SCRIPT := flow/eco.tcl
 FLOORPLAN_SCRIPTS += flow/well_keepout.tcl
 
-.PHONY: cts grt route eco gds final signoff
+.PHONY: cts grt route eco gds final signoff revision-signoff
 
 # Clock tree, SRAM clock lead and timing repair against the built tree
 $(STAMPS)/cts: FORCE | $(PLACE_DB)
@@ -199,7 +285,7 @@ $(ROUTE_DB): $(GLOBAL_ROUTE_DB)
 route: $(ROUTE_DB)
 
 # Timing ECO on extracted wires
-$(ECO_DB): $(ROUTE_DB) $(ECO_SCRIPT) flow/clock_lead.tcl
+$(ECO_DB): $(ROUTE_DB) $(ECO_SCRIPT) flow/clock_lead.tcl tools/tools.mk
 	$(call run_script,$(ECO_SCRIPT),6_0_eco)
 
 eco: $(ECO_DB)
@@ -224,35 +310,35 @@ ifeq ($(filter mk/checks.mk,$(MAKEFILE_LIST)),)
 include mk/checks.mk
 endif
 
-signoff: $(FINAL_DEF) $(FINAL_GDS) $(GLOBAL_PLACE_DEF)
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory REVISION=base revision-signoff || status=1; \
+	$(MAKE) --no-print-directory REVISION=narrow revision-signoff || status=1; \
+	exit $$status
+
+# One revision's sign-off and own checks
+revision-signoff: $(FINAL_DEF) $(FINAL_GDS) $(GLOBAL_PLACE_DEF) $(REFERENCE_DEF)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	python3 scripts/check_layout.py --def $(FINAL_DEF) --utilization 52 --tolerance 2 \
-	  $(if $(strip $(CHANNEL_C_WIDTH)),--channel-c $(CHANNEL_C_WIDTH)) \
-	  --setting MIN_ROUTING_LAYER=Metal2 --setting MAX_ROUTING_LAYER=Metal5 || status=1; \
+	$(call layout_check,$(FINAL_DEF),2,$(REFERENCE_DEF)) || status=1; \
 	exit $$status
 
-# Layout picture of the final database, committed as runs/layout.png
+# Floorplan picture of the revision's final layout, committed as
+# runs/layout_base.svg and runs/layout_narrow.svg
+REVISION_TITLE := $(if $(filter base,$(REVISION)),base revision,narrowed revision)
+
 picture: $(FINAL_DEF)
-	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=runs/layout.png PICTURE_SCALE=4.0 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit scripts/layout_picture.tcl
+	python3 scripts/floorplan_picture.py --def $(FINAL_DEF) --out runs/layout_$(REVISION).svg \
+	  --title "segmenter, $(REVISION_TITLE) (routed)"
 
-# Hand-off views: GDS, DEF, LEF, Liberty per corner, netlist, SPEF and SDC
-# The timing models and SPEF come from sign-off's extraction, so run them after
-# the signoff target.
-VIEWS := $(BUILD)/views
-SIGNOFF_PARASITICS := build/signoff/$(DESIGN)/parasitics
+# Hand-off views of both routed revisions, each into its build folder's
+# views/ (mk/views.mk). They read sign-off's extraction, so each revision's
+# sign-off must have run first.
+.PHONY: views
 
-views: $(FINAL_DEF) $(FINAL_GDS)
-	mkdir -p $(VIEWS)
-	VIEW_CORNER=slow VIEW_CELL_CORNER=slow_1p08V_125C VIEW_SRAM_CORNER=slow_1p08V_125C VIEW_DEF=$(FINAL_DEF) \
-	  VIEW_SPEF=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef VIEW_DIR=$(VIEWS) \
-	  openroad -no_init -exit flow/views.tcl > $(VIEWS)/slow.log 2>&1 || (tail -5 $(VIEWS)/slow.log; exit 1)
-	VIEW_CORNER=fast VIEW_CELL_CORNER=fast_1p32V_m40C VIEW_SRAM_CORNER=fast_1p32V_m55C VIEW_DEF=$(FINAL_DEF) \
-	  VIEW_SPEF=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef VIEW_DIR=$(VIEWS) \
-	  openroad -no_init -exit flow/views.tcl > $(VIEWS)/fast.log 2>&1 || (tail -5 $(VIEWS)/fast.log; exit 1)
-	cp $(FINAL_DEF) $(FINAL_GDS) $(RESULTS)/6_final.v $(VIEWS)/
-	cp $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef $(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef $(VIEWS)/
-	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS)/
-	ls $(VIEWS)
+views:
+	$(MAKE) --no-print-directory REVISION=base revision-views
+	$(MAKE) --no-print-directory REVISION=narrow revision-views
+
+include mk/views.mk

@@ -54,6 +54,12 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export GPL_TIMING_DRIVEN = 0
 export PLACE_DENSITY ?= 0.60
 export HOLD_SLACK_MARGIN = 0.1
+# Timing repair sizes, buffers and clones gates but keeps the netlist's
+# logic: the narrowed revision must keep the base's logic gate for gate, which
+# sign-off's frozen check holds it to. With SKIP_PIN_SWAP the router's repair
+# also rebuilds no cones of logic (tools/README.rst); the flow's own scripts
+# give its option to every repair_timing call.
+export SKIP_PIN_SWAP = 1
 export TNS_END_PERCENT = 100
 
 # Clock tree
@@ -76,3 +82,4 @@ export FASTROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
 # Decap cells break rule M1.b, so fill uses filler cells alone.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export ECO_HOLD_MARGIN = 0.02
+export ECO_SETUP_MARGIN = 0.6

@@ -20,11 +20,18 @@ puts [format "eco: routed setup slack %.3f ns, hold slack %.3f ns" $setup_slack 
 source [file join [file dirname [info script]] clock_lead.tcl]
 report_sram_lead [ord::get_db_block] $::env(REPORTS_DIR)/6_sram_clock_lead.txt
 
+# Sign-off extracts at its maximum RC, and read up to 0.53 ns less setup
+# slack than this extraction on the routed revisions, so setup keeps
+# ECO_SETUP_MARGIN in hand by this reading (runs/narrow_signoff.rst).
 set margin $::env(ECO_HOLD_MARGIN)
-set needed [expr {$setup_slack < 0 || $hold_slack < $margin}]
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set needed [expr {$setup_slack < $setup_margin || $hold_slack < $margin}]
 if {!$needed} {
   puts "eco: nothing to repair"
   file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/6_1_fill.odb
+
+  # The copy keeps the source's time; make judges the stage by its result's time
+  file mtime $::env(RESULTS_DIR)/6_1_fill.odb [clock seconds]
 }
 
 # Open the placement for the repair
@@ -41,8 +48,8 @@ if {$needed} {
   set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-  if {$setup_slack < 0} {
-    repair_timing -setup -repair_tns 100
+  if {$setup_slack < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
   }
   if {$hold_slack < $margin} {
 
@@ -51,7 +58,7 @@ if {$needed} {
     # otherwise also pads the many endpoints that meet the margin narrowly
     # (runs/eco_trial.rst).
     set hold_args [expr {[info exists ::env(ECO_HOLD_ARGS)] ? $::env(ECO_HOLD_ARGS) : {}}]
-    repair_timing -hold -hold_margin $margin {*}$hold_args
+    repair_timing -hold -hold_margin $margin -skip_pin_swap {*}$hold_args
   }
 
   # Legalize the new and resized cells alone

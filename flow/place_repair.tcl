@@ -12,7 +12,7 @@ set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 estimate_parasitics -placement
-repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
+repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -skip_pin_swap
 
 # Legalize
 detailed_placement

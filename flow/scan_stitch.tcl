@@ -110,34 +110,93 @@ foreach inst [$block getInsts] {
   dict lappend domains $root $inst
 }
 
-# Cut the core flops into seven chains of equal length, west to east
-set core_flops [dict get $domains clk]
-set by_x {}
-foreach flop $core_flops {
-  lappend by_x [list $flop [lindex [$flop getLocation] 0]]
+# Read the chains of an earlier build, flop for flop, in their order
+# A revision with a frozen netlist keeps the base's chains: every scan flop
+# must appear once, on its own clock, and no chain may end on a flop that may
+# start a synchronizer.
+proc read_chain_order {path clocks} {
+  set block [ord::get_db_block]
+  set chains {}
+  set seen [dict create]
+  set file [open $path]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^chain (\d+) (\S+) (\d+)$} $line -> index clock count]} {
+      if {$index != [llength $chains]} {
+        error "scan_stitch: $path lists chain $index out of order"
+      }
+      lappend chains [list $clock $count {}]
+    } elseif {[regexp {^  (\S+)$} $line -> name]} {
+      if {[llength $chains] == 0} {
+        error "scan_stitch: $path lists a flop before its chain"
+      }
+      set flop [$block findInst $name]
+      if {$flop eq "NULL" || ![dict exists $clocks $flop]} {
+        error "scan_stitch: $name of $path is not a scan flop of this netlist"
+      }
+      if {[dict exists $seen $name]} {
+        error "scan_stitch: $name appears twice in $path"
+      }
+      dict set seen $name 1
+      set last [lindex $chains end]
+      if {[dict get $clocks $flop] ne [lindex $last 0]} {
+        error "scan_stitch: $name is clocked from [dict get $clocks $flop], not [lindex $last 0]"
+      }
+      lset chains end 2 [concat [lindex $last 2] [list $flop]]
+    } elseif {[string trim $line] ne ""} {
+      error "scan_stitch: cannot read '$line' in $path"
+    }
+  }
+  close $file
+  if {[dict size $seen] != [dict size $clocks]} {
+    error "scan_stitch: $path lists [dict size $seen] flops, the netlist has [dict size $clocks]"
+  }
+  set ordered {}
+  foreach chain $chains {
+    lassign $chain clock count flops
+    if {[llength $flops] != $count} {
+      error "scan_stitch: a chain of $path holds [llength $flops] flops, its header says $count"
+    }
+    if {[may_start_synchronizer [lindex $flops end] $clocks]} {
+      error "scan_stitch: a chain of $path ends on [[lindex $flops end] getName], which may start a synchronizer"
+    }
+    lappend ordered $flops
+  }
+  return $ordered
 }
-set by_x [lmap entry [lsort -integer -index 1 $by_x] {lindex $entry 0}]
-set chains {}
-set total [llength $by_x]
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set first [expr {$chain * $total / $core_chains}]
-  set last [expr {($chain + 1) * $total / $core_chains - 1}]
-  lappend chains [snake [lrange $by_x $first $last] $column_width]
-}
-lappend chains [snake [dict get $domains pclk] $column_width]
 
-# Keep synchronizer first stages away from the chain ends
-set ordered {}
-foreach chain $chains {
-  set end [expr {[llength $chain] - 1}]
-  while {$end >= 0 && [may_start_synchronizer [lindex $chain $end] $clocks]} {
-    incr end -1
+if {[info exists ::env(SCAN_CHAIN_ORDER)] && $::env(SCAN_CHAIN_ORDER) ne ""} {
+  set ordered [read_chain_order $::env(SCAN_CHAIN_ORDER) $clocks]
+  puts "scan_stitch: chains in the order of $::env(SCAN_CHAIN_ORDER)"
+} else {
+  # Cut the core flops into seven chains of equal length, west to east
+  set core_flops [dict get $domains clk]
+  set by_x {}
+  foreach flop $core_flops {
+    lappend by_x [list $flop [lindex [$flop getLocation] 0]]
   }
-  if {$end < 0} {
-    error "scan_stitch: a chain has no flop that may end it"
+  set by_x [lmap entry [lsort -integer -index 1 $by_x] {lindex $entry 0}]
+  set chains {}
+  set total [llength $by_x]
+  for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set first [expr {$chain * $total / $core_chains}]
+    set last [expr {($chain + 1) * $total / $core_chains - 1}]
+    lappend chains [snake [lrange $by_x $first $last] $column_width]
   }
-  set tail [lindex $chain $end]
-  lappend ordered [concat [lreplace $chain $end $end] [list $tail]]
+  lappend chains [snake [dict get $domains pclk] $column_width]
+
+  # Keep synchronizer first stages away from the chain ends
+  set ordered {}
+  foreach chain $chains {
+    set end [expr {[llength $chain] - 1}]
+    while {$end >= 0 && [may_start_synchronizer [lindex $chain $end] $clocks]} {
+      incr end -1
+    }
+    if {$end < 0} {
+      error "scan_stitch: a chain has no flop that may end it"
+    }
+    set tail [lindex $chain $end]
+    lappend ordered [concat [lreplace $chain $end $end] [list $tail]]
+  }
 }
 
 # Stitch scan_in[n] through the chain to scan_out[n]

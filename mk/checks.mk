@@ -4,6 +4,7 @@
 # that each check first builds its netlist. Run alone (make -f mk/checks.mk
 # TARGET), it checks the netlists as they stand and fails on a missing one.
 
+CHECK_OUT ?= $(or $(BUILD),build/segmenter)
 XCHECK_NETLIST ?= $(or $(SYNTH_NETLIST),build/segmenter/synth/segmenter.v)
 XCHECK_PREREQUISITE ?= $(SYNTH_NETLIST)
 SCAN_NETLIST ?= $(or $(GLOBAL_PLACE_DEF:.def=.v),build/segmenter/global_place.v)
@@ -14,22 +15,22 @@ SCAN_CHAINS ?= $(or $(FLOW_WORK),build/segmenter/flow)/reports/ihp-sg13g2/segmen
 
 # Four-state reset check
 xcheck-rtl:
-	tools/xcheck.sh rtl
+	XCHECK_BUILD=$(CHECK_OUT)/checks/xcheck tools/xcheck.sh rtl
 
 xcheck-netlist: $(XCHECK_PREREQUISITE)
-	tools/xcheck.sh netlist $(XCHECK_NETLIST)
+	XCHECK_BUILD=$(CHECK_OUT)/checks/xcheck tools/xcheck.sh netlist $(XCHECK_NETLIST)
 
 xcheck: xcheck-rtl xcheck-netlist
 
 xcheck-selftest:
-	tools/xcheck.sh selftest
+	XCHECK_BUILD=$(CHECK_OUT)/checks/xcheck tools/xcheck.sh selftest
 
 # Scan shift through every chain
 scan-shift: $(SCAN_PREREQUISITE)
-	python3 scripts/scan_shift_check.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS)
+	python3 scripts/scan_shift_check.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(CHECK_OUT)/checks/scan_shift
 
 scan-shift-selftest: $(SCAN_PREREQUISITE)
-	python3 scripts/scan_shift_check.py --selftest --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS)
+	python3 scripts/scan_shift_check.py --selftest --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(CHECK_OUT)/checks/scan_shift
 
 # Both checks and their self-tests
 checks: xcheck scan-shift clock-check
@@ -38,21 +39,21 @@ checks-selftest: xcheck-selftest scan-shift-selftest clock-check-selftest
 
 # Clock insertion, skew, SRAM clock lead and SRAM hold on the routed design
 CLOCK_DEF ?= $(or $(FINAL_DEF),build/segmenter/final.def)
-CLOCK_PARASITICS ?= build/signoff/segmenter/parasitics
+CLOCK_PARASITICS ?= build/signoff/$(or $(SIGNOFF_NAME),segmenter)/parasitics
 CLOCK_BAD_DEF ?= $(or $(PLACE_DEF),build/segmenter/placed.def)
 
 .PHONY: clock-check clock-check-selftest
 
 clock-check:
 	CLOCK_CORNER=slow CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_PARASITICS)/slow_1p08V_125C.spef \
-	  openroad -no_init -exit scripts/clock_check.tcl 2>&1 | grep '^clock_check' > build/clock_check_slow.txt; \
-	  status=$$?; cat build/clock_check_slow.txt; grep -q '^clock_check: PASS' build/clock_check_slow.txt
+	  openroad -no_init -exit scripts/clock_check.tcl 2>&1 | grep '^clock_check' > $(CHECK_OUT)/clock_check_slow.txt; \
+	  status=$$?; cat $(CHECK_OUT)/clock_check_slow.txt; grep -q '^clock_check: PASS' $(CHECK_OUT)/clock_check_slow.txt
 	CLOCK_CORNER=fast CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_PARASITICS)/fast_1p32V_m40C.spef \
-	  openroad -no_init -exit scripts/clock_check.tcl 2>&1 | grep '^clock_check' > build/clock_check_fast.txt; \
-	  cat build/clock_check_fast.txt; grep -q '^clock_check: PASS' build/clock_check_fast.txt
+	  openroad -no_init -exit scripts/clock_check.tcl 2>&1 | grep '^clock_check' > $(CHECK_OUT)/clock_check_fast.txt; \
+	  cat $(CHECK_OUT)/clock_check_fast.txt; grep -q '^clock_check: PASS' $(CHECK_OUT)/clock_check_fast.txt
 
 # The placed design has no clock tree, so no SRAM clock leads: the check must fail there
 clock-check-selftest:
 	CLOCK_CORNER=slow CLOCK_DEF=$(CLOCK_BAD_DEF) CLOCK_SPEF=none \
-	  openroad -no_init -exit scripts/clock_check.tcl 2>&1 | grep '^clock_check' > build/clock_check_bad.txt; \
-	  cat build/clock_check_bad.txt; grep -q 'lead .* FAIL (outside' build/clock_check_bad.txt
+	  openroad -no_init -exit scripts/clock_check.tcl 2>&1 | grep '^clock_check' > $(CHECK_OUT)/clock_check_bad.txt; \
+	  cat $(CHECK_OUT)/clock_check_bad.txt; grep -q 'lead .* FAIL (outside' $(CHECK_OUT)/clock_check_bad.txt

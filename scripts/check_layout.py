@@ -7,6 +7,7 @@ import os
 import re
 import subprocess
 import sys
+import tempfile
 from collections import defaultdict
 
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -394,6 +395,9 @@ def check_pins(check, design, arguments):
         base_order = [name for name, _ in sorted(((n, p["y"]) for n, p in reference["pins"].items()
                                                   if p["x"] is not None and not p["supply"] and pin_side(p, reference["die"]) == "east"), key=lambda item: item[1])]
         check.result(order == base_order, "east order", f"{len(order)} ports" + ("" if order == base_order else ", order differs from the reference"))
+        shifted = [name for name in order if name in reference["pins"] and (
+            abs(signal[name]["y"] - reference["pins"][name]["y"]) > 1e-3 or signal[name]["layer"] != reference["pins"][name]["layer"])]
+        check.result(not shifted, "east heights", ", ".join(shifted[:5]) or "every east port at the reference's y and layer")
 
 
 def drivers_and_loads(design, cells):
@@ -623,6 +627,29 @@ def self_test():
         print(f"check_layout: FAIL self-test: exit {run.returncode}, expected failures not seen: {missed}")
         return 1
     print(f"check_layout: PASS self-test: the bad case failed on {', '.join(expected)}")
+
+    # A reference whose south pin scan_en lies one track east: the pin comparison must fail,
+    # and an unchanged reference must pass it
+    with open(os.path.join(case, "placed.def")) as source:
+        text = source.read()
+    moved, count = re.subn(r"(- scan_en .*?\+ FIXED \( )60000( 0 \))", r"\g<1>61920\2", text, count=1, flags=re.S)
+    if count != 1:
+        print("check_layout: FAIL self-test: scan_en not found in the bad case's DEF")
+        return 1
+    with tempfile.TemporaryDirectory() as folder:
+        verdicts = {}
+        for label, reference_text in (("moved", moved), ("same", text)):
+            reference = os.path.join(folder, f"reference_{label}.def")
+            with open(reference, "w") as output:
+                output.write(reference_text)
+            run = subprocess.run(command + ["--reference-def", reference], capture_output=True, text=True)
+            found = re.findall(r"^check_layout: (PASS|FAIL) west and south positions: (.*)$", run.stdout, re.M)
+            verdicts[label] = found[0] if found else ("none", "")
+    if verdicts["moved"][0] != "FAIL" or "scan_en moved" not in verdicts["moved"][1] or verdicts["same"][0] != "PASS":
+        print(f"check_layout: FAIL self-test: reference pin check gave {verdicts}")
+        return 1
+    print(f"check_layout: PASS self-test: a south pin moved in the reference failed ({verdicts['moved'][1]}), "
+          "an unchanged reference passed")
     return 0
 
 
