@@ -131,3 +131,59 @@ bench run (``tb/README.rst``) or layout run (``runs/``) that covers the case.
      - ``presetn`` reaches the register file and copy control through a
        synchronizer, so a started copy completes.
      - bench ``apb_reset``, ``reset_sweep``
+
+Narrowed revision
+-----------------
+
+A second review read the requirements, the plan's narrowed revision
+(``doc/plan.rst``, Narrowed revision) and the base's floorplan, pin, grid and
+scan scripts, and recomputed the narrowed outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - fault
+     - severity
+     - fix
+     - covering check or run
+   * - N1
+     - Chains stitched by location in every build would give the narrowed
+       revision other chains than the base, so it would not keep the frozen
+       netlist.
+     - high
+     - The narrowed build stitches from the chain order that the base build
+       wrote (``SCAN_CHAIN_ORDER``, ``flow/scan_stitch.tcl``), flop for flop,
+       and checks each flop, its clock and the chain ends.
+     - sign-off ``frozen`` (logic, ports, pin order) of
+       ``signoff/segmenter_narrow.toml`` against the routed base; scan shift
+       on the narrowed netlist (``make REVISION=narrow checks``)
+   * - N2
+     - Sign-off's pin check compares every pin's shape, and the east pins
+       move with the edge; excepting them would hide them from the logic,
+       port and pin-order checks.
+     - medium
+     - ``[frozen]`` keeps logic, ports and pin order with no exception; the
+       layout check compares the west and south pins with the base's routed
+       DEF exactly, and the east pins' order, heights and layer.
+     - ``scripts/check_layout.py --reference-def`` on the narrowed layout; its
+       self-test fails on a south pin moved by one track
+   * - N3
+     - Channel C keeps its cells in 88% of its width: its free area falls by
+       about 14%, so cells spill out of it.
+     - medium
+     - Channel C's cell area measured on the base (0.527 mm2 placed, local
+       density 0.554); placement density chosen from global-route trials.
+     - ``runs/narrow_trials.rst`` (cell area by region and overflow of each
+       trial); ``runs/routing_model.rst`` (prediction against the narrowed
+       global and detailed route)
+   * - N4
+     - The project's own checks were tied to the base (utilization 52%, no
+       reference DEF, the base's parasitics).
+     - medium
+     - ``REVISION`` sets the utilization target, reference DEF,
+       configuration, build folder and the parasitics that the clock check
+       reads.
+     - every own check run with ``REVISION=narrow`` on its own inputs
+       (``runs/narrow_signoff.rst``)

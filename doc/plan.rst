@@ -7,7 +7,10 @@ tile of the wafer image as memory array, logic or blank. Neighbouring tiles of
 one class are joined into regions, and tile, merge, region and parameter
 records go east to the defect detector, which picks its thresholds by region.
 The block is one flat level, ``segmenter``, in IHP SG13G2 at 137 MHz
-(7.30 ns), with 13 SRAM macros and about 32,000 placed standard cells.
+(7.30 ns), with 13 SRAM macros. The requirements estimate about 32,000
+placed standard cells; the design as built holds 38,513 cells at synthesis
+and 49,676 placed standard cells in the routed base (section Size says where
+the excess sits).
 
 This page is the specification. The ports, registers, record formats, resets
 and every case where two requests meet on one resource are in
@@ -318,11 +321,30 @@ LAGS    cells   note
 28      46,786  largest with full-width texture fields
 ======  ======  ==========================================
 
-The region labeler is the largest unit (about 11,600 cells against a guide of
-7,500), because its 128 row entries each carry a comparator and a rewrite
-multiplexer. After the pipelining for the clock, synthesis at ``LAGS`` = 16
-gives 38,513 cells with 7,688 flops. The first placed trial holds 46,470
-cells, with 0.838 mm2 of standard-cell area after scan and repair.
+The requirements estimate about 32,000 placed standard cells (0.70 mm2 with
+about 6,500 scan flops of 64 um2). The design is larger, neither padded nor
+cut, and the excess has two sources.
+
+Synthesis gives 38,513 cells with 7,688 flops at ``LAGS`` = 16 after the
+pipelining for the clock, 13 of them the SRAMs
+(``build/segmenter/synth_units.txt``, written by ``make synth``). Against the
+plan's guide per unit, the region labeler holds 11,581 cells against 7,500,
+because each of its 128 row entries carries a comparator and a rewrite
+multiplexer; the accumulator 5,587 against 3,500, the texture unit 4,073
+against 2,500 and the record output 2,352 against 2,000. The horizontal lag
+unit (4,313 against 6,000) and the classifier (2,898 against 3,500) are
+smaller than their guides, and the core settings (818 cells) had no guide.
+
+Layout adds 11,176 cells in the routed base (counted by instance name in
+``build/segmenter/final.def``, fill aside): 7,160 buffers of slew,
+capacitance, fanout and timing repair, 2,580 tie cells (the flow gives every
+flop reset pin that synthesis tied its own tie cell), 1,768 clock-tree and
+SRAM clock-lead buffers, 744 hold buffers, 36 antenna diodes and 8
+``scan_out`` gates, while repair removes 1,120 buffers of the synthesized
+netlist. Scan itself adds no cells, since each flop is replaced by its scan
+twin, but it adds area: the scan flop is 64 um2 against 49 um2. The routed
+base holds 49,676 standard cells with 0.884 mm2 of cell area, and the
+narrowed revision 49,170 with 0.876 mm2 (``runs/narrow_signoff.rst``).
 
 Floorplan
 ---------
@@ -350,6 +372,12 @@ column 6, pins west    118.78        ACC2 (south), REC (north)
 east strip             20.76         record output registers and pins
 =====================  ============  ===================================================
 
+The table gives each unit's intended place; the placer has no unit regions
+and decides by wire length. In the routed base it put most of the texture
+unit's registers in the west strip beside the horizontal lag unit, and the
+APB registers in channel C beside the core settings, to which they copy every
+threshold set (``runs/layout_base.svg`` draws the cells by unit).
+
 The macros sit against the south and north edges of the core, so the corridor
 between them is the core height less two macro lengths: 71.56 um at a core
 height of 1,640.52 um. It carries the pixel stream and the record path. The
@@ -376,6 +404,61 @@ so the core is 1.677 + 1.146 = 2.823 mm2. At the core height of 1,640.52 um
 on the 0.48 um site grid. With the core three rows and 21 tracks inside the
 die, the die is 1,740.96 x 1,663.20 um (2.896 mm2). Channel C is then
 607.20 um wide.
+
+Once timing repair was held to sizing and buffering, so that the narrowed
+revision can keep the base's logic (below), the routed base holds 0.884 mm2
+of cells in the same outline: 52.7% (``runs/narrow_signoff.rst``).
+
+Narrowed revision
+~~~~~~~~~~~~~~~~~
+
+After netlist freeze the neighbouring defect detector takes a strip along the
+east edge. The routed base has 1.677 mm2 of free core: the core of
+1,720.80 x 1,640.52 um (2.8230 mm2) less 1.146 mm2 of macros. The strip takes
+7% of it, 0.1174 mm2, which at the core height of 1,640.52 um is at least
+0.1174 mm2 / 1,640.52 um = 71.55 um of width, and 72.00 um on the 0.48 um site
+grid. The narrowed core is 1,648.80 x 1,640.52 um (2.7049 mm2), the die
+1,668.96 x 1,663.20 um (2.7758 mm2). The free core is then
+2.7049 - 1.146 = 1.559 mm2, and the base's 0.872 mm2 of cells fill 55.9% of
+it: the utilization target of the narrowed revision is 56%. The routed
+narrowed revision holds 0.876 mm2, 56.2% (``runs/narrow_signoff.rst``).
+
+The netlist stays frozen: the narrowed build reads the base's synthesized
+netlist unchanged and stitches the scan chains in the order that the base
+build wrote, flop for flop, so the chains keep their balance and their ends.
+Only buffering, sizing, the clock tree and hold buffers may differ. The die
+origin, its height, the west strip, channels A and B and columns 1 to 5 stay
+where they are; channel C loses the 72.00 um (607.20 to 535.20 um), and
+column 6, the east strip and the east pins move west by 72.00 um, the pins in
+the same order and at the same heights. PAR is centred in the narrower
+channel C. Every west and south pin keeps its layer, shape and position. The
+power grid keeps its strap pitch and its offsets from the west edge; straps
+beyond the new edge go, and the supply sources are the chip's TopMetal2
+crossings that remain inside the block.
+
+Channel C keeps all of its cells in 88% of its width. Measured on the base's
+placed design (``build/segmenter/placed.def``), channel C holds 0.527 mm2 of
+standard cells in about 0.951 mm2 of free area after PAR and the keep-outs,
+a local density of 0.554. In the narrower channel the free area is about
+0.833 mm2, so the same cells need a local density of 0.633, above the base's
+placement density of 0.60.
+
+Five placements were judged at global route (``runs/narrow_trials.rst``). At
+a placement density of 0.65, which would let channel C keep its cells, the
+overflow appeared not in channel C but on the vertical layers of channels A
+and B: the accumulator's registers moved west into channel B, and the denser
+placement filled channels A and B further. A region that holds a unit is
+closed to every other cell in the placer, so neither a region for the
+accumulator in channel C nor a density cap on channels A and B served. Fencing
+the APB registers at the south end of the west strip, as the floorplan table
+has them, kept the accumulator in channel C but moved the overflow to the
+copy bus between the APB registers and the core settings. The narrowed
+revision therefore places at the base's density of 0.60, with no other
+change than the outline; channel C then holds 0.493 mm2 of cells, and the
+rest of its load sits in channels A and B. Its global route left 1,520
+tracks of overflow in the trial (the base 151), and 1,208 in the signed-off
+build (the base 324), all on the vertical layers of channels A and B; its
+detailed route closes with no violation.
 
 Clocks and timing budgets
 -------------------------

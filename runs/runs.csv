@@ -4,3 +4,11 @@ first_route,2026-12-23,signoff,0.84,0,0.06,0,8,872888,52.1
 well_keepout,2026-12-23,signoff,0.66,0,0.09,0,0,871993,52.0
 eco_trial,2026-12-23,eco,,,,,,,
 clean_rebuild,2026-12-23,signoff,0.66,0,0.09,0,0,871993,52.0
+narrow_density_065,2026-12-23,grt,0.87,,0.10,1735,,,
+narrow_density_060,2026-12-23,grt,1.06,,0.10,1520,,,
+narrow_channel_caps,2026-12-23,grt,0.31,,0.10,19759,,,
+narrow_apb_fence,2026-12-23,grt,0.92,,0.10,2492,,,
+narrow_first_signoff,2026-12-23,signoff,,,,1520,,,
+base_keep_logic,2026-12-23,signoff,0.434,0,0.041,324,0,883638,52.7
+narrow_keep_logic,2026-12-23,signoff,0.016,0,0.082,1208,0,875931,56.2
+narrow_eco_margin,2026-12-23,signoff,0.333,0,0.082,1208,0,875936,56.2

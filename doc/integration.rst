@@ -1,0 +1,433 @@
+Segmenter integration guide
+===========================
+
+The segmenter is a flat hard block in IHP SG13G2 with 13 SRAM macros, clocked
+at 137 MHz (``clk``) and 50 MHz (``pclk``). Two routed revisions are built
+from one frozen synthesized netlist (``build/segmenter/synth/segmenter.v``),
+so their ports, pin order, logic and scan chains are the same. They differ in
+outline, east pin positions, placement, buffering, clock tree and routing.
+This guide gives what you need to place, power, clock, constrain and test the
+block in the chip. The ports and registers are specified in
+``doc/interface.rst``, and the function and floorplan in ``doc/plan.rst``.
+
+Figures name the file that holds them. Each revision's come from its final
+DEF, its last whole sign-off (``build/signoff/segmenter/report.json`` and
+``build/signoff/segmenter_narrow/report.json``, both SIGNOFF PASS), the
+project's clock check and the views that ``make views`` writes from them.
+
+Revisions
+---------
+
+==========  ==========================  ===================================  ============================
+revision    build folder                sign-off configuration               use
+==========  ==========================  ===================================  ============================
+base        ``build/segmenter``         ``signoff/segmenter.toml``           current top-level trial
+narrowed    ``build/segmenter_narrow``  ``signoff/segmenter_narrow.toml``    the chip, beside the defect
+                                                                             detector's strip (east)
+==========  ==========================  ===================================  ============================
+
+Use the base for the top-level trial only. The chip takes the narrowed
+revision, whose east edge stands 72.00 um further west to leave room for the
+detector's strip (``doc/plan.rst``, Narrowed revision). Its sign-off
+configuration holds a ``[frozen]`` table against the base's routed database
+that keeps logic, ports and pin order with no exception, and a die-area goal
+of at most 2,775,815 um2. Its sign-off passed with 0 changes of logic, ports
+and pin order and a die of 2,775,814 um2.
+
+Outline, core and pins
+----------------------
+
+Both outlines share the origin, the height, the west strip, channels A and B
+and SRAM columns 1 to 5. Channel C is 72.00 um narrower in the narrowed
+revision, and column 6 (ACC2, REC), the east strip and the east pins move west
+by 72.00 um. PAR stays centred in channel C.
+
+==============================  ==============================  ==============================
+figure                          base                            narrowed
+==============================  ==============================  ==============================
+die box (um)                    (0, 0) to (1,740.96, 1,663.20)  (0, 0) to (1,668.96, 1,663.20)
+die area                        2.8956 mm2                      2.7758 mm2
+core box (um)                   (10.08, 11.34) to               (10.08, 11.34) to
+                                (1,730.88, 1,651.86)            (1,658.88, 1,651.86)
+core size (um)                  1,720.80 x 1,640.52             1,648.80 x 1,640.52
+macros                          13, 1.146 mm2                   13, 1.146 mm2
+column 6 (ACC2, REC), x         1,591.34 um                     1,519.34 um
+PAR, x                          1,169.28 um                     1,133.28 um
+utilization (cells, free core)  52.7%                           56.2%
+==============================  ==============================  ==============================
+
+Boxes and macro origins are read from each final DEF. The macros are twelve
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` and PAR, a ``RM_IHPSG13_1P_256x16_c2_bm_bist``.
+Utilization is the cell area of each report (0.884 and 0.876 mm2) over the
+core less 1.146 mm2 of macros.
+
+Every signal pin is a rectangle against the die edge, 1.00 x 0.30 um on
+Metal3 on the west and east edges and 0.30 x 1.00 um on Metal2 on the south
+edge. The north edge has no pin. Positions below are pin centres in um, as
+``scripts/pin_table.py`` writes them from each final DEF:
+
+=================  =======  ====  =====  ==============================  ==============================
+edge               layer    pins  pitch  first pin                       last pin
+=================  =======  ====  =====  ==============================  ==============================
+west               Metal3   37    2.52   ``rst_n`` (0.50, 784.98)        ``pix_tdata[31]`` (0.50, 875.70)
+south              Metal2   101   1.92   ``presetn`` (20.16, 0.50)       ``scan_out[7]`` (212.16, 0.50)
+east, base         Metal3   66    2.52   ``rec_tready`` (1,740.46,       ``rec_tdata[63]`` (1,740.46,
+                                         748.44)                         912.24)
+east, narrowed     Metal3   66    2.52   ``rec_tready`` (1,668.46,       ``rec_tdata[63]`` (1,668.46,
+                                         748.44)                         912.24)
+=================  =======  ====  =====  ==============================  ==============================
+
+``flow/pins.tcl`` sets the order, each bus from bit 0. The west edge runs south
+to north ``rst_n``, ``clk``, ``pix_tvalid``, ``pix_tuser``, ``pix_tlast``,
+``pix_tdata``, and the east edge ``rec_tready``, ``rec_tvalid``,
+``rec_tdata``, both centred on the corridor. The south edge runs west to east
+``presetn``, ``pclk``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+``apb_pready``, ``apb_pslverr``, ``apb_paddr``, ``apb_pwdata``,
+``apb_prdata``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``.
+
+The table of pins from both final DEFs was compared pin by pin. The 37 west
+and 101 south pins are identical in layer and position. The 66 east pins
+moved by exactly 72.00 um in x and 0 in y, in the same order. In the
+narrowed sign-off the project's layout check (``scripts/check_layout.py``
+with the base's final DEF as reference) holds the same rule.
+
+The full table, one row a pin (name, direction, edge, layer, x and y), is
+``segmenter_pins.csv`` among the views that ``make views`` writes. To get it
+from any DEF::
+
+    python3 scripts/pin_table.py --def build/segmenter_narrow/final.def --out pins.csv
+
+Supply pins and the chip's grid
+-------------------------------
+
+VDD and VSS are the block's TopMetal1 straps, which run north to south over
+the whole core. ``flow/pdn.tcl`` lays them 3.00 um wide, each net every
+75.60 um, the first 18.90 um from the core's west edge. Below them the block
+has Metal1 rails and Metal5 straps over every SRAM.
+
+==========================  ================================  ================================
+TopMetal1 straps            base                              narrowed
+==========================  ================================  ================================
+VDD centres (x, um)         23, 66.78 to 1,729.98             22, 66.78 to 1,654.38
+VSS centres (x, um)         23, 28.98 to 1,692.18,            22, 28.98 to 1,616.58,
+                            and one more at 1,718.48          and one more at 1,645.52
+length (y, um)              VDD 11.12 to 1,652.08,            the same
+                            VSS 10.71 to 1,652.49
+==========================  ================================  ================================
+
+Note that the grid generator adds one VSS strap outside the 75.60 um pattern
+in each revision, just east of column 6 (ACC2 and REC). It is in two pieces,
+y = 10.71 to 805.77 um and 857.43 to 1,652.49 um, broken across the corridor.
+It is part of the VSS pin in both DEFs and counts as a supply source.
+
+Your chip must feed the block from TopMetal2. The IR analysis assumed the
+chip's TopMetal2 straps horizontal, each net every 151.2 um, crossing the
+block's straps of the same net at these heights in block coordinates:
+
+* VDD at y = 75.6 + k x 151.2 um (k = 0 to 10, 75.6 to 1,587.6 um),
+* VSS at y = k x 151.2 um (k = 1 to 10, 151.2 to 1,512.0 um).
+
+These crossings are the supply sources of sign-off's IR check, listed under
+``[power]`` in each configuration: 253 VDD and 240 VSS points for the base,
+242 and 230 for the narrowed revision. If your TopMetal2 straps have another
+pitch or offset, the block's drop below does not apply, and its sign-off must
+run again with your crossing points.
+
+The static drop inside the block, from those sources with ideal supplies,
+on the workload's activity at the typical corner (``ir`` and ``power`` in each
+report):
+
+=========================  =================  =================
+figure                     base               narrowed
+=========================  =================  =================
+VDD drop                   0.166% (2.00 mV)   0.150% (1.80 mV)
+VSS drop                   0.140% (1.67 mV)   0.132% (1.59 mV)
+workload power             73.15 mW           73.42 mW
+=========================  =================  =================
+
+The limit is 3% per rail (36 mV at 1.20 V). The drops of the block and of the
+chip's grid add, so you share the 3% between the two levels. With the
+narrowed revision the chip's grid, from the pads to the crossings, may take up
+to 2.85% on VDD and 2.86% on VSS.
+
+Routing over and around the block
+---------------------------------
+
+==================  ======  ==============================================================
+layer               owner   use in the block
+==================  ======  ==============================================================
+Metal1              block   cell rails and pins
+Metal2 to Metal5    block   signal routing, with the SRAMs blocking Metal1 to Metal4 and
+                            Metal5 carrying the SRAM supply straps over them
+TopMetal1           block   VDD and VSS straps, which are the supply pins, and no signal
+TopMetal2           chip    your straps and signals, free over the whole block
+==================  ======  ==============================================================
+
+Route nothing of the chip on Metal1 to Metal5 over the block, and nothing on
+TopMetal1 beyond the vias that land your TopMetal2 straps on the block's
+straps. Signal pins are reached from outside the die on their own layer. Both
+sign-offs found no signal net above Metal5 and no supply net above TopMetal1
+(``routing`` in each report).
+
+The abstract (``segmenter.lef``, written with
+``write_abstract_lef -bloat_occupied_layers`` by ``flow/views.tcl``) blocks
+Metal1 to TopMetal1 from (0, 0) to (1,740.96, 1,652.49) um in the base and to
+(1,668.96, 1,652.49) um in the narrowed revision. Its obstructions stop
+10.71 um short of the north edge, where the block has no shape. Add a routing
+blockage over that strip if your router must keep all of Metal1 to Metal5 off
+the outline.
+
+Clocks
+------
+
+``clk`` (7.30 ns, west pin at y = 787.50 um) and ``pclk`` (20.0 ns, south pin
+at x = 22.08 um) are asynchronous to each other. Only the two four-phase
+copies cross between them, each line through a two-flop synchronizer. The
+block's constraints bound every crossing by one ``clk`` period with no hold
+check, so declare the two clocks asynchronous at the top.
+
+Port budgets count from the mean clock arrival at the block's registers. The
+sign-off tool's procedure ``at_mean_arrival`` picks the register clock pin
+nearest that mean as the reference, and the header of each view SDC names it
+with its early and late arrival. The project's checks measured, with
+propagated clocks and sign-off's parasitics:
+
+==============================  ==============  ==============  ==============  ==============
+figure (ns)                     base, slow      base, fast      narrow, slow    narrow, fast
+==============================  ==============  ==============  ==============  ==============
+``clk`` register insertion      2.345 to 3.020  0.950 to 1.190  1.990 to 2.485  0.845 to 1.010
+``clk`` mean arrival            2.643           1.054           2.158           0.918
+``clk`` skew, 7,115 registers   0.675           0.240           0.495           0.165
+``clk`` port-register skew      0.260           0.086           0.312           0.086
+``clk`` reference, early/late   2.495/2.757     1.001/1.107     2.050/2.266     0.872/0.964
+``pclk`` mean arrival           1.428           0.598           1.065           0.470
+``pclk`` port-register skew     0.027           0.021           0.046           0.024
+``pclk`` reference, early/late  1.357/1.500     0.568/0.628     1.012/1.118     0.446/0.493
+SRAM clock lead, 13 pins        0.603 to 1.393  0.274 to 0.559  0.768 to 1.288  0.353 to 0.538
+==============================  ==============  ==============  ==============  ==============
+
+Insertion, skew and SRAM lead come from the clock check
+(``scripts/clock_check.tcl``, written to ``clock_check_slow.txt`` and
+``clock_check_fast.txt`` in each build folder). The mean arrivals and the port-register skew
+(the farthest of the 117 ``clk`` or 255 ``pclk`` port registers from the mean)
+come from each sign-off report (``clocks``, limits 0.5 ns on ``clk`` and
+0.6 ns on ``pclk``), and the references from the headers of
+``views/segmenter_func_slow.sdc`` and ``_fast.sdc``. The typical corner is in
+the same files.
+
+Every SRAM clock pin is clocked ahead of the registers around it, because the
+SRAM's data and address inputs need about 1.0 ns of hold at the slow corner
+(``doc/plan.rst``, Clocks and timing budgets). The clock check fails any lead
+outside 0.6 to 1.5 ns at the slow corner. The worst clock slew at the typical
+corner is 64.8 ps in the base and 63.4 ps in the narrowed revision (limit
+150 ps).
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+two-flop synchronizer in their own domain. Keep both clocks running while a
+reset is low.
+
+=============  =====================================================  ==========================
+reset          minimum length                                         timed at the pin
+=============  =====================================================  ==========================
+``rst_n``      4 ``clk`` cycles                                       max delay 7.30 ns, no hold
+``presetn``    4 ``pclk`` cycles                                      max delay 20.0 ns, no hold
+both           4 ``clk`` and 4 ``pclk`` cycles, overlapping           as above
+=============  =====================================================  ==========================
+
+While a reset is low, and for two cycles of its clock after it rises, its
+side takes no transfer: ``rec_tvalid`` and ``apb_pready`` are low and pixel
+beats are ignored. After ``rst_n`` the core fetches the last commit from the
+APB side, so wait 40 ``pclk`` cycles and then for the ``STATUS`` busy bit to
+fall before you commit again. Assert both resets together at power-up, so that
+the holding registers take their reset values (``doc/interface.rst``,
+Resets).
+
+Port budgets
+------------
+
+=================================  =====  =======================  ========================
+ports                              clock  input delay, max / min   output delay, max / min
+=================================  =====  =======================  ========================
+``pix_*``, ``rec_tready``          clk    3.30 / 0.0 ns
+``rec_tdata``, ``rec_tvalid``      clk                             2.55 / 0.0 ns
+APB inputs                         pclk   10.0 / 0.0 ns
+APB outputs                        pclk                            10.0 / 0.0 ns
+=================================  =====  =======================  ========================
+
+The APB inputs are ``apb_paddr``, ``apb_psel``, ``apb_penable``,
+``apb_pwrite`` and ``apb_pwdata``, and the APB outputs ``apb_prdata``,
+``apb_pready`` and ``apb_pslverr``. In functional mode ``scan_in[0..6]`` and
+``scan_out[0..6]`` are timed at the ``clk`` budgets and chain 7 at the
+``pclk`` budgets.
+
+Each budget is the delay outside the block, counted from the reference
+register's arrival, not from the clock edge at the pin
+(``constraints/func.sdc``). The view SDC turns them into plain numbers for
+each corner: a ``-max`` delay gains the late arrival, a ``-min`` delay the
+early one, and an output delay loses it. In ``segmenter_func_CORNER.sdc``:
+
+==========================  =============  =============  =============  =============
+written max / min (ns)      base, slow     base, fast     narrow, slow   narrow, fast
+==========================  =============  =============  =============  =============
+``clk`` inputs              6.057/2.495    4.407/1.001    5.566/2.050    4.264/0.872
+``clk`` outputs             -0.207/-2.495  1.443/-1.001   0.284/-2.050   1.586/-0.872
+``pclk`` inputs             11.500/1.357   10.628/0.568   11.118/1.012   10.493/0.446
+``pclk`` outputs            8.500/-1.357   9.372/-0.568   8.882/-1.012   9.507/-0.446
+==========================  =============  =============  =============  =============
+
+Use the file of the revision and corner you time. A file of one corner does
+not hold at another: on the earlier base layout the slow corner's file, timed
+at the fast corner, left 99 outputs missing hold by up to 1.25 ns
+(``runs/views_base.rst``).
+
+The constraints assume an ``sg13g2_buf_4`` driving every input and 10 fF on
+every output. ``rec_tready`` is not registered at its pin, because it is the
+load enable of the 65 record output flops, so its buffer tree shares the same
+3.30 ns input budget. In the base's sign-off the tightest port path is
+``scan_in[2]`` into the scan input of ``u_site6.stored_word[61]`` (hold,
++0.041 ns at the fast corner, the block's worst hold). In the narrowed
+revision it is ``rec_tdata[26]`` (output hold, +0.108 ns, fast).
+
+Scan
+----
+
+Every flop is a scan flop, in eight chains. Chains 0 to 6 hold the ``clk``
+flops and chain 7 the ``pclk`` flops, so no chain crosses a clock. Chain
+lengths are from the header lines of the base's chain report
+(``build/segmenter/flow/reports/ihp-sg13g2/segmenter/base/scan_chains.txt``):
+
+=====  =====  ======  ========================  =========================
+chain  clock  flops   ``scan_in[n]`` x (um)     ``scan_out[n]`` x (um)
+=====  =====  ======  ========================  =========================
+0      clk    1,016   183.36                    198.72
+1      clk    1,016   185.28                    200.64
+2      clk    1,017   187.20                    202.56
+3      clk    1,016   189.12                    204.48
+4      clk    1,017   191.04                    206.40
+5      clk    1,016   192.96                    208.32
+6      clk    1,017   194.88                    210.24
+7      pclk   573     196.80                    212.16
+=====  =====  ======  ========================  =========================
+
+The 7,688 flops are every register of the netlist. ``scan_en`` and
+``scan_mode`` sit just west of the chains, at x = 179.52 and 181.44 um.
+
+In functional mode hold ``scan_en`` and ``scan_mode`` low. Each ``scan_out``
+passes through an AND gate with ``scan_mode``, so it stays low. To shift, drive
+``scan_en`` and ``scan_mode`` high and both clocks at 40 ns (25 MHz), with no
+fixed phase between them (``constraints/shift.sdc``). The shift budgets are
+10.0 ns in and out, on ``clk`` for chains 0 to 6 and on ``pclk`` for chain 7.
+With ``scan_mode`` high every reset synchronizer follows its pin, so hold
+``rst_n`` and ``presetn`` still while you shift. Clock gates take ``scan_en``
+as their test enable. No chain ends on a synchronizer's first stage. The
+project's scan shift simulation, part of ``make signoff``, flushes every chain
+of the stitched netlist.
+
+The narrowed revision stitches its chains from the base's chain report, flop
+for flop and in order. Its own report
+(``build/segmenter_narrow/flow/reports/ihp-sg13g2/segmenter/narrow/scan_chains.txt``)
+is byte for byte the base's, and its sign-off's frozen check found 0 changes
+of logic against the base's routed database, so one test program serves
+both.
+
+Hand-off views
+--------------
+
+Build the views after the sign-off, because they copy its extraction::
+
+    make signoff
+    make views
+
+``make views`` runs ``revision-views`` (``mk/views.mk``) for each revision
+and writes ``build/segmenter/views`` and ``build/segmenter_narrow/views``
+afresh. It builds no layout and stops with the file's name when a DEF, GDS,
+netlist or SPEF is missing.
+
+================================  ==================================================
+file                              content
+================================  ==================================================
+``segmenter.gds``, ``.def``       final layout
+``segmenter.lef``                 abstract, pins and obstructions
+``segmenter_CORNER.lib``          timing model of ``slow``, ``typ`` and ``fast``,
+                                  cell ``segmenter``
+``segmenter.v``                   final netlist
+``segmenter_CORNER.spef``         sign-off's extraction of the corner
+``segmenter_MODE_CORNER.sdc``     ``func`` and ``shift`` at each corner, standing
+                                  alone, with numbers in place of ``at_mean_arrival``
+``segmenter_pins.csv``            signal pin table
+``sdc_check.txt``                 written SDC against sign-off's reading
+``model_check.txt``               timing model against the flat layout
+================================  ==================================================
+
+Read alone, the stand-alone SDC reproduced sign-off's slack at every port
+check within 0.46 ps (base) and 0.50 ps (narrowed), over 380 checks in
+``func`` and 396 in ``shift`` at each corner (``views/sdc_check.txt``). The
+timing models leave out the port drivers, the output load and the derates, so
+you add your own. Read back as a black box under the same SDC, each model
+agreed with the flat routed layout exactly at the inputs and within 3.4 ps
+(base) and 1.4 ps (narrowed) at the outputs, at the slow and the fast corner,
+against an allowed 20 ps (``views/model_check.txt``). ``runs/views_base.rst``
+describes the method and its self-tests.
+
+The model carries no on-chip variation. A 5% derate that your top applies
+scales its clock-to-output arcs, which then agree with the derated flat layout
+within 3.6 ps, but it does not reach the input setup and hold arcs. Add these
+margins at the inputs, or time across the block flat with ``segmenter.v``
+and the corner's SPEF. They are the last column of each ``model_check.txt``,
+rounded up to the next ps:
+
+==============  ============  ============  ============  ============
+inputs, setup   base, slow    base, fast    narrow, slow  narrow, fast
+/ hold (ps)
+==============  ============  ============  ============  ============
+``pix_*``       133 / 132     55 / 54       210 / 206     86 / 85
+``rec_tready``  200 / 131     82 / 54       215 / 118     90 / 51
+APB inputs      305 / 167     113 / 63      328 / 132     122 / 53
+==============  ============  ============  ============  ============
+
+Known weaknesses
+----------------
+
+* Five mutants of sign-off's draw survive, four of 30 in the whole draw and
+  one of 20 among control signals, because no port shows them: the settings
+  copy reaching the core one cycle later, or earlier after ``rst_n`` (the
+  specification leaves that timing free), the status mirror loaded in every
+  cycle of its request, and two label-row writes that nothing reads before
+  they are overwritten (``tb/README.rst``).
+* The equivalence check compares with ``scan_en`` and ``scan_mode`` low and
+  leaves out ``scan_out``, so it covers functional mode after reset only. Scan
+  shift is covered by the scan shift simulation alone. In the check against
+  the RTL, 14 of 26,413 compare points (bits of ``u_classifier.product``) rest
+  on 20,000 random cycles rather than a proof.
+* Setup at the slow corner keeps +0.434 ns in the base and +0.333 ns in the
+  narrowed revision. The flow's own extraction reads up to 0.53 ns more slack
+  than sign-off's at its maximum RC, so the ECO stage repairs setup below
+  0.6 ns by the flow's reading; before that, the narrowed revision passed by
+  +0.016 ns on ``u_labeler.north_label[6]`` into PAR's ``A_DIN[6]``
+  (``runs/narrow_signoff.rst``). Its hold is +0.082 ns at the fast corner.
+* In the base, ACC1's clock lead at the slow corner is 0.603 ns, 3 ps inside
+  the 0.6 ns end of the window that the plan derives for SRAM input hold.
+* The timing model holds no OCV derate on its input setup and hold arcs (see
+  the margins above). The typical model, the shift mode and the scan ports
+  were not compared with the flat layout.
+* Sign-off times two modes, ``func`` and ``shift``, and holds ``scan_en``
+  constant in both, so a change of ``scan_en`` and a capture cycle with
+  ``scan_mode`` high are not signed off. Only the flow gave the ``scan_en``
+  tree a whole ``clk`` period. Settle ``scan_en`` well before the next clock
+  edge.
+* The IR drop is static, with ideal supplies at the assumed TopMetal2
+  crossings. The power figure comes from activity without cell delays, so
+  glitch power is left out.
+* DRC ran the kit's main rules without its extra rules, and density was not
+  checked. The SRAMs are black boxes in DRC and LVS.
+* The kit's extraction rules are nominal only. The slow and fast corners take
+  its capacitance times 1.12 and 0.88. The fast corner pairs cells at -40 C
+  with the SRAMs' only fast view, at -55 C.
+* The crossing check is structural. Gray coding, pulse widths and the
+  stability of the held data are left to the testbench.
+* Four of 376 branches are not covered (``apb_registers.sv`` line 91,
+  ``classifier.sv`` line 168, ``region_labeler.sv`` line 558,
+  ``reset_sync.sv`` line 25).
