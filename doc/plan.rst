@@ -457,8 +457,8 @@ revision therefore places at the base's density of 0.60, with no other
 change than the outline; channel C then holds 0.493 mm2 of cells, and the
 rest of its load sits in channels A and B. Its global route left 1,520
 tracks of overflow in the trial (the base 151), and 1,208 in the signed-off
-build (the base 324), all on the vertical layers of channels A and B; its
-detailed route closes with no violation.
+build (the base 324), 1,017 of them on the vertical layers of channels A and B
+and 109 in the west strip; its detailed route closes with no violation.
 
 Clocks and timing budgets
 -------------------------
