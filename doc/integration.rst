@@ -279,9 +279,9 @@ written max / min (ns)      base, slow     base, fast     narrow, slow   narrow,
 ==========================  =============  =============  =============  =============
 
 Use the file of the revision and corner you time. A file of one corner does
-not hold at another: on the earlier base layout the slow corner's file, timed
-at the fast corner, left 99 outputs missing hold by up to 1.25 ns
-(``runs/views_base.rst``).
+not hold at another: the slow corner's file, timed at the fast corner, left
+all 99 outputs missing hold, by up to 1.23 ns in the base and 1.07 ns in the
+narrowed revision (``runs/views.rst``).
 
 The constraints assume an ``sg13g2_buf_4`` driving every input and 10 fF on
 every output. ``rec_tready`` is not registered at its pin, because it is the
@@ -369,7 +369,7 @@ timing models leave out the port drivers, the output load and the derates, so
 you add your own. Read back as a black box under the same SDC, each model
 agreed with the flat routed layout exactly at the inputs and within 3.4 ps
 (base) and 1.4 ps (narrowed) at the outputs, at the slow and the fast corner,
-against an allowed 20 ps (``views/model_check.txt``). ``runs/views_base.rst``
+against an allowed 20 ps (``views/model_check.txt``). ``runs/views.rst``
 describes the method and its self-tests.
 
 The model carries no on-chip variation. A 5% derate that your top applies
