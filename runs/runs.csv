@@ -12,3 +12,5 @@ narrow_first_signoff,2026-12-23,signoff,,,,1520,,,
 base_keep_logic,2026-12-23,signoff,0.434,0,0.041,324,0,883638,52.7
 narrow_keep_logic,2026-12-23,signoff,0.016,0,0.082,1208,0,875931,56.2
 narrow_eco_margin,2026-12-23,signoff,0.333,0,0.082,1208,0,875936,56.2
+release_1_0_base,2026-12-23,signoff,0.434,0,0.041,324,0,883638,52.7
+release_1_0_narrow,2026-12-23,signoff,0.333,0,0.082,1208,0,875936,56.2
