@@ -33,8 +33,18 @@ foreach line [split $sdc_text "\n"] {
 
 # Unconstrained endpoints, unclocked registers and loops
 # The resets have no input delay on purpose: set_max_delay bounds them.
-if {![check_setup -verbose -unconstrained_endpoints -no_clock -no_output_delay -multiple_clock -loops -generated_clocks]} {
+if {![check_setup -verbose -unconstrained_endpoints -no_output_delay -multiple_clock -loops -generated_clocks]} {
   fail "check_setup found gaps in the constraints, listed above"
+}
+
+# Unclocked registers, the spare flops aside
+# Spare flops have their clock tied low on purpose (doc/plan.rst, Spare cells).
+with_output_to_variable clock_text {check_setup -verbose -no_clock}
+set unclocked_pins [regexp -all -inline -line {^\s+\S+/\S+$} $clock_text]
+set unclocked [lsearch -all -inline -not -regexp $unclocked_pins {^\s+spare_}]
+puts "CHECK unclocked register pins: [llength $unclocked_pins], [llength $unclocked] outside the spare flops"
+if {[llength $unclocked]} {
+  fail "[llength $unclocked] unclocked register pins, e.g. [string trim [lindex $unclocked 0]]"
 }
 
 # Macros

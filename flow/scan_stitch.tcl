@@ -96,10 +96,17 @@ proc connect_or_create {iterm name} {
 }
 
 # Sort every scan flop by its clock port
+# Spare flops stay off the chains: their inputs are tied and they are kept
+# for a later ECO.
 set clocks [dict create]
 set domains [dict create clk {} pclk {}]
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
     continue
   }
   set root [clock_root [[$inst findITerm CLK] getNet]]
@@ -109,6 +116,7 @@ foreach inst [$block getInsts] {
   dict set clocks $inst $root
   dict lappend domains $root $inst
 }
+puts "scan_stitch: [dict size $clocks] scan flops, $spare_flops spare flops left out"
 
 # Read the chains of an earlier build, flop for flop, in their order
 # A revision with a frozen netlist keeps the base's chains: every scan flop

@@ -19,6 +19,8 @@ CORRIDOR_MIN = 45.0
 CHAIN_COUNT = 8
 CORE_CHAINS = 7
 CHAIN_BALANCE = 0.10
+SPARE_PREFIX = "spare_"
+NOT_CELLS = r"sg13g2_(decap|fill)_|.*tap"
 
 # Macro name patterns
 MACROS = {
@@ -309,17 +311,26 @@ def check_utilization(check, design, cells, core, macros, arguments):
         raise Failure(f"cells without a LEF: {unknown[:5]}")
     unplaced = [name for name, c in design["components"].items() if c["status"] == "UNPLACED"]
     check.result(not unplaced, "placed", f"{len(unplaced)} unplaced" + (f", e.g. {unplaced[:3]}" if unplaced else ""))
+    # Spare cells count as cells; decap and filler cells do not
     cell_area = 0.0
-    for component in design["components"].values():
+    spare_area = 0.0
+    spare_count = 0
+    for name, component in design["components"].items():
         cell = cells[component["master"]]
         master = component["master"]
-        if cell["class"] == "CORE" and not re.search(r"fill|decap|tap", master):
-            cell_area += cell["width"] * cell["height"]
+        if cell["class"] == "CORE" and not re.match(NOT_CELLS, master):
+            area = cell["width"] * cell["height"]
+            cell_area += area
+            if name.startswith(SPARE_PREFIX):
+                spare_area += area
+                spare_count += 1
     macro_area = sum((m["box"][2] - m["box"][0]) * (m["box"][3] - m["box"][1]) for m in macros.values())
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100.0 * cell_area / (core_area - macro_area)
     print(f"check_layout: figures: cell area {cell_area:.0f} um2, macro area {macro_area:.0f} um2, "
           f"core area {core_area:.0f} um2")
+    print(f"check_layout: figures: utilization {utilization:.2f}% with {spare_count} spare and tie cells "
+          f"({spare_area:.0f} um2), {100.0 * (cell_area - spare_area) / (core_area - macro_area):.2f}% without")
     check.result(abs(utilization - arguments.utilization) <= arguments.tolerance, "utilization",
                  f"{utilization:.1f}% against {arguments.utilization:.1f}% +- {arguments.tolerance:.1f}")
 
@@ -480,7 +491,11 @@ def reachable(net, design, cells, pin_net, loads, wanted, driver=None):
 def check_scan(check, design, cells):
     components = design["components"]
     pin_net, driver, loads = drivers_and_loads(design, cells)
-    flops = {name for name, c in components.items() if re.match(r"sg13g2_sdf", c["master"])}
+    # Spare flops are tied off and stay out of the chains
+    flops = {name for name, c in components.items() if re.match(r"sg13g2_sdf", c["master"]) and not name.startswith(SPARE_PREFIX)}
+    spares = sum(1 for name, c in components.items() if re.match(r"sg13g2_sdf", c["master"]) and name.startswith(SPARE_PREFIX))
+    if spares:
+        print(f"check_layout: figures: {spares} spare scan flops left out of the scan checks")
     plain = [name for name, c in components.items() if re.match(r"sg13g2_df", c["master"])]
     check.result(not plain and flops, "scan flops", f"{len(flops)} scan flops, {len(plain)} flops without scan")
     clock = {flop: trace_back(pin_net.get((flop, "CLK")), design, cells, pin_net, driver) for flop in flops}

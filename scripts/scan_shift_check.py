@@ -35,6 +35,8 @@ BUFFER = re.compile(r"^sg13g2_(buf_\d+|dlygate\w+)$")
 INVERTER = re.compile(r"^sg13g2_inv_\d+$")
 AND_GATE = re.compile(r"^sg13g2_and2_\d+$")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_\d+$")
+# Spare cells stand unconnected, their inputs tied, on no chain (doc/plan.rst, Spare cells)
+SPARE_PREFIX = "spare_"
 
 
 class CheckFailed(Exception):
@@ -280,7 +282,12 @@ def check_structure(netlist, report):
     """Return the traced chains and a list of faults."""
     faults = []
     traced = {}
-    scan_flops = {name for name, (cell, _) in netlist.instances.items() if SCAN_FLOP.match(cell)}
+    spare_flops = {name for name, (cell, _) in netlist.instances.items()
+                   if SCAN_FLOP.match(cell) and name.startswith(SPARE_PREFIX)}
+    scan_flops = {name for name, (cell, _) in netlist.instances.items()
+                  if SCAN_FLOP.match(cell) and name not in spare_flops}
+    if spare_flops:
+        say(f"  {len(spare_flops)} spare scan flops ({SPARE_PREFIX}*) belong to no chain and are left out")
     plain_flops = {name for name, (cell, _) in netlist.instances.items()
                    if FLOP.match(cell) and not SCAN_FLOP.match(cell)}
     if not scan_flops:
