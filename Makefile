@@ -80,7 +80,8 @@ EARLY_DEF ?= $(PLACE_DEF)
 EQUIVALENCE_NETLIST ?= $(GLOBAL_PLACE_DEF:.def=.v)
 
 # Stage inputs
-FLOORPLAN_SCRIPTS := flow/tracks.tcl flow/scan_replace.tcl flow/pins.tcl flow/floorplan.tcl flow/pdn.tcl
+FLOORPLAN_SCRIPTS := flow/tracks.tcl flow/scan_replace.tcl flow/pins.tcl flow/floorplan.tcl flow/pdn.tcl \
+  flow/set_rc.tcl flow/spares.tcl
 PLACE_SCRIPTS := flow/scan_stitch.tcl
 CHECK_SCRIPT := flow/check_placed.tcl
 
@@ -175,6 +176,18 @@ ci-flow: $(GLOBAL_PLACE_DEF)
 equivalence: $(EQUIVALENCE_NETLIST) $(SYNTH_NETLIST)
 	$(call prove_equal,$(EQUIVALENCE_NETLIST),$(realpath $(BUILD))/equivalence,$(SYNTH_DIR)/hints,0)
 
+# Spare cells: all present, fixed, inputs tied by their own cluster, outputs
+# open; the self-test connects one spare output in a copy
+SPARES_DEF ?= $(PLACE_DEF)
+
+.PHONY: check-spares check-spares-selftest
+
+check-spares: $(SPARES_DEF)
+	python3 scripts/check_spares.py --def $(SPARES_DEF)
+
+check-spares-selftest: $(SPARES_DEF)
+	python3 scripts/check_spares.py --def $(SPARES_DEF) --self-test
+
 # Check that a copy of the netlist with one gate changed is found unequal
 .PHONY: equivalence-selftest
 
@@ -238,8 +251,8 @@ model-test:
 # What continuous integration runs: the base through placement with the
 # bench, equivalence and early sign-off, then the narrowed revision through
 # placement with its checks and early sign-off
-test: model-test bench ci-flow equivalence early check-layout-selftest check-layout
-	$(MAKE) --no-print-directory REVISION=narrow ci-flow early check-layout
+test: model-test bench ci-flow equivalence early check-layout-selftest check-layout check-spares-selftest
+	$(MAKE) --no-print-directory REVISION=narrow ci-flow early check-layout check-spares
 
 # Clock tree, routing, ECO and finishing
 # These stages follow placement in the same flow folder. Each keeps its
@@ -253,7 +266,9 @@ FINAL_GDS := $(BUILD)/final.gds
 ROUTE_CUTS := $(BUILD)/route_cuts.txt
 CTS_SCRIPTS := flow/cts.tcl flow/clock_lead.tcl $(FUNC_SDC)
 ROUTE_SCRIPTS := flow/global_route.tcl
+DETAIL_ROUTE_SCRIPTS := flow/decap.tcl flow/decap_fill.tcl
 ECO_SCRIPT := flow/eco.tcl
+ECO_SCRIPTS := $(ECO_SCRIPT) flow/extract.tcl flow/decap.tcl flow/clock_lead.tcl
 FLOORPLAN_SCRIPTS += flow/well_keepout.tcl
 
 .PHONY: cts grt route eco gds final signoff revision-signoff
@@ -278,14 +293,20 @@ $(GLOBAL_ROUTE_DB): $(STAMPS)/grt | $(PLACE_DEF)
 
 grt: $(GLOBAL_ROUTE_DB)
 
-# Detailed routing, antenna repair and filler cells
-$(ROUTE_DB): $(GLOBAL_ROUTE_DB)
+# Detailed routing, antenna repair, decoupling and filler cells
+$(STAMPS)/route: FORCE | $(GLOBAL_ROUTE_DB)
+	$(call stamp,route,$(STAMPS)/grt $(DETAIL_ROUTE_SCRIPTS),)
+
+$(ROUTE_DB): $(STAMPS)/route
 	$(call run_flow,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 route: $(ROUTE_DB)
 
 # Timing ECO on extracted wires
-$(ECO_DB): $(ROUTE_DB) $(ECO_SCRIPT) flow/clock_lead.tcl tools/tools.mk
+$(STAMPS)/eco: FORCE | $(ROUTE_DB)
+	$(call stamp,eco,$(STAMPS)/route $(ECO_SCRIPTS) tools/tools.mk,)
+
+$(ECO_DB): $(STAMPS)/eco
 	$(call run_script,$(ECO_SCRIPT),6_0_eco)
 
 eco: $(ECO_DB)
@@ -300,6 +321,34 @@ $(FINAL_GDS): $(FINAL_DEF)
 	cp $(RESULTS)/6_final.gds $@
 
 gds: $(FINAL_GDS)
+
+# The flow's own reading of the final layout's timing, extracted as sign-off
+# extracts it, and its comparison with sign-off's (runs/correlation.rst)
+FLOW_TIMING_DIR := $(BUILD)/flow_timing
+FLOW_TIMING := $(FLOW_TIMING_DIR)/slow_setup.txt
+SIGNOFF_BUILD := build/signoff/$(SIGNOFF_NAME)
+CORRELATION := $(BUILD)/correlation.rst
+
+.PHONY: flow-timing correlation fit-rc
+
+$(FLOW_TIMING): $(FINAL_DEF) flow/flow_timing.tcl flow/extract.tcl
+	$(call run_script,flow/flow_timing.tcl,6_flow_timing,FLOW_TIMING_DIR=$(abspath $(FLOW_TIMING_DIR)))
+
+flow-timing: $(FLOW_TIMING)
+
+# After sign-off of the revision
+correlation: $(FLOW_TIMING)
+	python3 scripts/correlation.py --flow $(FLOW_TIMING_DIR) --signoff $(SIGNOFF_BUILD)/timing \
+	  --output $(CORRELATION)
+
+# Fit the wire estimates again to the routed base and its sign-off extraction;
+# flow/set_rc.tcl is committed, so this runs only by hand
+fit-rc:
+	python3 scripts/fit_rc.py --def $(BASE_BUILD)/final.def \
+	  --spef build/signoff/$(DESIGN)/parasitics/typ_1p20V_25C.spef \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	  --platform $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+	  --output flow/set_rc.tcl --report $(BASE_BUILD)/fit_rc.txt
 
 final: $(FINAL_DEF) $(FINAL_GDS)
 
@@ -317,9 +366,11 @@ signoff:
 	exit $$status
 
 # One revision's sign-off and own checks
-revision-signoff: $(FINAL_DEF) $(FINAL_GDS) $(GLOBAL_PLACE_DEF) $(REFERENCE_DEF)
+revision-signoff: $(FINAL_DEF) $(FINAL_GDS) $(GLOBAL_PLACE_DEF) $(REFERENCE_DEF) $(FLOW_TIMING)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory correlation || status=1; \
+	python3 scripts/check_spares.py --def $(FINAL_DEF) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(call layout_check,$(FINAL_DEF),2,$(REFERENCE_DEF)) || status=1; \
 	exit $$status

@@ -17,6 +17,12 @@ export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
 export SDC_SCAN_EN_FREE = 1
 
+# Wire estimates
+# Placement, clock tree and global route estimate wires with per-layer
+# resistance and capacitance fitted, per corner, to the extraction of the
+# routed base (flow/set_rc.tcl, written by scripts/fit_rc.py).
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/set_rc.tcl
+
 # Libraries and corners
 # Timing repair sees the slow and the fast corner together, SRAMs included.
 export CORNERS = slow fast
@@ -47,6 +53,12 @@ export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/well_keepout.tcl
 export MACRO_PLACE_HALO = 10 10
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 
+# Spare cells
+# Clusters of spare gates and a spare scan flop, inputs tied, outputs open,
+# placed and fixed after the power grid and before global placement
+# (doc/plan.rst, Spare cells).
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/spares.tcl
+
 # Placement
 # Timing-driven global placement is off, because scan flops are swapped in
 # before it. Chains are stitched by location after global placement.
@@ -68,7 +80,12 @@ export TNS_END_PERCENT = 100
 # register arrival, so skew is held to 0.3 ns. CTS_ARGS replaces the cluster
 # size and buffer distance, so both are given there. Port budgets follow the
 # built tree, so timing repair waits for the constraints to be read again.
-export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 100 -max_skew 0.3
+# The tree is built of buffers alone, so that every net of it carries the
+# rising edge and each level can clock an SRAM early (flow/cts.tcl); with
+# inverters, the narrowed revision's tree left no tap between 0.70 and 1.43 ns
+# of lead for two SRAMs.
+export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 100 -max_skew 0.3 \
+  -buf_list "sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16"
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
 export CLOCK_TREE_SDC = $(PROJECT_ROOT)/constraints/func.sdc
@@ -78,8 +95,20 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
 
-# Finishing
-# Decap cells break rule M1.b, so fill uses filler cells alone.
+# Decoupling and filler cells
+# The kit's decoupling cells fill the free rows before detailed routing, so
+# that the router keeps Metal1 clear of their plates (flow/decap.tcl); filler
+# cells take what is left after routing.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/decap_fill.tcl
+export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
+export DECAP_PATTERN = sg13g2_decap_*
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Extraction and ECO
+# The ECO stage extracts as sign-off does: one extraction with the kit's
+# rules, read at 1.12 times the capacitance at the slow corner and 0.88 times
+# at the fast one (flow/extract.tcl). Its margins are guards on top of the
+# constraints' uncertainties.
+export EXTRACT_CAP_SCALES = slow 1.12 fast 0.88
 export ECO_HOLD_MARGIN = 0.02
-export ECO_SETUP_MARGIN = 0.6
+export ECO_SETUP_MARGIN = 0.05

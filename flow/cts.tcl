@@ -2,9 +2,16 @@
 
 # Lead of the SRAM clock pins over the mean register arrival, slow corner, ns
 # The SRAM inputs need about 1.0 ns of hold at the slow corner against about
-# 0.34 ns of register clock-to-output, so the macros are clocked early.
-set sram_lead 0.85
-set sram_buffer_delay 0.15
+# 0.34 ns of register clock-to-output, so the macros are clocked early. The
+# plan allows a lead of 0.6 to 1.5 ns (doc/plan.rst, Clocks and timing
+# budgets); routed wires moved leads by up to 0.07 ns from the tree's
+# estimate in release 1.0, so each pin aims at 1.0 ns and takes a tap whose
+# lead lies 0.15 ns inside that window.
+# Where no tap of a pin's branch lies in that window, the pin takes the tap
+# nearest the aim within 0.1 ns of the plan's window.
+set sram_lead_aim 1.0
+set sram_lead_windows {{0.75 1.35} {0.7 1.4}}
+set sram_lead_high 1.4
 set sram_buffer_cell sg13g2_buf_8
 
 # Clock arrival procedures
@@ -29,38 +36,80 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Hang each SRAM clock pin on an early net of the tree
-# Walk from the pin's leaf net towards the root, take the first net whose
-# rising arrival lies the lead plus one buffer ahead of the register mean, and
-# give the pin a buffer of its own on that net.
-set target [expr {[register_mean slow] - $sram_lead - $sram_buffer_delay}]
+# Each pin gets a buffer of its own. Its input then tries the nets from the
+# pin's leaf towards the root, while the lead stays under the window's top,
+# and stays on the net whose lead lies nearest the aim within the window.
+proc sram_lead {mean pin_name} {
+  estimate_parasitics -placement
+  set arrival [clock_arrival $pin_name slow]
+  if {$arrival eq ""} {
+    return ""
+  }
+  return [expr {$mean - $arrival}]
+}
+
+set mean [register_mean slow]
 set index 0
 foreach iterm [sram_clock_pins $block] {
+  set pin_name [iterm_name $iterm]
+  set taps {}
   set net [$iterm getNet]
-  set chosen NULL
   while {$net ne "NULL"} {
+    lappend taps $net
     set driver [net_driver $net]
     if {$driver eq "NULL"} {
-      set chosen $net
-      break
-    }
-    set arrival [clock_arrival [iterm_name $driver] slow]
-    if {$arrival ne "" && $arrival <= $target} {
-      set chosen $net
       break
     }
     set net [[[$driver getInst] findITerm A] getNet]
   }
-  if {$chosen eq "NULL"} {
-    error "cts: no early net for [iterm_name $iterm]"
-  }
-  $iterm disconnect
-  $iterm connect $chosen
   set box [$iterm getBBox]
   set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  insert_buffer -buffer_cell $sram_buffer_cell -load_pins [get_pins [iterm_name $iterm]] \
+  insert_buffer -buffer_cell $sram_buffer_cell -load_pins [get_pins $pin_name] \
     -buffer_name sram_clock_$index -net_name sram_clock_$index -location [list $x $y]
-  puts "cts: [iterm_name $iterm] now on [$chosen getName]"
+  set buffer_input [[[net_driver [$iterm getNet]] getInst] findITerm A]
+
+  # Try the taps
+  set tried {}
+  foreach tap $taps {
+    $buffer_input disconnect
+    $buffer_input connect $tap
+    set lead [sram_lead $mean $pin_name]
+    if {$lead eq ""} {
+      # An inverting stage of the tree drives the net: its phase is wrong
+      puts "cts: $pin_name has no rising clock arrival on [$tap getName]"
+      continue
+    }
+    lappend tried [list $tap $lead]
+    if {$lead > $sram_lead_high} {
+      break
+    }
+  }
+  set chosen ""
+  foreach window $sram_lead_windows {
+    lassign $window low high
+    set best ""
+    foreach try $tried {
+      lassign $try tap lead
+      if {$lead < $low || $lead > $high} {
+        continue
+      }
+      set distance [expr {abs($lead - $sram_lead_aim)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set chosen $tap
+      }
+    }
+    if {$chosen ne ""} {
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    error "cts: no tap gives $pin_name a lead within $low to $high ns: [lmap try $tried {format {%s %.3f} [[lindex $try 0] getName] [lindex $try 1]}]"
+  }
+  $buffer_input disconnect
+  $buffer_input connect $chosen
+  puts [format "cts: %s now on %s, lead %.3f ns" $pin_name [$chosen getName] [sram_lead $mean $pin_name]]
   incr index
 }
 

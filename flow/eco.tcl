@@ -4,14 +4,21 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
+# Port delays follow the mean register arrival of the tree as it now stands,
+# as sign-off reads them: the constraints are read again
+set ::clock_tree_built 1
+source $::env(CLOCK_TREE_SDC)
+set_propagated_clock [all_clocks]
+
 # Time the routed design on extracted wires
 # Extraction drops the router's patches from the session, so a database
-# without edits is copied from the file and never written from here. Timing
-# sees the extraction only through a SPEF file.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_0_eco.spef
-read_spef $::env(RESULTS_DIR)/6_0_eco.spef
+# without edits is copied from the file and never written from here. The
+# wires are extracted as sign-off extracts them, and each corner reads its
+# own copy: the slow corner at maximum, the fast at minimum capacitance
+# (flow/extract.tcl).
+source [file join [file dirname [info script]] extract.tcl]
+source [file join [file dirname [info script]] decap.tcl]
+extract_for_signoff $::env(RESULTS_DIR)/6_0_eco
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 puts [format "eco: routed setup slack %.3f ns, hold slack %.3f ns" $setup_slack $hold_slack]
@@ -20,9 +27,9 @@ puts [format "eco: routed setup slack %.3f ns, hold slack %.3f ns" $setup_slack 
 source [file join [file dirname [info script]] clock_lead.tcl]
 report_sram_lead [ord::get_db_block] $::env(REPORTS_DIR)/6_sram_clock_lead.txt
 
-# Sign-off extracts at its maximum RC, and read up to 0.53 ns less setup
-# slack than this extraction on the routed revisions, so setup keeps
-# ECO_SETUP_MARGIN in hand by this reading (runs/narrow_signoff.rst).
+# Both margins are a guard on top of the constraints' uncertainties: the
+# flow's reading of each corner agrees with sign-off's to within them
+# (runs/correlation.rst).
 set margin $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set needed [expr {$setup_slack < $setup_margin || $hold_slack < $margin}]
@@ -37,6 +44,16 @@ if {!$needed} {
 # Open the placement for the repair
 if {$needed} {
   set block [ord::get_db_block]
+
+  # Keep the decoupling cells' places: the router laid the wires around them,
+  # so after the repair each goes back where it stood unless a new or moved
+  # cell took the place (flow/decap.tcl)
+  set decaps {}
+  foreach inst [$block getInsts] {
+    if {[string match $::env(DECAP_PATTERN) [[$inst getMaster] getName]]} {
+      lappend decaps [list [$inst getName] [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
   remove_fillers
   global_route -start_incremental
   set before [dict create]
@@ -74,6 +91,10 @@ if {$needed} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+
+  # Put back each decoupling cell whose sites are still free
+  set restored [restore_decaps $block $decaps]
+  puts "eco: [llength $decaps] decoupling cells before the repair, $restored put back"
 
   # Take the wires off every net whose pins changed or moved
   set touched [dict create]

@@ -32,8 +32,18 @@ scan-shift: $(SCAN_PREREQUISITE)
 scan-shift-selftest: $(SCAN_PREREQUISITE)
 	python3 scripts/scan_shift_check.py --selftest --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(CHECK_OUT)/checks/scan_shift
 
-# Both checks and their self-tests
-checks: xcheck scan-shift clock-check
+# Scan shift on the routed netlist, where hold buffers and ECO sizing sit on
+# the shift paths
+SCAN_FINAL_NETLIST ?= $(or $(RESULTS),build/segmenter/flow/results/ihp-sg13g2/segmenter/base)/6_final.v
+SCAN_FINAL_PREREQUISITE ?= $(FINAL_DEF)
+
+.PHONY: scan-shift-final
+
+scan-shift-final: $(SCAN_FINAL_PREREQUISITE)
+	python3 scripts/scan_shift_check.py --netlist $(SCAN_FINAL_NETLIST) --chains $(SCAN_CHAINS) --work $(CHECK_OUT)/checks/scan_shift_final
+
+# The checks of a routed revision and their self-tests
+checks: xcheck scan-shift scan-shift-final clock-check
 
 checks-selftest: xcheck-selftest scan-shift-selftest clock-check-selftest
 
