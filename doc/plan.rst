@@ -358,25 +358,34 @@ west-to-east data flow crosses the columns on Metal5.
 =====================  ============  ===================================================
 region, west to east   width (um)    contents
 =====================  ============  ===================================================
-west strip             210.24        pixel input, horizontal lag unit, APB registers and
-                                     scan ports at the south end
+west strip             210.24        horizontal lag unit and most of the texture
+                                     unit's registers; APB and scan pins at the south
+                                     end
 column 1, pins east    118.78        LB0 (south), LB1 (north)
 channel A              80.16         sites of LB0 to LB3
 columns 2 and 3        2 x 118.78    LB2, LB3 (pins west); LB4, LB5 (pins east), 4.80
                                      apart
 channel B              80.16         sites of LB4 to LB7
 columns 4 and 5        2 x 118.78    LB6, LB7 (pins west); ACC0, ACC1 (pins east)
-channel C              the rest      texture unit, accumulator, classifier, labeler with
-                                     PAR at the north end (pins south), record FIFO
+channel C              the rest      accumulator, classifier, labeler with PAR at the
+                                     north end (pins south), record FIFO; core
+                                     settings and APB registers at the south end
 column 6, pins west    118.78        ACC2 (south), REC (north)
 east strip             20.76         record output registers and pins
+corridor               71.56 high    pixel input, between the south and north macros
 =====================  ============  ===================================================
 
-The table gives each unit's intended place; the placer has no unit regions
-and decides by wire length. In the routed base it put most of the texture
-unit's registers in the west strip beside the horizontal lag unit, and the
-APB registers in channel C beside the core settings, to which they copy every
-threshold set (``runs/layout_base.svg`` draws the cells by unit).
+The placer has no unit regions and decides by wire length, and the table
+gives where it put each unit in the routed base (``runs/layout_base.svg``
+draws the cells by unit). Two places differ from a first reading of the data
+flow, and both are right for the wires. The texture unit's registers sit in
+the west strip beside the horizontal lag unit, whose wide lag buses they read
+every cycle; only the narrower energy sums travel east. The core settings sit
+at the south end of channel C beside the classifier and the labeler, whose
+thresholds they hold, and the APB registers beside the core settings, to
+which they copy every threshold set: the APB bus runs from the pins at the
+south-west corner along the south edge within its 10 ns budget of the 20 ns
+APB clock, while the many threshold wires stay short.
 
 The macros sit against the south and north edges of the core, so the corridor
 between them is the core height less two macro lengths: 71.56 um at a core
@@ -459,6 +468,133 @@ rest of its load sits in channels A and B. Its global route left 1,520
 tracks of overflow in the trial (the base 151), and 1,208 in the signed-off
 build (the base 324), 1,017 of them on the vertical layers of channels A and B
 and 109 in the west strip; its detailed route closes with no violation.
+
+Spare cells
+-----------
+
+Both revisions carry the same spare cells from release 1.1 on, so that a later
+functional change of the narrowed revision can be made in the metal and via
+layers alone. The spares stand in 62 clusters on a regular grid in every
+standard-cell region. Each cluster holds 12 spare cells and the 4 tie cells
+that hold their inputs. That makes 744 spare cells, 1.50% of the 49,676 placed
+cells of the base at release 1.0, and 992 cells with the tie cells
+(``flow/spares.tcl``).
+
+Cluster contents
+~~~~~~~~~~~~~~~~
+
+================  =====  ==========================================================
+cell              count  reason
+================  =====  ==========================================================
+sg13g2_sdfrbpq_1  1      the block's own flop, so an added register has the same
+                         timing model and scan pins; at 16.80 um it fits the
+                         17.76 um of free row in the east strip, where
+                         sg13g2_sdfrbp_1 (18.24 um) does not
+sg13g2_inv_1      2      inversion is the commonest part of a logic fix; two make
+                         a buffer or invert both inputs of a gate
+sg13g2_nand2_1    1      builds any function, and qualifies a signal
+sg13g2_nor2_1     1      builds any function, and clears a signal
+sg13g2_and2_1     1      gates an enable without an extra inverter
+sg13g2_or2_1      1      merges two conditions without an extra inverter
+sg13g2_xnor2_1    1      compares and takes parity; the netlist uses XNOR about
+                         twice as often as XOR, and an inverter gives XOR
+sg13g2_mux2_1     1      selects between the old and the new value; with the flop
+                         it makes a register with a load enable
+sg13g2_a21oi_1    1      folds an AND-OR term into one stage
+sg13g2_o21ai_1    1      folds an OR-AND term into one stage
+sg13g2_buf_4      1      drives a net that an ECO made longer than the placer
+                         planned
+================  =====  ==========================================================
+
+A cluster takes 45.60 um of row for the spare cells and 7.68 um for the tie
+cells, 201.4 um2 in all. The 62 clusters take 12,487 um2, which adds 0.74
+points of utilization to the base and 0.80 points to the narrowed revision.
+
+Grid
+~~~~
+
+Each region's box is found from the macros. A grid of columns by rows divides
+the box into equal cells, and a cluster stands at the centre of each cell.
+The corridor has one cluster at the middle of each macro column. Channel C and
+the east strip hold the labeler, classifier, settings, APB registers and record
+output, so they have the finer grids. Channel C's grid ends at the south edge
+of PAR, which is centred in the channel and so moves when the channel narrows.
+
+==========  ==============================  =======  ========================  ========
+region      box, base (narrowed), um        grid     pitch, base (narrowed),   clusters
+                                                     um
+==========  ==============================  =======  ========================  ========
+west strip  210.24 x 1,640.52               2 x 4    105.12 x 410.13           8
+channel A   80.16 x 1,640.52                1 x 3    546.84 vertically         3
+channel B   80.16 x 1,640.52                1 x 3    546.84 vertically         3
+channel C   607.20 (535.20) x 1,521.74      4 x 9    151.80 (133.80) x 169.08  36
+corridor    one per macro column            6        one per column            6
+east strip  20.76 x 1,640.52                1 x 6    273.42 vertically         6
+==========  ==============================  =======  ========================  ========
+
+The number of clusters in each region, and every cluster's shape around its
+grid point, is the same in both revisions. Clusters in the west strip,
+channels A and B and the corridor of columns 1 to 5 stand at the same
+coordinates in both. Those of column 6's corridor and the east strip move
+west by 72.00 um with their region, and those of channel C follow the scaled
+pitch.
+
+Placement
+~~~~~~~~~
+
+The spares are inserted at the end of the floorplan stage, after the power
+grid and before global placement. Each grid point is snapped to the site
+grid. Every cell of the cluster then takes the free row position nearest to
+the point, clear of the macros, their keep-outs, the placement blockages and
+any placed instance, and is fixed there. No cell of a cluster stands more than
+10.4 um from its grid point. The script stops with an error if a cell finds no
+position within 80 um.
+
+The spare cells, their tie cells and the tie nets are marked dont_touch, so
+that no repair step of the flow sizes, buffers or removes them. A dont_touch
+instance refuses new connections, so an ECO must clear the mark on the cells
+and nets that it rewires. The spare flops are left out of the scan chains,
+and the chains keep their order and lengths.
+
+Tied inputs
+~~~~~~~~~~~
+
+Every spare input is held by a tie cell of its own cluster, and every spare
+output is left open. The Liberty limits fanout to 8, so each cluster has three
+tie-low cells and one tie-high cell.
+
+=========  =========================================================  ======
+tie cell   inputs                                                     fanout
+=========  =========================================================  ======
+tielo_0    flop CLK, D, SCD, SCE and RESET_B                          5
+tielo_1    both inverters, nor2_1, or2_1, xnor2_1                     8
+tielo_2    mux2_1, a21oi_1, buf_4                                     7
+tiehi_0    nand2_1, and2_1, o21ai_1                                   7
+=========  =========================================================  ======
+
+The flop's reset is held asserted, so its output stays low whatever its clock
+and data do. The flop has a tie cell of its own, so that an ECO can take the
+flop without disturbing the gates. The tie-high cell gives each cluster a
+constant 1 for an ECO as well as a constant 0.
+
+Names
+~~~~~
+
+Names are the same in both revisions. A spare cell is named
+``spare_<region>_<n>_<cell>``, where the region is ``west``, ``chan_a``,
+``chan_b``, ``chan_c``, ``corridor`` or ``east``, ``n`` counts the clusters of
+the region row by row from the south-west corner, and the cell is the kit's
+name without ``sg13g2_`` (the two inverters are ``inv_1_0`` and ``inv_1_1``).
+Tie cells are ``spare_<region>_<n>_tielo_<k>`` and ``spare_<region>_<n>_tiehi_0``,
+and the net of the k-th tie cell in the table above is
+``spare_<region>_<n>_tie_<k>``. For example, ``spare_chan_c_12_mux2_1`` takes
+its select from ``spare_chan_c_12_tie_2``, driven by
+``spare_chan_c_12_tielo_2``.
+
+The spare check (``scripts/check_spares.py``) reads a DEF of either revision
+and fails if a spare is missing or has another cell, is not fixed, has an
+input that is not driven by a tie cell of its own cluster alone, or has an
+output on a net, or if a tie cell drives more than 8 inputs.
 
 Clocks and timing budgets
 -------------------------
