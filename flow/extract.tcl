@@ -48,7 +48,10 @@ proc extract_for_signoff {prefix} {
     }
   }
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES) -exact
+  # EXTRACT_ARGS holds the extractor's own options for pricing every net
+  # exactly (tools/tools.mk)
+  set extract_args [expr {[info exists ::env(EXTRACT_ARGS)] ? $::env(EXTRACT_ARGS) : {}}]
+  extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$extract_args
   write_spef $prefix.spef
 
   # A corner's copy differs from the nominal file only in its capacitance unit
