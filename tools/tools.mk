@@ -11,6 +11,10 @@ TOOL_THREADS ?= 4
 # Hold repair of the ECO stage pads only the endpoints under its margin
 export ECO_HOLD_ARGS := -hold_missed_only
 
+# Extraction in the flow (flow/extract.tcl) prices every net exactly, as
+# sign-off's extraction does, at any effort of the place-and-route tool
+export EXTRACT_ARGS := -exact
+
 # Synthesis inputs
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 STDCELL_LIB_SLOW := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
