@@ -312,7 +312,8 @@ chain  clock  flops   ``scan_in[n]`` x (um)     ``scan_out[n]`` x (um)
 7      pclk   573     196.80                    212.16
 =====  =====  ======  ========================  =========================
 
-The 7,688 flops are every register of the netlist. ``scan_en`` and
+The 7,688 flops are every register of the netlist; the 62 spare flops
+(below) belong to no chain. ``scan_en`` and
 ``scan_mode`` sit just west of the chains, at x = 179.52 and 181.44 um.
 
 In functional mode hold ``scan_en`` and ``scan_mode`` low. Each ``scan_out``
@@ -324,7 +325,8 @@ With ``scan_mode`` high every reset synchronizer follows its pin, so hold
 ``rst_n`` and ``presetn`` still while you shift. Clock gates take ``scan_en``
 as their test enable. No chain ends on a synchronizer's first stage. The
 project's scan shift simulation, part of ``make signoff``, flushes every chain
-of the stitched netlist.
+of the stitched netlist and of each revision's routed netlist, where hold
+buffers and ECO sizing sit on the shift paths.
 
 The narrowed revision stitches its chains from the base's chain report, flop
 for flop and in order. Its own report
@@ -332,6 +334,27 @@ for flop and in order. Its own report
 is byte for byte the base's, and its sign-off's frozen check found 0 changes
 of logic against the base's routed database, so one test program serves
 both.
+
+Spare cells and decoupling
+--------------------------
+
+From release 1.1 both revisions carry the same 744 spare cells in 62
+clusters, each with 11 gates, a scan flop with reset and 4 tie cells, on a
+grid in every standard-cell region and denser in channel C and the east
+strip, where the control logic sits (``doc/plan.rst``, Spare cells). Every
+spare input is held by a tie cell of its cluster and every output is open;
+the spares, their tie cells and tie nets are ``dont_touch`` and fixed. A
+functional change can therefore be made in the metal and via layers alone:
+clear ``dont_touch`` on the cells and nets to be rewired, move their inputs
+from the tie nets, route, and check the result with sign-off's ``[frozen]``
+table keeping ``base_layers`` against the routed layout of release 1.1.
+``scripts/check_spares.py`` lists the spares of a DEF by region and type.
+
+The free rows hold the kit's decoupling cells (``sg13g2_decap_8`` and
+``sg13g2_decap_4``), placed before detailed routing so that the router keeps
+its Metal1 clear of them; filler cells take the gaps of one to three sites
+that remain. ``scripts/decap_report.py`` gives their count and area by
+region.
 
 Hand-off views
 --------------
