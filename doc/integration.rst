@@ -425,14 +425,14 @@ Known weaknesses
   shift is covered by the scan shift simulation alone. In the check against
   the RTL, 14 of 26,413 compare points (bits of ``u_classifier.product``) rest
   on 20,000 random cycles rather than a proof.
-* Setup at the slow corner keeps +0.434 ns in the base and +0.333 ns in the
-  narrowed revision. The flow's own extraction reads up to 0.53 ns more slack
-  than sign-off's at its maximum RC, so the ECO stage repairs setup below
-  0.6 ns by the flow's reading; before that, the narrowed revision passed by
-  +0.016 ns on ``u_labeler.north_label[6]`` into PAR's ``A_DIN[6]``
-  (``runs/narrow_signoff.rst``). Its hold is +0.082 ns at the fast corner.
-* In the base, ACC1's clock lead at the slow corner is 0.603 ns, 3 ps inside
-  the 0.6 ns end of the window that the plan derives for SRAM input hold.
+* Setup at the slow corner keeps +1.019 ns in the base and +1.124 ns in the
+  narrowed revision, hold at the fast corner +0.092 ns and +0.059 ns
+  (release 1.1). The flow reads the final layout's worst slacks within 22 ps
+  of sign-off's, but up to 0.17 ns worse on other endpoints
+  (``runs/correlation.rst``).
+* The spare cells have not yet served a metal-only change; sign-off's
+  ``[frozen]`` check with ``base_layers`` against release 1.1's layout is
+  untried.
 * The timing model holds no OCV derate on its input setup and hold arcs (see
   the margins above). The typical model, the shift mode and the scan ports
   were not compared with the flat layout.
