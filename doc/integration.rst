@@ -10,8 +10,9 @@ This guide gives what you need to place, power, clock, constrain and test the
 block in the chip. The ports and registers are specified in
 ``doc/interface.rst``, and the function and floorplan in ``doc/plan.rst``.
 
-Figures name the file that holds them. Each revision's come from its final
-DEF, its last whole sign-off (``build/signoff/segmenter/report.json`` and
+Figures name the file that holds them, and are those of release 1.1
+(commit ``c1141d0``). Each revision's come from its final DEF, its last whole
+sign-off (``build/signoff/segmenter/report.json`` and
 ``build/signoff/segmenter_narrow/report.json``, both SIGNOFF PASS), the
 project's clock check and the views that ``make views`` writes from them.
 
@@ -53,13 +54,13 @@ core size (um)                  1,720.80 x 1,640.52             1,648.80 x 1,640
 macros                          13, 1.146 mm2                   13, 1.146 mm2
 column 6 (ACC2, REC), x         1,591.34 um                     1,519.34 um
 PAR, x                          1,169.28 um                     1,133.28 um
-utilization (cells, free core)  52.7%                           56.2%
+utilization (cells, free core)  53.3%                           57.0%
 ==============================  ==============================  ==============================
 
 Boxes and macro origins are read from each final DEF. The macros are twelve
 ``RM_IHPSG13_1P_256x64_c2_bm_bist`` and PAR, a ``RM_IHPSG13_1P_256x16_c2_bm_bist``.
-Utilization is the cell area of each report (0.884 and 0.876 mm2) over the
-core less 1.146 mm2 of macros.
+Utilization is the cell area of each report (0.894 and 0.888 mm2, spare and
+tie cells included) over the core less 1.146 mm2 of macros.
 
 Every signal pin is a rectangle against the die edge, 1.00 x 0.30 um on
 Metal3 on the west and east edges and 0.30 x 1.00 um on Metal2 on the south
@@ -140,15 +141,15 @@ report):
 =========================  =================  =================
 figure                     base               narrowed
 =========================  =================  =================
-VDD drop                   0.166% (2.00 mV)   0.150% (1.80 mV)
-VSS drop                   0.140% (1.67 mV)   0.132% (1.59 mV)
-workload power             73.15 mW           73.42 mW
+VDD drop                   0.200% (2.40 mV)   0.252% (3.02 mV)
+VSS drop                   0.136% (1.64 mV)   0.246% (2.95 mV)
+workload power             74.09 mW           73.52 mW
 =========================  =================  =================
 
 The limit is 3% per rail (36 mV at 1.20 V). The drops of the block and of the
 chip's grid add, so you share the 3% between the two levels. With the
 narrowed revision the chip's grid, from the pads to the crossings, may take up
-to 2.85% on VDD and 2.86% on VSS.
+to 2.74% on VDD and 2.75% on VSS.
 
 Routing over and around the block
 ---------------------------------
@@ -195,15 +196,15 @@ propagated clocks and sign-off's parasitics:
 ==============================  ==============  ==============  ==============  ==============
 figure (ns)                     base, slow      base, fast      narrow, slow    narrow, fast
 ==============================  ==============  ==============  ==============  ==============
-``clk`` register insertion      2.345 to 3.020  0.950 to 1.190  1.990 to 2.485  0.845 to 1.010
-``clk`` mean arrival            2.643           1.054           2.158           0.918
-``clk`` skew, 7,115 registers   0.675           0.240           0.495           0.165
-``clk`` port-register skew      0.260           0.086           0.312           0.086
-``clk`` reference, early/late   2.495/2.757     1.001/1.107     2.050/2.266     0.872/0.964
-``pclk`` mean arrival           1.428           0.598           1.065           0.470
-``pclk`` port-register skew     0.027           0.021           0.046           0.024
-``pclk`` reference, early/late  1.357/1.500     0.568/0.628     1.012/1.118     0.446/0.493
-SRAM clock lead, 13 pins        0.603 to 1.393  0.274 to 0.559  0.768 to 1.288  0.353 to 0.538
+``clk`` register insertion      2.390 to 2.925  0.975 to 1.160  2.020 to 2.335  0.825 to 0.970
+``clk`` mean arrival            2.621           1.066           2.161           0.894
+``clk`` skew, 7,115 registers   0.535           0.185           0.315           0.145
+``clk`` port-register skew      0.255           0.085           0.151           0.050
+``clk`` reference, early/late   2.490/2.752     1.012/1.119     2.053/2.269     0.849/0.939
+``pclk`` mean arrival           1.452           0.602           1.385           0.588
+``pclk`` port-register skew     0.038           0.017           0.028           0.020
+``pclk`` reference, early/late  1.379/1.524     0.572/0.632     1.316/1.455     0.558/0.617
+SRAM clock lead, 13 pins        0.991 to 1.241  0.391 to 0.541  0.906 to 1.141  0.359 to 0.474
 ==============================  ==============  ==============  ==============  ==============
 
 Insertion, skew and SRAM lead come from the clock check
@@ -219,7 +220,7 @@ Every SRAM clock pin is clocked ahead of the registers around it, because the
 SRAM's data and address inputs need about 1.0 ns of hold at the slow corner
 (``doc/plan.rst``, Clocks and timing budgets). The clock check fails any lead
 outside 0.6 to 1.5 ns at the slow corner. The worst clock slew at the typical
-corner is 64.8 ps in the base and 63.4 ps in the narrowed revision (limit
+corner is 62.9 ps in the base and 66.0 ps in the narrowed revision (limit
 150 ps).
 
 Resets
@@ -272,10 +273,10 @@ early one, and an output delay loses it. In ``segmenter_func_CORNER.sdc``:
 ==========================  =============  =============  =============  =============
 written max / min (ns)      base, slow     base, fast     narrow, slow   narrow, fast
 ==========================  =============  =============  =============  =============
-``clk`` inputs              6.057/2.495    4.407/1.001    5.566/2.050    4.264/0.872
-``clk`` outputs             -0.207/-2.495  1.443/-1.001   0.284/-2.050   1.586/-0.872
-``pclk`` inputs             11.500/1.357   10.628/0.568   11.118/1.012   10.493/0.446
-``pclk`` outputs            8.500/-1.357   9.372/-0.568   8.882/-1.012   9.507/-0.446
+``clk`` inputs              6.052/2.490    4.419/1.012    5.569/2.053    4.239/0.849
+``clk`` outputs             -0.202/-2.490  1.431/-1.012   0.281/-2.053   1.611/-0.849
+``pclk`` inputs             11.524/1.379   10.632/0.572   11.455/1.316   10.617/0.558
+``pclk`` outputs            8.476/-1.379   9.368/-0.572   8.545/-1.316   9.383/-0.558
 ==========================  =============  =============  =============  =============
 
 Use the file of the revision and corner you time. A file of one corner does
@@ -287,9 +288,9 @@ The constraints assume an ``sg13g2_buf_4`` driving every input and 10 fF on
 every output. ``rec_tready`` is not registered at its pin, because it is the
 load enable of the 65 record output flops, so its buffer tree shares the same
 3.30 ns input budget. In the base's sign-off the tightest port path is
-``scan_in[2]`` into the scan input of ``u_site6.stored_word[61]`` (hold,
-+0.041 ns at the fast corner, the block's worst hold). In the narrowed
-revision it is ``rec_tdata[26]`` (output hold, +0.108 ns, fast).
+``scan_in[7]`` into the scan input of ``u_apb.apb_pready`` (hold, +0.139 ns
+at the fast corner). In the narrowed revision it is ``pix_tdata[11]`` into
+``u_input.pin_data[11]`` (hold, +0.059 ns, fast, the block's worst hold).
 
 Scan
 ----
@@ -338,16 +339,17 @@ both.
 Spare cells and decoupling
 --------------------------
 
-From release 1.1 both revisions carry the same 744 spare cells in 62
-clusters, each with 11 gates, a scan flop with reset and 4 tie cells, on a
-grid in every standard-cell region and denser in channel C and the east
-strip, where the control logic sits (``doc/plan.rst``, Spare cells). Every
-spare input is held by a tie cell of its cluster and every output is open;
-the spares, their tie cells and tie nets are ``dont_touch`` and fixed. A
-functional change can therefore be made in the metal and via layers alone:
-clear ``dont_touch`` on the cells and nets to be rewired, move their inputs
-from the tie nets, route, and check the result with sign-off's ``[frozen]``
-table keeping ``base_layers`` against the routed layout of release 1.1.
+From release 1.1 both revisions carry the same 744 spare cells and their
+248 tie cells in 62 clusters, each with 11 gates, a scan flop with reset and
+4 tie cells, on a grid in every standard-cell region and denser in channel C
+and the east strip, where the control logic sits (``doc/plan.rst``, Spare
+cells). Every spare input is held by a tie cell of its cluster and every
+output is open; the spares, their tie cells and tie nets are ``dont_touch``
+and fixed. A functional change can therefore be made in the metal and via
+layers alone: clear ``dont_touch`` on the cells and nets to be rewired, move
+their inputs from the tie nets, route, and check the result with sign-off's
+``[frozen]`` table keeping ``base_layers`` against the routed layout of
+release 1.1.
 ``scripts/check_spares.py`` lists the spares of a DEF by region and type.
 
 The free rows hold the kit's decoupling cells (``sg13g2_decap_8`` and
@@ -386,12 +388,12 @@ file                              content
 ================================  ==================================================
 
 Read alone, the stand-alone SDC reproduced sign-off's slack at every port
-check within 0.46 ps (base) and 0.50 ps (narrowed), over 380 checks in
+check within 0.45 ps (base) and 0.46 ps (narrowed), over 380 checks in
 ``func`` and 396 in ``shift`` at each corner (``views/sdc_check.txt``). The
 timing models leave out the port drivers, the output load and the derates, so
 you add your own. Read back as a black box under the same SDC, each model
-agreed with the flat routed layout exactly at the inputs and within 3.4 ps
-(base) and 1.4 ps (narrowed) at the outputs, at the slow and the fast corner,
+agreed with the flat routed layout exactly at the inputs and within 3.5 ps
+(base) and 1.1 ps (narrowed) at the outputs, at the slow and the fast corner,
 against an allowed 20 ps (``views/model_check.txt``). ``runs/views.rst``
 describes the method and its self-tests.
 
@@ -406,9 +408,9 @@ rounded up to the next ps:
 inputs, setup   base, slow    base, fast    narrow, slow  narrow, fast
 / hold (ps)
 ==============  ============  ============  ============  ============
-``pix_*``       133 / 132     55 / 54       210 / 206     86 / 85
-``rec_tready``  200 / 131     82 / 54       215 / 118     90 / 51
-APB inputs      305 / 167     113 / 63      328 / 132     122 / 53
+``pix_*``       164 / 164     68 / 68       136 / 136     56 / 56
+``rec_tready``  248 / 194     101 / 79      202 / 127     83 / 53
+APB inputs      348 / 152     126 / 60      331 / 166     121 / 65
 ==============  ============  ============  ============  ============
 
 Known weaknesses
