@@ -88,8 +88,17 @@ bits     field
 38:33    period (bit 38: 0 horizontal, 1 vertical; 37:33 lag; 0 none)
 32:17    contrast
 16:1     edge energy
-0        0
+0        period search incomplete: 1 if ``c`` is 0 or ``r`` is 0
 =======  =====================================================
+
+Bit 0 of a tile record tells that an axis was not searched: the horizontal
+axis in tile column 0, the vertical axis in tile row 0 of a frame
+(:doc:`plan`, Classifier). Tile row 0 is the first tile row after the frame's
+start, also when an early start cut the frame before it short. Bit 0 is 0 in
+the other record types. ``rec_tdata[0]`` is decoded from bits 63:49 of the
+output register in every cycle, so while ``rec_tvalid`` is low it follows the
+last record that left, and reads 1 after ``rst_n``; a receiver takes no
+meaning from it then (:doc:`plan`, Change requests, CR1).
 
 Region record, type 1:
 
@@ -146,7 +155,7 @@ Writes take effect at the end of the setup cycle.
 =======  ================  ====  ============  ==============================================
 addr     name              type  reset         function
 =======  ================  ====  ============  ==============================================
-0x000    ``ID``            RO    0x53470100    block identity
+0x000    ``ID``            RO    0x53470101    block identity; 7:0 count the metal revisions
 0x004    ``FRAME_LINES``   RW    0x400         11:0, lines in a frame (32 to 4095)
 0x008    ``CONTRAST_MIN``  RW    64            15:0, blank below this contrast ...
 0x00C    ``EDGE_MIN``      RW    64            15:0, ... and below this edge energy
