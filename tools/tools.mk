@@ -36,14 +36,24 @@ endef
 
 # Run stages of OpenROAD-flow-scripts in the layout tool: $(1) the do- targets
 define run_flow
+	$(call run_flow_at,$(FLOW_WORK),$(1))
+endef
+
+# The same in another work folder: $(1) the folder, $(2) the do- targets
+define run_flow_at
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
-	  WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_VARIANT=$(FLOW_VARIANT) OPENROAD_EXE=$(LAYOUT_EXE) \
-	  NUM_CORES=$(NUM_CORES) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) $(1)
+	  WORK_HOME=$(abspath $(1)) FLOW_VARIANT=$(FLOW_VARIANT) OPENROAD_EXE=$(LAYOUT_EXE) \
+	  NUM_CORES=$(NUM_CORES) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) $(2)
 endef
 
 # Run a script of OpenROAD commands in the flow's settings: $(1) script, $(2) log name, $(3) more variables
 define run_script
-	$(call run_flow,run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2) $(3))
+	$(call run_script_at,$(FLOW_WORK),$(1),$(2),$(3))
+endef
+
+# The same in another work folder: $(1) the folder, $(2) script, $(3) log name, $(4) more variables
+define run_script_at
+	$(call run_flow_at,$(1),run RUN_SCRIPT=$(abspath $(2)) RUN_LOG_NAME_STEM=$(3) $(4))
 endef
 
 # Write DEF and Verilog of a layout database: $(1) database, $(2) DEF, $(3) Verilog
