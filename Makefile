@@ -375,6 +375,36 @@ revision-signoff: $(FINAL_DEF) $(FINAL_GDS) $(GLOBAL_PLACE_DEF) $(REFERENCE_DEF)
 	$(call layout_check,$(FINAL_DEF),2,$(REFERENCE_DEF)) || status=1; \
 	exit $$status
 
+# Release 1.1's routed layouts, the start of every metal change
+# They are rebuilt from the files of the release commit, taken out of the
+# repository's history into build/release_1_1/src, in a clean environment and
+# at the thread count of the release run (runs/release_1_1.rst), and each final
+# DEF must then equal the one that the release recorded.
+RELEASE_1_1 := c1141d0
+R11_DIR := build/release_1_1
+R11_SRC := $(R11_DIR)/src
+R11_BUILD := $(R11_SRC)/build/$(REVISION_NAME)
+R11_DEF := $(R11_BUILD)/final.def
+R11_GLOBAL_PLACE_DEF := $(R11_BUILD)/global_place.def
+R11_CHECK := $(R11_BUILD)/start_check.txt
+R11_ENV := env -i PATH="$$PATH" PDK_ROOT="$$PDK_ROOT" FLOW_HOME="$$FLOW_HOME" HOME="$(abspath $(R11_DIR))/home"
+
+.PHONY: release-1.1
+
+$(R11_SRC)/Makefile:
+	rm -rf $(R11_SRC) && mkdir -p $(R11_SRC) $(R11_DIR)/home
+	git archive $(RELEASE_1_1) | tar -x -C $(R11_SRC)
+
+$(R11_DEF) $(R11_GLOBAL_PLACE_DEF) &: | $(R11_SRC)/Makefile
+	$(R11_ENV) $(MAKE) --no-print-directory -C $(R11_SRC) REVISION=$(REVISION) NUM_CORES=4 \
+	  build/$(REVISION_NAME)/final.def build/$(REVISION_NAME)/global_place.def
+
+$(R11_CHECK): $(R11_DEF) scripts/check_start.py runs/release_1_1.rst
+	python3 scripts/check_start.py --record runs/release_1_1.rst --name $(REVISION_NAME) $(R11_DEF) > $@.new || (cat $@.new; exit 1)
+	cat $@.new && mv $@.new $@
+
+release-1.1: $(R11_CHECK)
+
 # Floorplan picture of the revision's final layout, committed as
 # runs/layout_base.svg and runs/layout_narrow.svg
 REVISION_TITLE := $(if $(filter base,$(REVISION)),base revision,narrowed revision)

@@ -24,6 +24,15 @@ figures within 2% of ``runs/signoff.csv``.
   ``0f0efdf2...``): the RTL, synthesis script and libraries are unchanged.
 * Each final DEF equals, byte for byte, the one of the working tree's whole
   sign-off that renewed ``runs/signoff.csv``.
+  Their SHA-256 sums, which a later release checks before it starts from
+  these layouts (``scripts/check_start.py``):
+
+  ====================  ================================================================
+  final DEF             SHA-256
+  ====================  ================================================================
+  ``segmenter``         ``4af77666d56f2822052613bb5711440591b7151c995e82be6dbd58996105feb7``
+  ``segmenter_narrow``  ``9bbd8b604ee37ef229fd9fa5abdc071993ca14012591be1abd602a7ecd1c311c``
+  ====================  ================================================================
 * Own checks, all passed on both: four-state reset check (RTL, and the
   base's synthesized or the narrowed revision's routed netlist); scan shift
   through all eight chains of the stitched and of the routed netlist (62
