@@ -28,6 +28,10 @@ REGISTERS = {
 }
 COMMIT = 0x040
 
+# ID register: the low byte counts the metal revisions
+IDENTITY_ADDRESS = 0x000
+IDENTITY = 0x53470101
+
 # Pseudo-addresses of bench actions
 READY_LOW = 0xF00
 READY_NORMAL = 0xF01
@@ -49,9 +53,15 @@ def reset_registers():
     return {name: reset for name, _mask, reset in REGISTERS.values()}
 
 
+def search_incomplete(column, row):
+    """Tile record bit 0: column 0 skips the horizontal period search, row 0 the vertical one."""
+    return int(column == 0 or row == 0)
+
+
 def tile_record(column, row, klass, label, period, contrast, edge):
     word = (column << 56) | (row << 49) | (klass << 47) | (label << 39)
     word |= (period << 33) | (contrast << 17) | (edge << 1)
+    word |= search_incomplete(column, row)
     return word
 
 

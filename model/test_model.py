@@ -260,3 +260,48 @@ def test_regions_are_connected_components(seed):
     decoded = sorted((int((w >> 52) & 3), int((w >> 46) & 63), int((w >> 40) & 63), int((w >> 33) & 127),
                       int((w >> 26) & 127), int((w >> 13) & 0x1FFF)) for w in regions)
     assert decoded == sorted(components(classes) * 2)
+
+
+def test_search_incomplete_bit():
+    # tile records: column 0, row 0, both, neither
+    assert model.tile_record(0, 5, 2, 3, 8, 100, 7) & 1 == 1
+    assert model.tile_record(9, 0, 2, 3, 8, 100, 7) & 1 == 1
+    assert model.tile_record(0, 0, 1, 0, 0, 0, 0) & 1 == 1
+    assert model.tile_record(9, 5, 2, 3, 8, 0xFFFF, 0xFFFF) & 1 == 0
+    assert model.tile_record(63, 127, 2, 127, 63, 0xFFFF, 0xFFFF) & 1 == 0
+
+    # the other fields keep their places
+    word = model.tile_record(0, 0, 2, 3, 8, 100, 7)
+    assert decode_tile(word) == {"column": 0, "row": 0, "class": 2, "label": 3, "period": 8, "contrast": 100,
+                                 "edge": 7}
+
+    # region and merge records keep bit 0 at 0, also with zero fields where a tile has its column and row
+    region = {"class": 1, "first_column": 0, "last_column": 0, "first_row": 0, "last_row": 0, "area": 1,
+              "period": 0}
+    assert model.region_record(0, region) & 1 == 0
+    assert model.merge_record(1, 0, 0, 0) & 1 == 0
+
+    # a parameter record of class 0, frame 0 has bits 61:49 at 0 too, and bit 0 is SET0_LOW bit 0
+    settings = dict(model.reset_registers(), SET0_LOW=0xFFFFFFFE)
+    assert model.parameter_record(0, 0, settings) & 1 == 0
+    settings["SET0_LOW"] = 0xFFFFFFFF
+    assert model.parameter_record(0, 0, settings) & 1 == 1
+
+
+def test_search_incomplete_follows_frame_rows():
+    # a frame cut inside its third tile row by an early start: the next frame's row 0 is row 0 again
+    image = np.random.default_rng(3).integers(0, 256, (96, 2048)).astype(np.uint8)
+    first = frame_beats(image)[:70 * LINE]
+    beats = np.concatenate([np.zeros(1024, dtype=np.uint64), first, frame_beats(image[:64])])
+    records, counters = model.run_case(beats, commit(FRAME_LINES=96))
+    assert counters["FRAME_ERRORS"] == 1 and counters["FRAMES"] == 2
+    tiles = [decode_tile(word) | {"bit": word & 1} for word in records if word >> 62 == 0]
+    assert len(tiles) == 4 * 64
+    assert [tile["row"] for tile in tiles[::64]] == [0, 1, 0, 1]
+    for tile in tiles:
+        assert tile["bit"] == int(tile["column"] == 0 or tile["row"] == 0)
+    assert all(word & 1 == 0 for word in records if word >> 62 != 0)
+
+
+def test_identity():
+    assert model.IDENTITY == 0x53470101
