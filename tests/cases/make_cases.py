@@ -673,9 +673,35 @@ def case_quick_frames():
     return stream
 
 
+def case_search_edges():
+    rng = np.random.default_rng(117)
+    stream = Stream("search_edges", "tile records in column 0, in row 0, in both and in neither: a frame of 96 "
+                    "lines ended inside its third tile row by an early start, a frame ended inside its first "
+                    "decision line, and a whole frame, each early start beginning a new row 0")
+    stream.commit(0, FRAME_LINES=96, PERIOD_MATCH=6000, PERIOD_RISE=3000, CONTRAST_MIN=40, EDGE_MIN=40)
+    stream.idle(2 * LINE)
+
+    # periodic tiles in column 0 and row 0, where one period axis goes unsearched
+    first = stream.frame(wafer(70, rng))
+    stream.commit(first + 40 * LINE, FRAME_LINES=64, PERIOD_MATCH=6000, PERIOD_RISE=3000, CONTRAST_MIN=40,
+                  EDGE_MIN=40)
+    image = wafer(64, rng).astype(float)
+    image[:, :2 * TILE] = stripes_x(64, 6, 50, 190)[:, :2 * TILE]
+    image[:, 2 * TILE:4 * TILE] = stripes_y(64, 4, 60, 180)[:, 2 * TILE:4 * TILE]
+    image = clip(image + rng.normal(0.0, 1.0, image.shape))
+
+    # early start in the middle of the first decision line, after 25 of its tiles
+    stream.frame(image)
+    stream.chunks[-1] = stream.chunks[-1][:31 * LINE + 200]
+    stream.length -= 33 * LINE - 200
+    stream.frame(image)
+    return stream
+
+
 CASES = [case_power_up, case_array_pitches, case_extremes, case_stripes, case_period,
          case_merges, case_back_to_back, case_bottom_edge, case_fifo_full, case_partial_frame, case_commit_straddle,
-         case_frame_edges, case_resets, case_workload, case_label_rewrites, case_quick_frames]
+         case_frame_edges, case_resets, case_workload, case_label_rewrites, case_quick_frames,
+         case_search_edges]
 
 
 def main():
