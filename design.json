@@ -64,7 +64,8 @@
       "+test=core_reset +seed=17 +phase_ns=15.4",
       "+test=apb_reset +seed=18 +phase_ns=11.1",
       "+test=reset_sweep +seed=19 +phase_ns=9.4 +verilator+rand+reset+2",
-      "+test=labels +seed=20 +phase_ns=6.2 +verilator+rand+reset+2 +verilator+seed+20"
+      "+test=labels +seed=20 +phase_ns=6.2 +verilator+rand+reset+2 +verilator+seed+20",
+      "+test=search_edges +seed=21 +phase_ns=4.7"
     ],
     "timescale": "1ns/1ps"
   },

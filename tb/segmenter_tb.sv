@@ -24,7 +24,7 @@ module segmenter_tb;
   localparam logic [11:0] LINE_ERRORS_ADDRESS  = 12'h050;
   localparam logic [11:0] FRAME_ERRORS_ADDRESS = 12'h054;
   localparam logic [11:0] FRAMES_ADDRESS       = 12'h058;
-  localparam logic [31:0] ID_VALUE             = 32'h5347_0100;
+  localparam logic [31:0] ID_VALUE             = 32'h5347_0101;
 
   // Pseudo-addresses of the vector files
   localparam logic [11:0] READY_LOW_ADDRESS    = 12'hF00;
@@ -193,6 +193,9 @@ module segmenter_tb;
   longint      last_tile_cycle = 0;
   int          decision_gap = 0;
   int          decision_pairs = 0;
+  int          edge_tiles [4] = '{0, 0, 0, 0};
+  int          case_frame = -1;
+  int          later_row_zero = 0;
 
   // Check one record as it leaves
   function automatic void take_record(logic [63:0] word);
@@ -211,6 +214,15 @@ module segmenter_tb;
       last_tile_column = int'(word[61:56]);
       last_tile_row = int'(word[55:49]);
       last_tile_cycle = cycle + 1;
+    end
+    if (word[63:62] == PARAMETER_RECORD && word[61:60] == 2'd0) begin
+      case_frame++;
+    end
+    if (word[63:62] == TILE_RECORD) begin
+      edge_tiles[{word[61:56] == 6'd0, word[55:49] == 7'd0}]++;
+      if (word[55:49] == 7'd0 && case_frame > 0) begin
+        later_row_zero++;
+      end
     end
     if (!comparing) begin
       collected.push_back(word);
@@ -239,9 +251,32 @@ module segmenter_tb;
   bit     holding_record = 1'b0;
   logic [63:0] held_record = '0;
   bit     ready_next;
+  logic   search_expected;
+  bit     search_wrong = 1'b0;
+  logic [63:0] search_reported = '0;
 
   always @(negedge clk) begin
     if (monitoring) begin
+
+      // Bit 0 follows the output word's type, column and row in every cycle, valid or not; a parameter
+      // record's bit 0 is its set's, which the record comparison checks
+      if (rst_n) begin
+        case (rec_tdata[63:62])
+          TILE_RECORD: search_expected = rec_tdata[61:56] == 6'd0 || rec_tdata[55:49] == 7'd0;
+          PARAMETER_RECORD: search_expected = rec_tdata[0];
+          default: search_expected = 1'b0;
+        endcase
+        if (rec_tdata[0] !== search_expected) begin
+          if (!search_wrong || rec_tdata !== search_reported) begin
+            fail($sformatf("rec_tdata[0] is %b, expected %b from bits 63:49, rec_tvalid %b: %s", rec_tdata[0],
+                           search_expected, rec_tvalid, describe(rec_tdata)));
+          end
+          search_wrong = 1'b1;
+          search_reported = rec_tdata;
+        end else begin
+          search_wrong = 1'b0;
+        end
+      end
 
       // Unknown or early valid
       if (rec_tvalid !== 1'b0 && rec_tvalid !== 1'b1) begin
@@ -963,6 +998,41 @@ module segmenter_tb;
     end
   endtask
 
+  // Test: search-incomplete bit at column 0 and row 0, after early frame starts
+  localparam string EDGE_KINDS [4] = '{"outside column 0 and row 0", "in row 0 only", "in column 0 only",
+                                       "in column 0 and row 0"};
+
+  task automatic test_search_edges();
+    ready_mode = READY_RANDOM;
+    ready_percent = 40;
+    gap_percent = 5;
+    power_up(1);
+    apb_expect(ID_ADDRESS, ID_VALUE, "ID");
+    edge_tiles = '{0, 0, 0, 0};
+    case_frame = -1;
+    later_row_zero = 0;
+    if (!load_case("search_edges")) begin
+      return;
+    end
+    expected_index = 0;
+    comparing = 1'b1;
+    drive_case();
+    finish_case();
+
+    // Every kind of tile was seen, and row 0 again after each early start
+    note($sformatf("tile records: %0d neither, %0d row 0, %0d column 0, %0d both; %0d row 0 tiles of later frames",
+                   edge_tiles[0], edge_tiles[1], edge_tiles[2], edge_tiles[3], later_row_zero));
+    foreach (edge_tiles[index]) begin
+      if (edge_tiles[index] == 0) begin
+        fail($sformatf("search_edges: no tile record %s", EDGE_KINDS[index]));
+      end
+    end
+    if (later_row_zero < 64 + 25) begin
+      fail($sformatf("search_edges: %0d row 0 tile records after early starts, expected at least 89",
+                     later_row_zero));
+    end
+  endtask
+
   // Test: FIFO full and drops, with rec_tready windows from the case
   task automatic test_fifo_full();
     ready_mode = READY_HIGH;
@@ -1483,6 +1553,7 @@ module segmenter_tb;
         test_cases(names);
       end
       "fifo_full": test_fifo_full();
+      "search_edges": test_search_edges();
       "registers": test_registers();
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
