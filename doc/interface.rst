@@ -94,11 +94,11 @@ bits     field
 Bit 0 of a tile record tells that an axis was not searched: the horizontal
 axis in tile column 0, the vertical axis in tile row 0 of a frame
 (:doc:`plan`, Classifier). Tile row 0 is the first tile row after the frame's
-start, also when an early start cut the frame before it short. Bit 0 is 0 in
-the other record types. ``rec_tdata[0]`` is decoded from bits 63:49 of the
-output register in every cycle, so while ``rec_tvalid`` is low it follows the
-last record that left, and reads 1 after ``rst_n``; a receiver takes no
-meaning from it then (:doc:`plan`, Change requests, CR1).
+start, also when an early start cut the frame before it short. The other
+record types keep their bit 0 as their tables give it. ``rec_tdata[0]`` is
+decoded from the output register in every cycle, so while ``rec_tvalid`` is
+low it follows the last record that left, and reads 1 after ``rst_n``; a
+receiver takes no meaning from it then (:doc:`plan`, Change requests, CR1).
 
 Region record, type 1:
 

@@ -675,38 +675,42 @@ Outcome at the ports (:doc:`interface`, Record stream and Registers):
 * Bit 0 of a tile record, 0 until now, is "period search incomplete": 1 when
   the tile lies in tile column 0 or in tile row 0 of its frame, 0 otherwise.
   Tile row 0 is the first tile row after the frame's start, also after an
-  early start that cut the frame before it short. Bit 0 stays 0 in region,
-  merge and parameter records.
+  early start that cut the frame before it short. The other record types
+  keep their bit 0: 0 in region and merge records, and ``SETk_LOW`` bit 0 in
+  parameter records, as the record formats give it.
 * ``rec_tdata[0]`` is defined in every cycle, also while ``rec_tvalid`` is
-  low: it is always the decode of bits 63:49 as the output register holds
-  them. While ``rec_tvalid`` is low the register holds the last record that
-  left, or 0 after ``rst_n``, so that bit 0 then reads 1; a receiver takes no
-  meaning from it then, as AXI4-Stream allows.
+  low: it is always the decode of the output register as it stands. While
+  ``rec_tvalid`` is low the register holds the last record that left, or 0
+  after ``rst_n``, so that bit 0 then reads 1; a receiver takes no meaning
+  from it then, as AXI4-Stream allows.
 * ``ID`` reads ``0x53470101``. Its low byte counts the block's metal
   revisions: 0x00 in releases 1.0 and 1.1, 0x01 with CR1.
 
 Design. The bit is decoded from the output register's type, column and row
 fields, after the register::
 
-    incomplete = not (T or (C and R))
+    bit 0 = q0 if T, else not (C and R)
     T = type != 0 (bits 63:62), C = column != 0 (61:56), R = row != 0 (55:49)
+    q0 = the output register's bit 0
 
-It is not carried through the record FIFO, where synthesis removed bit 0 as a
-constant: carrying it would need 16 FIFO bits and a write path that the
-layout no longer has. Decoding it ahead of the output register, into the
+It is not carried through the record FIFO. The FIFO keeps its bit 0, which
+parameter records need for ``SETk_LOW`` bit 0, and the labeler writes 0 there
+in tile records; writing the new bit into it would change the labeler's
+record word and its path into the FIFO, which the layouts hold in cells that
+a metal change cannot add. Decoding it ahead of the output register, into the
 register's bit 0, would need the FIFO's read word of bits 63:49, which the
-layout holds only inside each bit's read multiplexer, merged with that bit's
+layouts hold only inside each bit's read multiplexer, merged with that bit's
 hold logic. The decode after the register takes the register's own outputs,
-which every layout has as nets, and needs 14 two- and three-input gates,
-which two spare clusters beside the register hold. Its cost is a port path of
-four gate levels after clock-to-output; the record output's budget of 4.75 ns
-(Clocks and timing budgets) leaves room for them, and ``runs/eco_cr1.rst``
-gives the slack. Register bit 0 stays in the RTL and in the layout, in its
-scan chain, and holds 0; only the port's output buffer leaves it.
+which every layout has as nets, and needs 15 two- and three-input gates,
+which three spare clusters beside the register hold. Its cost is a port path
+of five gate levels after clock-to-output; the record output's budget of
+4.75 ns (Clocks and timing budgets) leaves room for them, and
+``runs/eco_cr1.rst`` gives the slack. Register bit 0 stays as it was and
+feeds the select in place of the port's output buffer.
 
 ``ID`` bit 0 is the APB read register's bit 0. Its next state gains an OR
-with "a read of address 0x000", a signal that both layouts already have, so
-one spare gate makes the change.
+with "a read of address 0x000", which two spare gates make from the address
+decode and ``apb_pwrite``.
 
 The patch is ``eco/cr1.patch``: the spare cells used, the function of each,
 and every pin that it joins or frees. No other RTL change goes with CR1.

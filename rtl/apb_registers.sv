@@ -27,7 +27,8 @@ module apb_registers (
   input  logic [83:0]  status_word
 );
 
-  localparam logic [31:0] IDENTITY = 32'h5347_0100;
+  // The low byte counts the metal revisions (doc/plan.rst, Change requests)
+  localparam logic [31:0] IDENTITY = 32'h5347_0101;
 
   localparam int FIELDS = 11;
 

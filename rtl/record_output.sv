@@ -7,11 +7,13 @@ module record_output (
   input  logic        record_write,
   input  logic [63:0] record_word,
   output logic        fifo_full,
-  output logic [63:0] rec_tdata,
+  output logic [63:0] record_out,
   output logic        rec_tvalid,
   input  logic        rec_tready
 );
 
+  logic [63:0] rec_tdata;
+  logic        search_incomplete;
   logic [63:0] entry_word [16];
   logic [15:0] entry_clock;
   logic [3:0]  write_pointer;
@@ -78,5 +80,12 @@ module record_output (
       end
     end
   end
+
+  // Tile record bit 0, period search incomplete (doc/plan.rst, Change requests,
+  // CR1): decoded from the output register's column and row fields, so that
+  // the FIFO does not carry it. The other record types keep the register's
+  // bit 0 (0 in region and merge records, SETk_LOW bit 0 in parameter records).
+  assign search_incomplete = rec_tdata[61:56] == 6'd0 || rec_tdata[55:49] == 7'd0;
+  assign record_out        = {rec_tdata[63:1], rec_tdata[63:62] == 2'd0 ? search_incomplete : rec_tdata[0]};
 
 endmodule

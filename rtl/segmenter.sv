@@ -464,7 +464,7 @@ module segmenter #(
     .record_write (record_write),
     .record_word  (record_word),
     .fifo_full    (fifo_full),
-    .rec_tdata    (rec_tdata),
+    .record_out   (rec_tdata),
     .rec_tvalid   (rec_tvalid),
     .rec_tready   (rec_tready)
   );
