@@ -84,3 +84,18 @@ endef
 
 space := $(subst ,, )
 comma := ,
+
+# Metal change: route the changed nets of a scratch layout in the
+# place-and-route tool (flow/eco_cr1.tcl): $(1) scratch DEF, $(2) routed DEF
+define cr1_route
+	$(call run_script_at,$(CR1_WORK),flow/eco_cr1.tcl,6_0_cr1_route,ECO_SCRATCH_DEF=$(abspath $(1)) \
+	  ECO_ROUTED_DEF=$(abspath $(2)) ECO_LAYERS=$(CR1_LAYERS))
+endef
+
+# Check the patched layout whole and write its database and netlist
+# (tools/eco_check.tcl): $(1) DEF, $(2) output stem (STEM.odb, STEM.v, STEM.drc.rpt)
+CR1_CHECK_SCRIPTS := tools/eco_check.tcl
+define cr1_check
+	$(call run_script_at,$(CR1_WORK),tools/eco_check.tcl,6_0_cr1_check,ECO_DEF=$(abspath $(1)) \
+	  ECO_ODB_OUT=$(abspath $(2)).odb ECO_VERILOG_OUT=$(abspath $(2)).v ECO_DRC_REPORT=$(abspath $(2)).drc.rpt)
+endef
