@@ -43,7 +43,7 @@ SCAN_CHAIN_ORDER := $(BASE_BUILD)/flow/reports/ihp-sg13g2/$(DESIGN)/base/scan_ch
 REFERENCE_DEF := $(BASE_BUILD)/final.def
 EARLY_REFERENCE_DEF := $(BASE_BUILD)/global_place.def
 # The four-state reset check runs on the revision's own routed netlist
-XCHECK_NETLIST = $(RESULTS)/6_final.v
+XCHECK_NETLIST = $(FINAL_RESULTS)/6_final.v
 XCHECK_PREREQUISITE = $(FINAL_DEF)
 else
 $(error REVISION is base or narrow, not '$(REVISION)')
@@ -311,69 +311,18 @@ $(ECO_DB): $(STAMPS)/eco
 
 eco: $(ECO_DB)
 
-# Final database, DEF and GDS
-$(FINAL_DEF): $(ECO_DB)
+# Final database and GDS of a layout of the current netlist from the stages
+# above. Since release 1.2 the signed-off layouts are release 1.1's with the
+# metal change below; these targets still take the current netlist to GDS.
+RTL_FINAL_DEF := $(RESULTS)/6_final.def
+
+.PHONY: rtl-layout
+
+$(RTL_FINAL_DEF): $(ECO_DB)
 	$(call run_flow,do-6_report)
-	cp $(RESULTS)/6_final.def $@
 
-$(FINAL_GDS): $(FINAL_DEF)
+rtl-layout: $(RTL_FINAL_DEF)
 	$(call run_flow,do-gds)
-	cp $(RESULTS)/6_final.gds $@
-
-gds: $(FINAL_GDS)
-
-# The flow's own reading of the final layout's timing, extracted as sign-off
-# extracts it, and its comparison with sign-off's (runs/correlation.rst)
-FLOW_TIMING_DIR := $(BUILD)/flow_timing
-FLOW_TIMING := $(FLOW_TIMING_DIR)/slow_setup.txt
-SIGNOFF_BUILD := build/signoff/$(SIGNOFF_NAME)
-CORRELATION := $(BUILD)/correlation.rst
-
-.PHONY: flow-timing correlation fit-rc
-
-$(FLOW_TIMING): $(FINAL_DEF) flow/flow_timing.tcl flow/extract.tcl
-	$(call run_script,flow/flow_timing.tcl,6_flow_timing,FLOW_TIMING_DIR=$(abspath $(FLOW_TIMING_DIR)))
-
-flow-timing: $(FLOW_TIMING)
-
-# After sign-off of the revision
-correlation: $(FLOW_TIMING)
-	python3 scripts/correlation.py --flow $(FLOW_TIMING_DIR) --signoff $(SIGNOFF_BUILD)/timing \
-	  --output $(CORRELATION)
-
-# Fit the wire estimates again to the routed base and its sign-off extraction;
-# flow/set_rc.tcl is committed, so this runs only by hand
-fit-rc:
-	python3 scripts/fit_rc.py --def $(BASE_BUILD)/final.def \
-	  --spef build/signoff/$(DESIGN)/parasitics/typ_1p20V_25C.spef \
-	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
-	  --platform $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
-	  --output flow/set_rc.tcl --report $(BASE_BUILD)/fit_rc.txt
-
-final: $(FINAL_DEF) $(FINAL_GDS)
-
-# Whole sign-off, then the project's own checks on the final layout
-# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
-# figures.
-ifeq ($(filter mk/checks.mk,$(MAKEFILE_LIST)),)
-include mk/checks.mk
-endif
-
-signoff:
-	status=0; \
-	$(MAKE) --no-print-directory REVISION=base revision-signoff || status=1; \
-	$(MAKE) --no-print-directory REVISION=narrow revision-signoff || status=1; \
-	exit $$status
-
-# One revision's sign-off and own checks
-revision-signoff: $(FINAL_DEF) $(FINAL_GDS) $(GLOBAL_PLACE_DEF) $(REFERENCE_DEF) $(FLOW_TIMING)
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory correlation || status=1; \
-	python3 scripts/check_spares.py --def $(FINAL_DEF) || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	$(call layout_check,$(FINAL_DEF),2,$(REFERENCE_DEF)) || status=1; \
-	exit $$status
 
 # Release 1.1's routed layouts, the start of every metal change
 # They are rebuilt from the files of the release commit, taken out of the
@@ -404,6 +353,114 @@ $(R11_CHECK): $(R11_DEF) scripts/check_start.py runs/release_1_1.rst
 	cat $@.new && mv $@.new $@
 
 release-1.1: $(R11_CHECK)
+
+# Change request CR1 in metal and vias (doc/plan.rst, Change requests)
+# The patch (eco/cr1.patch) joins spare cells of release 1.1's routed layout,
+# and only the nets whose pins change are routed, on CR1_LAYERS. The result is
+# compared with the start: no cell may move or change, and no other net and no
+# shape on another layer may change (scripts/def_compare.py). The patched
+# layout is the revision's final layout, in a flow folder of its own.
+CR1_PATCH := eco/cr1.patch
+CR1_WORK := $(BUILD)/cr1/flow
+FINAL_RESULTS := $(CR1_WORK)/results/ihp-sg13g2/$(DESIGN)/$(FLOW_VARIANT)
+R11_RESULTS := $(R11_BUILD)/flow/results/ihp-sg13g2/$(DESIGN)/$(FLOW_VARIANT)
+CR1_LAYERS := Metal1-Metal3
+CR1_CHANGED_LAYERS := Metal1,Via1,Metal2,Via2,Metal3
+CR1_SCRIPTS := flow/eco_cr1.tcl scripts/eco_scratch.py scripts/def_compare.py tools/tools.mk $(CR1_CHECK_SCRIPTS)
+CR1_DIR := $(BUILD)/cr1
+CR1_COMPARE := $(CR1_DIR)/compare.txt
+TECH_LEF_FILE := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+.PHONY: cr1 gds
+
+$(STAMPS)/cr1: FORCE | $(R11_CHECK)
+	$(call stamp,cr1,$(R11_DEF) $(CR1_PATCH) $(CR1_SCRIPTS),$(CR1_LAYERS) $(CR1_CHANGED_LAYERS))
+
+$(FINAL_DEF): $(STAMPS)/cr1
+	rm -rf $(FINAL_RESULTS) $(CR1_DIR)/scratch* && mkdir -p $(FINAL_RESULTS)
+	python3 scripts/eco_scratch.py prepare --def $(R11_DEF) --patch $(CR1_PATCH) --lef $(TECH_LEF_FILE) \
+	  --layers $(CR1_CHANGED_LAYERS) --out-def $(CR1_DIR)/scratch.def --plan $(CR1_DIR)/scratch_plan.json
+	$(call cr1_route,$(CR1_DIR)/scratch.def,$(CR1_DIR)/scratch_routed.def)
+	python3 scripts/eco_scratch.py splice --def $(R11_DEF) --patch $(CR1_PATCH) --lef $(TECH_LEF_FILE) \
+	  --plan $(CR1_DIR)/scratch_plan.json --routed $(CR1_DIR)/scratch_routed.def --out-def $(FINAL_RESULTS)/6_final.def
+	python3 scripts/def_compare.py $(R11_DEF) $(FINAL_RESULTS)/6_final.def --nets-file $(FINAL_RESULTS)/6_final.def.nets \
+	  --layers $(CR1_CHANGED_LAYERS) --lef $(TECH_LEF_FILE) --report $(CR1_COMPARE) > $(CR1_COMPARE).log 2>&1 \
+	  || (cat $(CR1_COMPARE).log; exit 1)
+	grep -v '^  net' $(CR1_COMPARE)
+	$(call cr1_check,$(FINAL_RESULTS)/6_final.def,$(FINAL_RESULTS)/6_final)
+	grep -qx 'eco_check: routing_markers 0' $(CR1_WORK)/logs/ihp-sg13g2/$(DESIGN)/$(FLOW_VARIANT)/6_0_cr1_check.log
+	grep -qx 'eco_check: wiring_faults 0' $(CR1_WORK)/logs/ihp-sg13g2/$(DESIGN)/$(FLOW_VARIANT)/6_0_cr1_check.log
+	cp $(R11_RESULTS)/6_1_fill.sdc $(FINAL_RESULTS)/6_1_fill.sdc
+	cp $(FINAL_RESULTS)/6_final.def $@
+
+cr1: $(FINAL_DEF)
+
+$(FINAL_GDS): $(FINAL_DEF)
+	$(call run_flow_at,$(CR1_WORK),do-gds)
+	cp $(FINAL_RESULTS)/6_final.gds $@
+
+gds: $(FINAL_GDS)
+
+# The flow's own reading of the final layout's timing, extracted as sign-off
+# extracts it, and its comparison with sign-off's (runs/correlation.rst)
+FLOW_TIMING_DIR := $(BUILD)/flow_timing
+FLOW_TIMING := $(FLOW_TIMING_DIR)/slow_setup.txt
+SIGNOFF_BUILD := build/signoff/$(SIGNOFF_NAME)
+CORRELATION := $(BUILD)/correlation.rst
+
+.PHONY: flow-timing correlation fit-rc
+
+$(FLOW_TIMING): $(FINAL_DEF) flow/flow_timing.tcl flow/extract.tcl
+	$(call run_script_at,$(CR1_WORK),flow/flow_timing.tcl,6_flow_timing,FLOW_TIMING_DIR=$(abspath $(FLOW_TIMING_DIR)))
+
+flow-timing: $(FLOW_TIMING)
+
+# After sign-off of the revision
+correlation: $(FLOW_TIMING)
+	python3 scripts/correlation.py --flow $(FLOW_TIMING_DIR) --signoff $(SIGNOFF_BUILD)/timing \
+	  --output $(CORRELATION)
+
+# Fit the wire estimates again to the routed base and its sign-off extraction;
+# flow/set_rc.tcl is committed, so this runs only by hand
+fit-rc:
+	python3 scripts/fit_rc.py --def $(BASE_BUILD)/final.def \
+	  --spef build/signoff/$(DESIGN)/parasitics/typ_1p20V_25C.spef \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	  --platform $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+	  --output flow/set_rc.tcl --report $(BASE_BUILD)/fit_rc.txt
+
+final: $(FINAL_DEF) $(FINAL_GDS)
+
+# Whole sign-off, then the project's own checks on the final layout
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
+# figures.
+# The own checks of a routed revision read the metal-changed layout, and
+# release 1.1's stitched netlist and chain lists, which the change keeps.
+SCAN_NETLIST := $(R11_GLOBAL_PLACE_DEF:.def=.v)
+SCAN_PREREQUISITE := $(R11_GLOBAL_PLACE_DEF)
+SCAN_CHAINS := $(R11_BUILD)/flow/reports/ihp-sg13g2/$(DESIGN)/$(FLOW_VARIANT)/scan_chains.txt
+SCAN_FINAL_NETLIST := $(FINAL_RESULTS)/6_final.v
+CLOCK_BAD_DEF := $(R11_BUILD)/placed.def
+
+ifeq ($(filter mk/checks.mk,$(MAKEFILE_LIST)),)
+include mk/checks.mk
+endif
+
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory REVISION=base revision-signoff || status=1; \
+	$(MAKE) --no-print-directory REVISION=narrow revision-signoff || status=1; \
+	exit $$status
+
+# One revision's sign-off and own checks
+revision-signoff: $(FINAL_DEF) $(FINAL_GDS) $(R11_GLOBAL_PLACE_DEF) $(REFERENCE_DEF) $(FLOW_TIMING)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory correlation || status=1; \
+	python3 scripts/check_spares.py --def $(FINAL_DEF) --patch $(CR1_PATCH) --start-def $(R11_DEF) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(call layout_check,$(FINAL_DEF),2,$(REFERENCE_DEF)) || status=1; \
+	exit $$status
 
 # Floorplan picture of the revision's final layout, committed as
 # runs/layout_base.svg and runs/layout_narrow.svg

@@ -17,7 +17,7 @@ SHIFT_SDC ?= constraints/shift.sdc
 SIGNOFF_PARASITICS ?= build/signoff/$(SIGNOFF_NAME)/parasitics
 VIEWS = $(BUILD)/views
 VIEW_WORK = $(VIEWS)/work
-VIEW_NETLIST = $(RESULTS)/6_final.v
+VIEW_NETLIST = $(or $(FINAL_RESULTS),$(RESULTS))/6_final.v
 ifeq ($(strip $(BUILD)),)
 $(error BUILD is empty)
 endif
@@ -44,7 +44,7 @@ stem_mode = $(word 1,$(subst _, ,$(1)))
 stem_corner = $(word 2,$(subst _, ,$(1)))
 
 VIEW_INPUTS = $(FINAL_DEF) $(FINAL_GDS) $(VIEW_NETLIST) $(foreach corner,$(VIEW_CORNERS),$(call corner_spef,$(corner)))
-VIEW_SETTINGS = BUILD=$(BUILD) RESULTS=$(RESULTS) FINAL_DEF=$(FINAL_DEF) FINAL_GDS=$(FINAL_GDS) \
+VIEW_SETTINGS = BUILD=$(BUILD) RESULTS=$(or $(FINAL_RESULTS),$(RESULTS)) FINAL_DEF=$(FINAL_DEF) FINAL_GDS=$(FINAL_GDS) \
   SIGNOFF_NAME=$(SIGNOFF_NAME) SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS) FUNC_SDC=$(FUNC_SDC) \
   SHIFT_SDC=$(SHIFT_SDC) VIEW_THREADS=$(VIEW_THREADS) MODEL_TOLERANCE_PS=$(MODEL_TOLERANCE_PS)
 

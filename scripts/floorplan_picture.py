@@ -50,6 +50,11 @@ NET_FANOUT_LIMIT = 40
 DENSITY_LEVELS = [0.25, 0.50, 0.75]
 DENSITY_OPACITY = [0.30, 0.50, 0.70, 0.90]
 
+# Spare cell clusters and the spares that a metal patch uses
+SPARE = re.compile(r"spare_(west|chan_a|chan_b|chan_c|east|corridor)_(\d+)_\w+")
+CLUSTER_COLOUR = "#7f7f7f"
+USED_COLOUR = "#ffd400"
+
 
 class Failure(Exception):
     pass
@@ -223,6 +228,28 @@ def net_connections(header, pattern):
     return [(instance, pin) for instance, pin in pattern.findall(head) if instance not in ("PIN", "*")]
 
 
+def read_patch(path):
+    """Spares used by a metal patch, by cell name"""
+    if not os.path.isfile(path):
+        raise Failure(f"patch not found: {path}")
+    used = {}
+    for number, line in enumerate(open(path), 1):
+        fields = line.split("#", 1)[0].split()
+        if not fields:
+            continue
+        if fields[0] == "spare" and len(fields) >= 5:
+            match = SPARE.fullmatch(fields[1])
+            if not match or fields[2] != f"{match.group(1)}_{match.group(2)}" or fields[3] != match.group(1):
+                raise Failure(f"{path}:{number}: {fields[1]} is not a spare of cluster {fields[2]}")
+            used[fields[1]] = fields[2]
+        elif not ((fields[0] == "net" and len(fields) >= 2) or
+                  (fields[0] == "connect" and len(fields) == 6 and fields[4] == "was")):
+            raise Failure(f"{path}:{number}: cannot read '{line.strip()[:60]}'")
+    if not used:
+        raise Failure(f"{path}: no spare line")
+    return used
+
+
 def orient_point(x, y, orient):
     return {
         "N": (x, y), "W": (-y, x), "S": (-x, -y), "E": (y, -x),
@@ -367,6 +394,7 @@ def main():
     parser.add_argument("--title", help="title line (default: the DEF's design name)")
     parser.add_argument("--bin", type=float, default=16.0, help="density bin in um (default 16)")
     parser.add_argument("--width", type=int, default=640, help="width of the die drawing in px")
+    parser.add_argument("--patch", help="metal patch (eco/*.patch): mark the spare clusters and the spares it uses")
     args = parser.parse_args()
 
     try:
@@ -535,6 +563,52 @@ def write_picture(args):
         svg.append(rect(bar, 'fill="#c0392b"'))
         svg.append(svg_text(px((x0 + x1) / 2), py((y0 + y1) / 2) + 5, plan_name, 13, "bold"))
 
+    # Mark the spare clusters and the spares that the patch uses
+    # The cluster markers go under the region names and the used spares over them, so that the
+    # corridor name and the used clusters' names both stay legible.
+    used_marks = []
+    if args.patch:
+        used = read_patch(args.patch)
+        members = defaultdict(list)
+        used_at = defaultdict(list)
+        for name, master, x, y, orient in layout["components"]:
+            match = SPARE.fullmatch(normal(name))
+            if not match:
+                continue
+            if x is None:
+                raise Failure(f"spare {name} is not placed")
+            width, height = cells[master]["size"]
+            centre = (x / scale + width / 2, y / scale + height / 2)
+            cluster = f"{match.group(1)}_{match.group(2)}"
+            members[cluster].append(centre)
+            if normal(name) in used:
+                used_at[cluster].append(centre)
+        absent = sorted(set(used) - {normal(name) for name, *_ in layout["components"]})
+        if absent:
+            raise Failure(f"spares of the patch not in the DEF: {' '.join(absent[:5])}")
+        if not members:
+            raise Failure(f"no spare cells in {args.def_path}")
+        for cluster, points in sorted(members.items()):
+            x = sum(point[0] for point in points) / len(points)
+            y = sum(point[1] for point in points) / len(points)
+            svg.append(f'<rect x="{px(x) - 3:.1f}" y="{py(y) - 3:.1f}" width="6" height="6" '
+                       f'fill="{CLUSTER_COLOUR}" stroke="#fff" stroke-width="0.8"/>')
+        for cluster, points in sorted(used_at.items()):
+            x = sum(point[0] for point in points) / len(points)
+            y = sum(point[1] for point in points) / len(points)
+            used_marks.append(f'<circle cx="{px(x):.1f}" cy="{py(y):.1f}" r="5" fill="{USED_COLOUR}" '
+                              'stroke="#000" stroke-width="1.2"/>')
+            label = f"{cluster} ({len(points)})"
+
+            # Put the label inside the die, on the side of the marker with room
+            anchor, label_x = "start", px(x) + 8
+            if label_x + len(label) * 6.5 > px(die[2]):
+                anchor, label_x = "end", px(x) - 8
+            used_marks.append(svg_text(label_x, py(y) + 4, label, 11, "bold", anchor, halo=True))
+        progress(f"{len(members)} spare clusters, {len(used)} spares of {args.patch} "
+                 f"in {len(used_at)} clusters: " + ", ".join(
+                     f"{cluster} ({len(points)})" for cluster, points in sorted(used_at.items())))
+
     # Name the regions between the macro columns
     def span(west_names, east_names):
         west = max(macros[name]["outline"][2] for name in west_names) if west_names else core[0]
@@ -577,6 +651,8 @@ def write_picture(args):
     else:
         progress("corridor not drawn: north and south macros overlap")
 
+    svg.extend(used_marks)
+
     # Write the caption
     die_width, die_height = die[2] - die[0], die[3] - die[1]
     caption_y = top_margin + drawing_height + 20
@@ -615,6 +691,20 @@ def write_picture(args):
                'stroke="#222" stroke-width="1.2" stroke-opacity="1"/>')
     svg.append(f'<rect x="{legend_x + 11}" y="{y - 11}" width="3" height="14" fill="#c0392b"/>')
     svg.append(svg_text(legend_x + 20, y, "SRAM, pin edge in red", 11, anchor="start"))
+    if args.patch:
+        y += 30
+        svg.append(svg_text(legend_x, y, "spare cells", 12, "bold", "start"))
+        y += 19
+        svg.append(f'<rect x="{legend_x + 4}" y="{y - 7}" width="6" height="6" fill="{CLUSTER_COLOUR}" '
+                   'stroke="#fff" stroke-width="0.8"/>')
+        svg.append(svg_text(legend_x + 20, y, f"cluster centre ({len(members)})", 11, anchor="start"))
+        y += 19
+        svg.append(f'<circle cx="{legend_x + 7}" cy="{y - 4}" r="5" fill="{USED_COLOUR}" '
+                   'stroke="#000" stroke-width="1.2"/>')
+        svg.append(svg_text(legend_x + 20, y, f"used by {os.path.basename(args.patch)} ({len(used)})",
+                            11, anchor="start"))
+        y += 15
+        svg.append(svg_text(legend_x + 20, y, "cluster (spares used)", 10, anchor="start", colour="#444"))
     y += 26
     for note in ("Synthesized cells without a", "unit in their name take the",
                  "unit of their nearest named", "neighbours in the netlist."):
