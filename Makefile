@@ -467,8 +467,8 @@ revision-signoff: $(FINAL_DEF) $(FINAL_GDS) $(R11_GLOBAL_PLACE_DEF) $(REFERENCE_
 REVISION_TITLE := $(if $(filter base,$(REVISION)),base revision,narrowed revision)
 
 picture: $(FINAL_DEF)
-	python3 scripts/floorplan_picture.py --def $(FINAL_DEF) --out runs/layout_$(REVISION).svg \
-	  --title "segmenter, $(REVISION_TITLE) (routed)"
+	python3 scripts/floorplan_picture.py --def $(FINAL_DEF) --patch $(CR1_PATCH) --out runs/layout_$(REVISION).svg \
+	  --title "segmenter, $(REVISION_TITLE) (routed, with metal change CR1)"
 
 # Hand-off views of both routed revisions, each into its build folder's
 # views/ (mk/views.mk). They read sign-off's extraction, so each revision's

@@ -10,11 +10,15 @@ This guide gives what you need to place, power, clock, constrain and test the
 block in the chip. The ports and registers are specified in
 ``doc/interface.rst``, and the function and floorplan in ``doc/plan.rst``.
 
-Figures name the file that holds them, and are those of release 1.1
-(commit ``c1141d0``). Each revision's come from its final DEF, its last whole
-sign-off (``build/signoff/segmenter/report.json`` and
+Release 1.2 is release 1.1's routed layouts with change request CR1 made in
+metal and vias (below, Metal revision CR1). Figures name the file that holds
+them. Where they come from the layout (outline, pins, supply, clock tree,
+scan, power) they are those of release 1.1 (commit ``c1141d0``), which CR1
+does not change: each revision's come from its final DEF, its whole sign-off
+(``build/signoff/segmenter/report.json`` and
 ``build/signoff/segmenter_narrow/report.json``, both SIGNOFF PASS), the
 project's clock check and the views that ``make views`` writes from them.
+Release 1.2's sign-off figures stand in ``runs/release_1_2.rst``.
 
 Revisions
 ---------
@@ -29,11 +33,34 @@ narrowed    ``build/segmenter_narrow``  ``signoff/segmenter_narrow.toml``    the
 
 Use the base for the top-level trial only. The chip takes the narrowed
 revision, whose east edge stands 72.00 um further west to leave room for the
-detector's strip (``doc/plan.rst``, Narrowed revision). Its sign-off
-configuration holds a ``[frozen]`` table against the base's routed database
-that keeps logic, ports and pin order with no exception, and a die-area goal
-of at most 2,775,815 um2. Its sign-off passed with 0 changes of logic, ports
-and pin order and a die of 2,775,814 um2.
+detector's strip (``doc/plan.rst``, Narrowed revision). In release 1.1 its
+sign-off held a ``[frozen]`` table against the base's routed database that
+kept logic, ports and pin order with no exception (0 changes), and a die of
+2,775,814 um2 against a goal of at most 2,775,815 um2. From release 1.2 each
+revision's ``[frozen]`` table holds it against its own routed layout of
+release 1.1 (Metal revision CR1); the same patch goes into both.
+
+Metal revision CR1
+------------------
+
+Release 1.2 makes change request CR1 (``doc/plan.rst``, Change requests) in
+both revisions with 17 spare cells of release 1.1's layouts, in metal and
+vias alone. What the chip sees change:
+
+* ``rec_tdata[0]`` of a tile record (type 0) is now 1 when the tile lies in
+  tile column 0 or tile row 0 of its frame, "period search incomplete"; the
+  other record types keep their bit 0. The bit is decoded from the output
+  register in every cycle, so while ``rec_tvalid`` is low it follows the last
+  record that left (1 after ``rst_n``). Its output path now passes up to six
+  gates after the output register; it stays inside the 2.55 ns output budget
+  (``runs/eco_cr1.rst``), and the timing model carries its arc.
+* ``ID`` reads ``0x53470101``; its low byte counts the metal revisions.
+* Masks: five layers change, Metal1, Via1, Metal2, Via2 and Metal3. Every
+  base layer (cells, fill and decoupling cells), Metal4, Via3, Metal5, Via4,
+  TopVia1, TopMetal1 and the pins keep every shape of release 1.1. A chip
+  that already holds release 1.1's base masks takes the five new ones.
+* Nothing else moves: outline, pins, supply, clock tree and scan chains are
+  release 1.1's, and sign-off's ``[frozen]`` check holds them.
 
 Outline, core and pins
 ----------------------
@@ -432,9 +459,11 @@ Known weaknesses
   (release 1.1). The flow reads the final layout's worst slacks within 22 ps
   of sign-off's, but up to 0.17 ns worse on other endpoints
   (``runs/correlation.rst``).
-* The spare cells have not yet served a metal-only change; sign-off's
-  ``[frozen]`` check with ``base_layers`` against release 1.1's layout is
-  untried.
+* CR1 used 17 of the 744 spare cells; the clusters east_1 to east_3 now
+  hold 3 to 8 used gates each, so a later change near the record output has
+  fewer spares there (``runs/eco_cr1.rst``). The changed nets were routed in a
+  scratch layout with the other wires as blockages, and the patched layout was
+  checked whole afterwards.
 * The timing model holds no OCV derate on its input setup and hold arcs (see
   the margins above). The typical model, the shift mode and the scan ports
   were not compared with the flat layout.

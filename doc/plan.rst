@@ -703,7 +703,7 @@ layouts hold only inside each bit's read multiplexer, merged with that bit's
 hold logic. The decode after the register takes the register's own outputs,
 which every layout has as nets, and needs 15 two- and three-input gates,
 which three spare clusters beside the register hold. Its cost is a port path
-of five gate levels after clock-to-output; the record output's budget of
+of up to six gate levels after clock-to-output; the record output's budget of
 4.75 ns (Clocks and timing budgets) leaves room for them, and
 ``runs/eco_cr1.rst`` gives the slack. Register bit 0 stays as it was and
 feeds the select in place of the port's output buffer.

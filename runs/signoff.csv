@@ -14,7 +14,7 @@ segmenter,hold_slack_ns,0.091979
 segmenter,max_delays_ns,27.3
 segmenter,period_ns,7.3
 segmenter,power_mw,74.0918
-segmenter,setup_slack_ns,1.01942
+segmenter,setup_slack_ns,0.998099
 segmenter,synth_cells,38513
 segmenter,timed_endpoints,48081
 segmenter,wire_length_um,3.60903e+06
@@ -33,7 +33,7 @@ segmenter_narrow,hold_slack_ns,0.058769
 segmenter_narrow,max_delays_ns,27.3
 segmenter_narrow,period_ns,7.3
 segmenter_narrow,power_mw,73.5221
-segmenter_narrow,setup_slack_ns,1.12417
+segmenter_narrow,setup_slack_ns,0.758217
 segmenter_narrow,synth_cells,38513
 segmenter_narrow,timed_endpoints,48081
 segmenter_narrow,wire_length_um,3.98824e+06
