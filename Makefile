@@ -453,7 +453,9 @@ signoff:
 	exit $$status
 
 # One revision's sign-off and own checks
-revision-signoff: $(FINAL_DEF) $(FINAL_GDS) $(R11_GLOBAL_PLACE_DEF) $(REFERENCE_DEF) $(FLOW_TIMING)
+# The changed RTL's synthesized netlist is sign-off's reference (files.synth)
+# and is not laid out, so it is built here for the sign-off alone.
+revision-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(R11_GLOBAL_PLACE_DEF) $(REFERENCE_DEF) $(FLOW_TIMING)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory correlation || status=1; \
@@ -476,7 +478,9 @@ picture: $(FINAL_DEF)
 .PHONY: views
 
 views:
-	$(MAKE) --no-print-directory REVISION=base revision-views
-	$(MAKE) --no-print-directory REVISION=narrow revision-views
+	status=0; \
+	$(MAKE) --no-print-directory REVISION=base revision-views || status=1; \
+	$(MAKE) --no-print-directory REVISION=narrow revision-views || status=1; \
+	exit $$status
 
 include mk/views.mk
