@@ -464,6 +464,14 @@ Known weaknesses
   fewer spares there (``runs/eco_cr1.rst``). The changed nets were routed in a
   scratch layout with the other wires as blockages, and the patched layout was
   checked whole afterwards.
+* Since CR1 the timing model reads ``rec_tdata[0]``'s earliest arrival from
+  its latest path (the decode): later than the flat layout by 1.43 ns (slow)
+  and 0.51 ns (fast) in the base and 1.86 and 0.68 ns in the narrowed
+  revision, so ``make views`` fails its model check on that port. The
+  model's arc is right for setup; for hold at the detector, time
+  ``rec_tdata[0]`` from the flat layout (earliest arrival 1.29 ns after the
+  clock edge at the fast corner in the narrowed revision, 1.55 ns in the
+  base; ``build/NAME/views/work/flat_fast.tsv``) or take the margin.
 * The timing model holds no OCV derate on its input setup and hold arcs (see
   the margins above). The typical model, the shift mode and the scan ports
   were not compared with the flat layout.
