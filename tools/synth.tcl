@@ -26,6 +26,14 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# Clock gating (doc/plan.rst, Power)
+# Register enables become clock gates of the kit's gate with a test enable,
+# for groups of at least SYNTH_GATE_BITS bits; layout joins each new gate's
+# test enable to scan_en (flow/scan_replace.tcl). The constraints time the
+# reset and scan pins as inputs here (SDC_CONTROLS_AS_INPUTS, set by tools/tools.mk),
+# since an enable on a path with an exception keeps its multiplexer.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits $::env(SYNTH_GATE_BITS)
+
 # Unit borders
 set keep [string trim $::env(SYNTH_KEEP)]
 if {$keep ne ""} {

@@ -22,13 +22,15 @@ SRAM_LIBS_SLOW := $(foreach m,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(m)_slo
 SYNTH_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   $(foreach m,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lef/$(m).lef)
 SYNTH_DONT_USE := sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2
+# Fewest register bits behind one inferred clock gate (tools/synth.tcl)
+SYNTH_GATE_BITS ?= 8
 
 # Synthesize the design: $(1) output folder, $(2) modules kept whole for the unit report (empty: flat)
 define synthesize
 	mkdir -p $(1)
 	SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(abspath $(RTL_FILES))" SYNTH_SDC=$(abspath $(FUNC_SDC)) \
 	SYNTH_LIBS="$(STDCELL_LIB_SLOW) $(SRAM_LIBS_SLOW)" SYNTH_LEFS="$(SYNTH_LEFS)" \
-	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_KEEP="$(2)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_KEEP="$(2)" SYNTH_GATE_BITS=$(SYNTH_GATE_BITS) SDC_CONTROLS_AS_INPUTS=1 \
 	SYNTH_OUT=$(abspath $(1)) SYNTH_THREADS=$(TOOL_THREADS) \
 	$(SYNTHESIS_EXE) tools/synth.tcl > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; exit 1)
 	grep -E '^(Warning|Note: \[FLOW-040\])' $(1)/synth.log || true
