@@ -5,6 +5,7 @@ module accumulator #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   lag_ready,
   input  logic [(LAGS-8)*13-1:0] horizontal_sums,
   input  logic [103:0]           vertical_sums,
@@ -118,10 +119,30 @@ module accumulator #(
   assign memory_write  = phase[3] | phase[4] | phase[5];
   assign memory_enable = phase[0] | phase[1] | phase[2] | (memory_write & ~decision_line);
 
+  // A slice past the texture fields holds no field (the spare word of doc/plan.rst, Accumulator layout):
+  // its read is never added and it would be written as zero, so its macro is not enabled in its read and
+  // write cycles. The schedule keeps the cycles, so it holds at every LAGS.
+  logic [2:0] macro_enable;
+
+  for (genvar m = 0; m < 3; m++) begin : g_enable
+    logic spare_access;
+
+    always_comb begin
+      spare_access = 1'b0;
+      for (int k = 0; k < 3; k++) begin
+        if (3 * k + m > TEXTURE_SLICE + 1) begin
+          spare_access = spare_access | phase[k] | phase[3+k];
+        end
+      end
+    end
+
+    assign macro_enable[m] = memory_enable & ~spare_access;
+  end
+
   // Accumulator memories
   sram_256x64 u_acc0 (
     .clk        (clk),
-    .enable     (memory_enable),
+    .enable     (macro_enable[0]),
     .write      (memory_write),
     .address    (address),
     .write_data (write_word[0]),
@@ -130,7 +151,7 @@ module accumulator #(
 
   sram_256x64 u_acc1 (
     .clk        (clk),
-    .enable     (memory_enable),
+    .enable     (macro_enable[1]),
     .write      (memory_write),
     .address    (address),
     .write_data (write_word[1]),
@@ -139,7 +160,7 @@ module accumulator #(
 
   sram_256x64 u_acc2 (
     .clk        (clk),
-    .enable     (memory_enable),
+    .enable     (macro_enable[2]),
     .write      (memory_write),
     .address    (address),
     .write_data (write_word[2]),
@@ -147,9 +168,19 @@ module accumulator #(
   );
 
   // Capture the words read and pick the word to write
-  // The read registers load every cycle, because a macro output holds until its next read.
+  // A macro output holds until its next read, and the read registers need no multiplexer: their clock is
+  // gated open only in the cycle after each read (phases 0 to 2), when a new word stands at the outputs.
+  logic capture_clk;
+
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (phase[1] | phase[2] | phase[3]),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
   for (genvar m = 0; m < 3; m++) begin : g_memory
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge capture_clk or negedge rst_n) begin
       if (!rst_n) begin
         read_word[m] <= '0;
       end else begin

@@ -20,6 +20,8 @@ module line_buffer_site (
 );
 
   logic        gated_clk;
+  logic        capture_clk;
+  logic        read_done;
   logic [63:0] read_data;
   logic [63:0] stored_word;
   logic [31:0] previous_pixels;
@@ -52,9 +54,25 @@ module line_buffer_site (
   );
 
   // Capture the old word at the macro output
-  // Loaded every cycle with no enable, because the macro output holds until the next read and the read path
-  // has no room for a multiplexer.
+  // The read path has no room for a multiplexer, and the macro output holds until the next read, so the
+  // capture register has no enable: its clock is gated open only in the cycle after a read, when a new
+  // word stands at the output (a write leaves the output as it is).
   always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_done <= 1'b0;
+    end else begin
+      read_done <= sram_enable & ~sram_write;
+    end
+  end
+
+  clock_gate u_capture_gate (
+    .clk         (gated_clk),
+    .enable      (read_done),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       stored_word <= '0;
     end else begin

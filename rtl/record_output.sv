@@ -13,7 +13,8 @@ module record_output (
 );
 
   logic [63:0] rec_tdata;
-  logic        search_incomplete;
+  logic [63:0] head_word;
+  logic        head_bit0;
   logic [63:0] entry_word [16];
   logic [15:0] entry_clock;
   logic [3:0]  write_pointer;
@@ -68,24 +69,30 @@ module record_output (
     end
   end
 
+  // Tile record bit 0, period search incomplete (doc/plan.rst, Change requests,
+  // CR1): decoded from the head entry's type, column and row fields on its way
+  // into the output register, so that the FIFO does not carry it and the port
+  // comes straight from the register. The other record types keep the entry's
+  // bit 0 (0 in region and merge records, SETk_LOW bit 0 in parameter records).
+  assign head_word = entry_word[read_pointer];
+  assign head_bit0 = head_word[63:62] == 2'd0 ? head_word[61:56] == 6'd0 || head_word[55:49] == 7'd0
+                                              : head_word[0];
+
   // Load the output register; rec_tready is not registered, so a record can leave every cycle
+  // Bit 0 resets to 1, the decode of the all-zero word that the other bits reset to, so that the
+  // port reads as the decode of the register in every cycle from reset on.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rec_tvalid <= 1'b0;
-      rec_tdata  <= '0;
+      rec_tdata  <= 64'd1;
     end else if (output_load) begin
       rec_tvalid <= count != 5'd0;
       if (read_accept) begin
-        rec_tdata <= entry_word[read_pointer];
+        rec_tdata <= {head_word[63:1], head_bit0};
       end
     end
   end
 
-  // Tile record bit 0, period search incomplete (doc/plan.rst, Change requests,
-  // CR1): decoded from the output register's column and row fields, so that
-  // the FIFO does not carry it. The other record types keep the register's
-  // bit 0 (0 in region and merge records, SETk_LOW bit 0 in parameter records).
-  assign search_incomplete = rec_tdata[61:56] == 6'd0 || rec_tdata[55:49] == 7'd0;
-  assign record_out        = {rec_tdata[63:1], rec_tdata[63:62] == 2'd0 ? search_incomplete : rec_tdata[0]};
+  assign record_out = rec_tdata;
 
 endmodule

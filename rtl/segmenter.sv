@@ -372,6 +372,7 @@ module segmenter #(
   ) u_accum (
     .clk             (clk),
     .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
     .lag_ready       (lag_ready),
     .horizontal_sums (lag_sums),
     .vertical_sums   (vertical_sums),
