@@ -75,10 +75,21 @@ set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[7]}]
 # Both resets are asserted asynchronously and released through a two-flop
 # synchronizer, so their pins get only a bound of one period of their own clock
 # and no hold check.
-set_max_delay -ignore_clock_latency 7.30 -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
-set_max_delay -ignore_clock_latency 20.0 -from [get_ports presetn]
-set_false_path -hold -from [get_ports presetn]
+# For synthesis alone (SDC_CONTROLS_AS_INPUTS), the reset pins, and the scan
+# pins that reach every register's reset through the synchronizers' bypass,
+# are timed as inputs of their clocks instead: synthesis turns no register
+# enable into a clock gate behind an untimed reset or a path exception, and
+# an exception from a reset pin reaches every register through its reset arc
+# (doc/plan.rst, Power). Layout and sign-off read the bounds below.
+if {[info exists ::env(SDC_CONTROLS_AS_INPUTS)] && ![info exists ::env(SIGNOFF_MODE)]} {
+  set_input_delay 0.0 -clock clk [get_ports {rst_n scan_mode scan_en}]
+  set_input_delay 0.0 -clock pclk [get_ports presetn]
+} else {
+  set_max_delay -ignore_clock_latency 7.30 -from [get_ports rst_n]
+  set_false_path -hold -from [get_ports rst_n]
+  set_max_delay -ignore_clock_latency 20.0 -from [get_ports presetn]
+  set_false_path -hold -from [get_ports presetn]
+}
 
 # Crossings between clk and pclk
 # The clocks are asynchronous. Every crossing enters a two-flop synchronizer or

@@ -96,9 +96,13 @@ k     ACC0                        ACC1                        ACC2
 
 Four 16-bit lag fields fill a slice, with the lowest lag in bits 15:0. At
 other values of ``LAGS`` the lag fields fill the slices in the same order
-(horizontal, then vertical) and the texture slices follow. The spare word is
-still read and written (as zero) in every tile line, so that the schedule and
-the layout hold up to ``LAGS`` = 28 unchanged.
+(horizontal, then vertical) and the texture slices follow. The spare word
+keeps its read and write cycles in every tile line, so that the schedule and
+the layout hold up to ``LAGS`` = 28 unchanged, but from release 1.3 its macro
+is not enabled in them: its read was never added and it was written as zero.
+At ``LAGS`` = 16 the spare word is address ``3c + 2`` of all three macros, so
+those accesses were a third of the accumulator macros' (Power recovery,
+release 1.3).
 
 On line 0 of a tile row the partial sums are written without adding the word
 that was read, so stale contents (power-up, a frame that ended inside a tile
@@ -679,38 +683,193 @@ Outcome at the ports (:doc:`interface`, Record stream and Registers):
   keep their bit 0: 0 in region and merge records, and ``SETk_LOW`` bit 0 in
   parameter records, as the record formats give it.
 * ``rec_tdata[0]`` is defined in every cycle, also while ``rec_tvalid`` is
-  low: it is always the decode of the output register as it stands. While
-  ``rec_tvalid`` is low the register holds the last record that left, or 0
-  after ``rst_n``, so that bit 0 then reads 1; a receiver takes no meaning
-  from it then, as AXI4-Stream allows.
+  low: it is always the decode of the output register's word as it stands.
+  While ``rec_tvalid`` is low the register holds the last record that left,
+  or 0 after ``rst_n``, so that bit 0 then reads 1; a receiver takes no
+  meaning from it then, as AXI4-Stream allows.
 * ``ID`` reads ``0x53470101``. Its low byte counts the block's metal
   revisions: 0x00 in releases 1.0 and 1.1, 0x01 with CR1.
 
-Design. The bit is decoded from the output register's type, column and row
-fields, after the register::
+What ``ID`` identifies. ``ID`` names the function that the ports show: the
+block (bits 31:16, ``SG``), the function's version (bits 15:8, 0x01) and the
+metal revision (bits 7:0) in which that function was first made. It does not
+change with a layout that shows the same function at every port in every
+cycle: release 1.3 lays out every layer again for power (Power recovery,
+release 1.3) and keeps ``0x53470101``.
+
+Design in release 1.2 (metal). The bit was decoded from the output
+register's type, column and row fields, after the register::
 
     bit 0 = q0 if T, else not (C and R)
     T = type != 0 (bits 63:62), C = column != 0 (61:56), R = row != 0 (55:49)
     q0 = the output register's bit 0
 
-It is not carried through the record FIFO. The FIFO keeps its bit 0, which
+It was not carried through the record FIFO. The FIFO keeps its bit 0, which
 parameter records need for ``SETk_LOW`` bit 0, and the labeler writes 0 there
-in tile records; writing the new bit into it would change the labeler's
-record word and its path into the FIFO, which the layouts hold in cells that
-a metal change cannot add. Decoding it ahead of the output register, into the
-register's bit 0, would need the FIFO's read word of bits 63:49, which the
-layouts hold only inside each bit's read multiplexer, merged with that bit's
-hold logic. The decode after the register takes the register's own outputs,
-which every layout has as nets, and needs 15 two- and three-input gates,
-which three spare clusters beside the register hold. Its cost is a port path
-of up to six gate levels after clock-to-output; the record output's budget of
-4.75 ns (Clocks and timing budgets) leaves room for them, and
-``runs/eco_cr1.rst`` gives the slack. Register bit 0 stays as it was and
-feeds the select in place of the port's output buffer.
+in tile records; writing the new bit into it would have changed the labeler's
+record word and its path into the FIFO, which the layouts of release 1.1 held
+in cells that a metal change could not add. The decode after the register
+took the register's own outputs, which every layout had as nets, and needed
+15 two- and three-input gates from three spare clusters beside the register.
+Its cost was a port path of up to six gate levels after clock-to-output, and
+a timing view whose earliest arrival at ``rec_tdata[0]`` came from that
+path's latest one (``runs/release_1_2.rst``).
 
-``ID`` bit 0 is the APB read register's bit 0. Its next state gains an OR
-with "a read of address 0x000", which two spare gates make from the address
-decode and ``apb_pwrite``.
+Design from release 1.3 (all layers). The same decode is made from the FIFO's
+head entry, on its way into the output register, and loads the register's
+bit 0 with the rest of the word; bit 0 resets to 1, the decode of the
+all-zero word that the other bits reset to. ``rec_tdata[0]`` then comes
+straight from a register, as every other record bit does, and shows in every
+cycle, from reset on, what release 1.2's port showed: the register holds the
+decode of the word that release 1.2's register held. The FIFO still does not
+carry the bit. ``scripts/record_bit0_proof.sh`` checks the record port, valid
+and full against release 1.2's record output in a bounded model check from
+reset (``runs/power_recovery.rst`` gives the depth), and the bench checks the
+port in every cycle.
 
-The patch is ``eco/cr1.patch``: the spare cells used, the function of each,
-and every pin that it joins or frees. No other RTL change goes with CR1.
+``ID`` bit 0 is the APB read register's bit 0; in release 1.2 its next state
+gained an OR with "a read of address 0x000", made from two spare gates, and
+from release 1.3 the RTL's read multiplexer gives it.
+
+The patch of release 1.2 is ``eco/cr1.patch``: the spare cells used, the
+function of each, and every pin that it joins or frees. It applies to release
+1.1's layouts, and commit ``984d6b4`` (release 1.2) builds it. No other RTL
+change goes with CR1.
+
+Power recovery, release 1.3
+---------------------------
+
+The die carries two segmenters, so release 1.3 asks for at least 10% less
+workload power than release 1.2 from each revision, with function,
+outlines, pins and every limit as they were, at least +0.10 ns of setup slack
+at the slow corner in sign-off, and the flow's reading of the worst setup
+path within 50 ps of sign-off's. The bounds are goals of each revision's
+configuration (``power_mw`` at most 66.68 mW for the base and 66.17 mW for
+the narrowed revision, ``setup_slack_ns`` at least 0.10), not limits of this
+plan. Every layer is laid out again, from the RTL of CR1 (Change requests)
+and the changes below. ``runs/power_recovery.rst`` holds the measurements.
+
+Where the power goes in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power of release 1.2's routed base, rebuilt from commit
+``984d6b4``, on the workload run (``test=workload``, 140,922 cycles of
+which 132,094 stream pixels), at the typical corner, summed from
+``power/instances.tsv`` by ``scripts/power_breakdown.py``:
+
+=================================  ========  =========  ===================================
+class                              cells     mW         note
+=================================  ========  =========  ===================================
+SRAMs                              13        28.46      ACC0 to ACC2 3.41 each, LB0 to LB7
+                                                        2.28 each, PAR and REC under 0.01
+registers, with their clock pins   7,750     24.07      2,632 behind no gate: 17.37
+clock-tree buffers                 1,529     11.57      leaves 6.82, the rest 4.75
+SRAM clock lead buffers            13        0.14
+clock gates                        52        0.12
+repair buffers (slew, fanout,      6,508     3.27       by cause and net class below
+setup, capacitance)
+hold buffers                       680       0.07
+tie cells                          2,580     0.00
+the rest (logic)                   29,601    6.32
+decoupling and filler cells        74,650    0.04
+total                                        74.09      internal 59.04, switching 15.00,
+                                                        leakage 0.05
+=================================  ========  =========  ===================================
+
+Two classes hold 71%: the SRAMs and the registers' clock pins. Leakage is
+nil at the typical corner, so every lever acts on switching: how often a
+macro is enabled, how often a register's clock pin toggles, and the tree
+that carries the clock there.
+
+Levers
+~~~~~~
+
+Each lever is judged by the flow's own power estimate on the workload's
+activity after the clock tree (``make power-estimate``,
+``flow/power_estimate.tcl``), which read 72.0 mW on release 1.2's RTL and
+flow against sign-off's 74.09 mW on its routed layout, then at sign-off.
+
+*SRAM accesses.* An SRAM reads 49.6 pJ per read and 63.4 pJ per write at the
+typical corner and nothing while its enable is low. Every tile line the
+accumulator reads and writes three addresses of each of ACC0 to ACC2; at
+``LAGS`` = 16 the third, ``3c + 2``, is the spare word in all three macros
+(Accumulator layout), whose read is never added and which is written as zero.
+Leaving those macros disabled in the spare word's two cycles takes a third of
+the accumulator's accesses: **3.4 mW** of its 10.23 mW expected. The line
+buffers are read once every two cycles while pixels stream, which the
+vertical lags need; only the reads of the first eight lines of a frame that
+reach above it are not needed (36 of 512 line reads in a 64-line frame of
+the workload, about 1.1 mW), and are kept (not tried). The labeler's macros
+are idle in the workload.
+
+*Gating.* The 2,632 registers behind no gate read 17.37 mW, 6.6 uW each, of
+which 4.44 uW is the clock pin alone; the eight line-buffer sites' gates hold
+904 registers and are open 93% of the workload (6.43 mW), and the other 44
+gates are open under 13%. Most ungated registers already have a load enable
+(the accumulator's totals and terms, the labeler's record words, the output
+register): synthesis turns enables of eight bits or more into clock gates of
+the kit's gate with a test enable (``tools/``), which replaces their
+multiplexers too. The capture registers at the SRAM outputs have no enable
+(Clocks and timing budgets: no room for a multiplexer on the read path) and
+load every cycle: 64 in each site, read every second cycle, and 192 in the
+accumulator, read in three cycles of eight. A clock gate of the RTL opens
+them only in the cycle after a read; a macro's output holds until its next
+read, also through a write, so they hold what they held before. Expected:
+**7.0 mW** for synthesis' gates, judged after the clock tree, and
+**1.7 mW** for the capture gates (704 registers at 4.44 uW, about 55% of
+cycles saved).
+
+*Clock tree.* 7,128 sinks with Liberty's fanout limit of 8 need five levels
+(8^4 = 4,096 < 7,128) and about 1,020 buffers. Release 1.2's tree had 13 to
+15 buffers between ``clk`` and every register, 1,529 buffers (144 of fanout
+1, 791 of fanout 8), leaves of ``sg13g2_buf_4`` (631), ``_8`` (345) and
+``_16`` (32) and upper levels mostly ``_8`` (284) and ``_16`` (51), for an
+insertion of 2.39 to 2.93 ns at the slow corner: the 100 um buffer distance
+of the tree builder's settings repeated long branches and the deep branches
+were padded for skew. Without a buffer distance and without ``_16`` the tree
+is shallower at the same skew; behind gates that are mostly closed its
+leaves toggle rarely, so gating also takes most of the leaves' power.
+Expected: **0.2 mW** for the settings, judged after the clock tree; the
+leaves follow the gating above. Of release 1.2's 52 gates, the median stands
+16 um from the centre of its registers and five over 100 um (the sites',
+whose registers spread 466 to 744 um around their macros); only the tree
+above a gate runs every cycle, so a gate far from its registers costs the
+wire from the gate to their branch, which the sites' gates, open 93% of the
+time, hardly change.
+
+*Repair buffers.* 6,508 repair and 680 hold buffers, by cause and by what
+their tree drives: slew 2,717 (1,237 reset, 841 scan enable, 628 SRAM
+inputs), fanout 1,392 (1,242 data, 91 reset, 56 scan enable), setup 2,262
+(1,400 data, 491 scan enable, 281 SRAM inputs, 88 reset), capacitance 137
+(data), hold 680 (383 scan chains, 262 data, 26 SRAM inputs). The reset and
+scan-enable trees stand still in the workload and read no power; the
+buffers that do are those on the line buffers' write bus and addresses
+(slew, 1.11 mW; setup, 0.49 mW), which cross all six macro columns, and the
+fanout trees of data nets (1.02 mW). Their limits are Liberty's, read as
+they are (0.476 ns of slew at an SRAM input, fanout 8). Expected: none in
+this release; the other levers reach the target.
+
+*Sizing.* Cells larger than their slack needs: the logic and repair buffers
+read 9.6 mW together, and ``repair_timing -recover_power`` could give part of
+the spare slack (about 1 ns) back. Not used in this release: the 0.10 ns
+floor and the flow's own error leave it little, and the other levers reach
+the target.
+
+*Tie cells.* 2,580 tie cells, one for each reset pin of a register without a
+reset and for each tied input: 18,725 um2 (7.26 um2 each, 2.1% of release
+1.2's cell area of 894,049 um2), and no power. Not shared in this release.
+
+The expected levers add up to 12.3 mW, 16.6% of release 1.2's 74.09 mW.
+Sign-off reads 57.59 mW on the base (``runs/power_recovery.rst``).
+
+Timing model of ``rec_tdata[0]``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's hand-off model read ``rec_tdata[0]``'s earliest arrival from
+its latest path, 0.51 to 1.86 ns late, because the decode after the register
+gave that port one arc. Release 1.3 lays out every layer again, so the
+decode moves ahead of the output register (Change requests, CR1), and the
+port comes from a register as every other record bit does: the model's
+single arc from the clock is then right for both hold and setup, which early
+and late models of a decode would only approximate. The port shows in every
+cycle what release 1.2's port showed.

@@ -78,14 +78,18 @@ export TNS_END_PERCENT = 100
 # IHP's fanout limit of 8 binds the tree too. The tree builder spends skew on
 # timing unless it is bounded, and the port budgets count from the mean
 # register arrival, so skew is held to 0.3 ns. CTS_ARGS replaces the cluster
-# size and buffer distance, so both are given there. Port budgets follow the
-# built tree, so timing repair waits for the constraints to be read again.
+# size, so it is given there. Port budgets follow the built tree, so timing
+# repair waits for the constraints to be read again.
+# Release 1.3 gives no buffer distance and leaves out sg13g2_buf_16: with a
+# distance of 100 um and buffers up to size 16, the base's tree after clock
+# gating had latencies of 2.20 to 2.55 ns and read 9.26 mW; without them
+# 1.80 to 2.13 ns and 9.03 mW, at the same skew (runs/power_recovery.rst).
 # The tree is built of buffers alone, so that every net of it carries the
 # rising edge and each level can clock an SRAM early (flow/cts.tcl); with
 # inverters, the narrowed revision's tree left no tap between 0.70 and 1.43 ns
 # of lead for two SRAMs.
-export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 100 -max_skew 0.3 \
-  -buf_list "sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16"
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3 \
+  -buf_list "sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8"
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
 export CLOCK_TREE_SDC = $(PROJECT_ROOT)/constraints/func.sdc

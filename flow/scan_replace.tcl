@@ -61,3 +61,50 @@ foreach inst $flops {
   incr count
 }
 puts "scan_replace: $count flops replaced by scan flops"
+
+# Test enable of the clock gates that synthesis added (doc/plan.rst, Power)
+# The RTL's own gates take scan_en through their wrapper; a gate that
+# synthesis made from a register enable has its test enable tied low, and in
+# shift mode its registers would get no clock. Each such test enable joins
+# scan_en, and a tie cell that then drives nothing goes.
+set joined 0
+set gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    lappend gates $inst
+  }
+}
+set freed {}
+foreach inst $gates {
+  set sce [$inst findITerm SCE]
+  set net [$sce getNet]
+  if {$net eq $enable_net} {
+    continue
+  }
+  $sce disconnect
+  $sce connect $enable_net
+  incr joined
+  if {$net ne "NULL" && [lsearch -exact $freed $net] < 0} {
+    lappend freed $net
+  }
+}
+set ties_removed 0
+foreach net $freed {
+  set loads 0
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+    if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      odb::dbInst_destroy [$driver getInst]
+      incr ties_removed
+    }
+    odb::dbNet_destroy $net
+  }
+}
+puts "scan_replace: $joined clock gate test enables joined to scan_en, $ties_removed tie cells removed"
