@@ -43,7 +43,7 @@ SCAN_CHAIN_ORDER := $(BASE_BUILD)/flow/reports/ihp-sg13g2/$(DESIGN)/base/scan_ch
 REFERENCE_DEF := $(BASE_BUILD)/final.def
 EARLY_REFERENCE_DEF := $(BASE_BUILD)/global_place.def
 # The four-state reset check runs on the revision's own routed netlist
-XCHECK_NETLIST = $(FINAL_RESULTS)/6_final.v
+XCHECK_NETLIST = $(RESULTS)/6_final.v
 XCHECK_PREREQUISITE = $(FINAL_DEF)
 else
 $(error REVISION is base or narrow, not '$(REVISION)')
@@ -311,95 +311,47 @@ $(ECO_DB): $(STAMPS)/eco
 
 eco: $(ECO_DB)
 
-# Final database and GDS of a layout of the current netlist from the stages
-# above. Since release 1.2 the signed-off layouts are release 1.1's with the
-# metal change below; these targets still take the current netlist to GDS.
-RTL_FINAL_DEF := $(RESULTS)/6_final.def
+# Final database, DEF and GDS
+# Release 1.3 lays out every layer again from the RTL. Releases 1.1 and 1.2
+# build from their own commits (c1141d0; 984d6b4, whose metal change
+# eco/cr1.patch applies to release 1.1's layouts).
+FINAL_RESULTS := $(RESULTS)
 
-.PHONY: rtl-layout
-
-$(RTL_FINAL_DEF): $(ECO_DB)
+$(FINAL_DEF): $(ECO_DB)
 	$(call run_flow,do-6_report)
-
-rtl-layout: $(RTL_FINAL_DEF)
-	$(call run_flow,do-gds)
-
-# Release 1.1's routed layouts, the start of every metal change
-# They are rebuilt from the files of the release commit, taken out of the
-# repository's history into build/release_1_1/src, in a clean environment and
-# at the thread count of the release run (runs/release_1_1.rst), and each final
-# DEF must then equal the one that the release recorded.
-RELEASE_1_1 := c1141d0
-R11_DIR := build/release_1_1
-R11_SRC := $(R11_DIR)/src
-R11_BUILD := $(R11_SRC)/build/$(REVISION_NAME)
-R11_DEF := $(R11_BUILD)/final.def
-R11_GLOBAL_PLACE_DEF := $(R11_BUILD)/global_place.def
-R11_CHECK := $(R11_BUILD)/start_check.txt
-R11_ENV := env -i PATH="$$PATH" PDK_ROOT="$$PDK_ROOT" FLOW_HOME="$$FLOW_HOME" HOME="$(abspath $(R11_DIR))/home"
-
-.PHONY: release-1.1
-
-$(R11_SRC)/Makefile:
-	rm -rf $(R11_SRC) && mkdir -p $(R11_SRC) $(R11_DIR)/home
-	git archive $(RELEASE_1_1) | tar -x -C $(R11_SRC)
-
-$(R11_DEF) $(R11_GLOBAL_PLACE_DEF) &: | $(R11_SRC)/Makefile
-	$(R11_ENV) $(MAKE) --no-print-directory -C $(R11_SRC) REVISION=$(REVISION) NUM_CORES=4 \
-	  build/$(REVISION_NAME)/final.def build/$(REVISION_NAME)/global_place.def
-
-$(R11_CHECK): $(R11_DEF) scripts/check_start.py runs/release_1_1.rst
-	python3 scripts/check_start.py --record runs/release_1_1.rst --name $(REVISION_NAME) $(R11_DEF) > $@.new || (cat $@.new; exit 1)
-	cat $@.new && mv $@.new $@
-
-release-1.1: $(R11_CHECK)
-
-# Change request CR1 in metal and vias (doc/plan.rst, Change requests)
-# The patch (eco/cr1.patch) joins spare cells of release 1.1's routed layout,
-# and only the nets whose pins change are routed, on CR1_LAYERS. The result is
-# compared with the start: no cell may move or change, and no other net and no
-# shape on another layer may change (scripts/def_compare.py). The patched
-# layout is the revision's final layout, in a flow folder of its own.
-CR1_PATCH := eco/cr1.patch
-CR1_WORK := $(BUILD)/cr1/flow
-FINAL_RESULTS := $(CR1_WORK)/results/ihp-sg13g2/$(DESIGN)/$(FLOW_VARIANT)
-R11_RESULTS := $(R11_BUILD)/flow/results/ihp-sg13g2/$(DESIGN)/$(FLOW_VARIANT)
-CR1_LAYERS := Metal1-Metal3
-CR1_CHANGED_LAYERS := Metal1,Via1,Metal2,Via2,Metal3
-CR1_SCRIPTS := flow/eco_cr1.tcl scripts/eco_scratch.py scripts/def_compare.py tools/tools.mk $(CR1_CHECK_SCRIPTS)
-CR1_DIR := $(BUILD)/cr1
-CR1_COMPARE := $(CR1_DIR)/compare.txt
-TECH_LEF_FILE := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-
-.PHONY: cr1 gds
-
-$(STAMPS)/cr1: FORCE | $(R11_CHECK)
-	$(call stamp,cr1,$(R11_DEF) $(CR1_PATCH) $(CR1_SCRIPTS),$(CR1_LAYERS) $(CR1_CHANGED_LAYERS))
-
-$(FINAL_DEF): $(STAMPS)/cr1
-	rm -rf $(FINAL_RESULTS) $(CR1_DIR)/scratch* && mkdir -p $(FINAL_RESULTS)
-	python3 scripts/eco_scratch.py prepare --def $(R11_DEF) --patch $(CR1_PATCH) --lef $(TECH_LEF_FILE) \
-	  --layers $(CR1_CHANGED_LAYERS) --out-def $(CR1_DIR)/scratch.def --plan $(CR1_DIR)/scratch_plan.json
-	$(call cr1_route,$(CR1_DIR)/scratch.def,$(CR1_DIR)/scratch_routed.def)
-	python3 scripts/eco_scratch.py splice --def $(R11_DEF) --patch $(CR1_PATCH) --lef $(TECH_LEF_FILE) \
-	  --plan $(CR1_DIR)/scratch_plan.json --routed $(CR1_DIR)/scratch_routed.def --out-def $(FINAL_RESULTS)/6_final.def
-	python3 scripts/def_compare.py $(R11_DEF) $(FINAL_RESULTS)/6_final.def --nets-file $(FINAL_RESULTS)/6_final.def.nets \
-	  --layers $(CR1_CHANGED_LAYERS) --lef $(TECH_LEF_FILE) --report $(CR1_COMPARE) > $(CR1_COMPARE).log 2>&1 \
-	  || (cat $(CR1_COMPARE).log; exit 1)
-	grep -v '^  net' $(CR1_COMPARE)
-	$(call cr1_check,$(FINAL_RESULTS)/6_final.def,$(FINAL_RESULTS)/6_final)
-	grep -qx 'eco_check: routing_markers 0' $(CR1_WORK)/logs/ihp-sg13g2/$(DESIGN)/$(FLOW_VARIANT)/6_0_cr1_check.log
-	grep -qx 'eco_check: wiring_faults 0' $(CR1_WORK)/logs/ihp-sg13g2/$(DESIGN)/$(FLOW_VARIANT)/6_0_cr1_check.log
-	cp $(R11_RESULTS)/6_1_fill.sdc $(FINAL_RESULTS)/6_1_fill.sdc
-	cp $(FINAL_RESULTS)/6_final.def $@
-
-cr1: $(FINAL_DEF)
+	cp $(RESULTS)/6_final.def $@
 
 $(FINAL_GDS): $(FINAL_DEF)
-	$(call run_flow_at,$(CR1_WORK),do-gds)
-	cp $(FINAL_RESULTS)/6_final.gds $@
+	$(call run_flow,do-gds)
+	cp $(RESULTS)/6_final.gds $@
 
 gds: $(FINAL_GDS)
+
+# Pin lists
+# Every signal pin of each revision keeps release 1.2's name, direction,
+# edge, layer and centre. pins/NAME.csv is generated by scripts/pin_table.py
+# from release 1.2's routed layouts, rebuilt from commit 984d6b4 (a clone at
+# that commit, make signoff): make pin-lists R12_BUILD=that clone's build/.
+# The layout check of each revision compares its final DEF with its list.
+PIN_LIST := pins/$(REVISION_NAME).csv
+R12_BUILD ?=
+
+.PHONY: pin-lists pin-check pin-check-selftest
+
+pin-lists:
+	test -n "$(R12_BUILD)" || (echo "pin-lists: give R12_BUILD, release 1.2's build folder"; exit 1)
+	mkdir -p pins
+	for name in $(DESIGN) $(DESIGN)_narrow; do \
+	  python3 scripts/pin_table.py --def $(R12_BUILD)/$$name/final.def --out pins/$$name.csv \
+	    --comment "generated by scripts/pin_table.py (make pin-lists) from release 1.2's routed $$name, rebuilt from commit 984d6b4 (final DEF sha256 $$(sha256sum $(R12_BUILD)/$$name/final.def | cut -c1-16)...); do not edit" \
+	    || exit 1; \
+	done
+
+pin-check: $(FINAL_DEF)
+	python3 scripts/pin_table.py --def $(FINAL_DEF) --compare $(PIN_LIST)
+
+pin-check-selftest: $(FINAL_DEF)
+	python3 scripts/pin_table.py --def $(FINAL_DEF) --compare $(PIN_LIST) --self-test
 
 # The flow's own reading of the final layout's timing, extracted as sign-off
 # extracts it, and its comparison with sign-off's (runs/correlation.rst)
@@ -411,7 +363,7 @@ CORRELATION := $(BUILD)/correlation.rst
 .PHONY: flow-timing correlation fit-rc
 
 $(FLOW_TIMING): $(FINAL_DEF) flow/flow_timing.tcl flow/extract.tcl
-	$(call run_script_at,$(CR1_WORK),flow/flow_timing.tcl,6_flow_timing,FLOW_TIMING_DIR=$(abspath $(FLOW_TIMING_DIR)))
+	$(call run_script,flow/flow_timing.tcl,6_flow_timing,FLOW_TIMING_DIR=$(abspath $(FLOW_TIMING_DIR)))
 
 flow-timing: $(FLOW_TIMING)
 
@@ -434,14 +386,6 @@ final: $(FINAL_DEF) $(FINAL_GDS)
 # Whole sign-off, then the project's own checks on the final layout
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
 # figures.
-# The own checks of a routed revision read the metal-changed layout, and
-# release 1.1's stitched netlist and chain lists, which the change keeps.
-SCAN_NETLIST := $(R11_GLOBAL_PLACE_DEF:.def=.v)
-SCAN_PREREQUISITE := $(R11_GLOBAL_PLACE_DEF)
-SCAN_CHAINS := $(R11_BUILD)/flow/reports/ihp-sg13g2/$(DESIGN)/$(FLOW_VARIANT)/scan_chains.txt
-SCAN_FINAL_NETLIST := $(FINAL_RESULTS)/6_final.v
-CLOCK_BAD_DEF := $(R11_BUILD)/placed.def
-
 ifeq ($(filter mk/checks.mk,$(MAKEFILE_LIST)),)
 include mk/checks.mk
 endif
@@ -453,15 +397,14 @@ signoff:
 	exit $$status
 
 # One revision's sign-off and own checks
-# The changed RTL's synthesized netlist is sign-off's reference (files.synth)
-# and is not laid out, so it is built here for the sign-off alone.
-revision-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(R11_GLOBAL_PLACE_DEF) $(REFERENCE_DEF) $(FLOW_TIMING)
+revision-signoff: $(FINAL_DEF) $(FINAL_GDS) $(GLOBAL_PLACE_DEF) $(REFERENCE_DEF) $(FLOW_TIMING)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory correlation || status=1; \
-	python3 scripts/check_spares.py --def $(FINAL_DEF) --patch $(CR1_PATCH) --start-def $(R11_DEF) || status=1; \
+	python3 scripts/check_spares.py --def $(FINAL_DEF) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(call layout_check,$(FINAL_DEF),2,$(REFERENCE_DEF)) || status=1; \
+	python3 scripts/pin_table.py --def $(FINAL_DEF) --compare $(PIN_LIST) || status=1; \
 	exit $$status
 
 # Floorplan picture of the revision's final layout, committed as
@@ -469,8 +412,8 @@ revision-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(R11_GLOBAL_PLACE_
 REVISION_TITLE := $(if $(filter base,$(REVISION)),base revision,narrowed revision)
 
 picture: $(FINAL_DEF)
-	python3 scripts/floorplan_picture.py --def $(FINAL_DEF) --patch $(CR1_PATCH) --out runs/layout_$(REVISION).svg \
-	  --title "segmenter, $(REVISION_TITLE) (routed, with metal change CR1)"
+	python3 scripts/floorplan_picture.py --def $(FINAL_DEF) --out runs/layout_$(REVISION).svg \
+	  --title "segmenter, $(REVISION_TITLE) (routed, release 1.3)"
 
 # Hand-off views of both routed revisions, each into its build folder's
 # views/ (mk/views.mk). They read sign-off's extraction, so each revision's
@@ -484,3 +427,33 @@ views:
 	exit $$status
 
 include mk/views.mk
+
+# The flow's own power estimate of a stage, on the workload's activity
+# (doc/plan.rst, Power; runs/power_recovery.rst): the stage's layout and
+# netlist, the workload run on that netlist (scripts/power_activity.py) and
+# OpenROAD's power report at the typical corner (flow/power_estimate.tcl).
+POWER_STAGE ?= cts
+POWER_STAGE_DB = $(RESULTS)/$(if $(filter cts,$(POWER_STAGE)),4_cts,$(if $(filter place,$(POWER_STAGE)),3_6_place_repair_timing,$(POWER_STAGE))).odb
+POWER_DIR := $(BUILD)/power_$(POWER_STAGE)
+KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+POWER_LEF_FILES := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(foreach m,$(SRAM_MACROS),$(KIT_SRAM)/lef/$(m).lef)
+POWER_LIB_FILES := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach m,$(SRAM_MACROS),$(KIT_SRAM)/lib/$(m)_typ_1p20V_25C.lib)
+
+.PHONY: power-estimate
+
+power-estimate: $(POWER_STAGE_DB)
+	mkdir -p $(POWER_DIR)
+	$(call export_layout,$(POWER_STAGE_DB),$(POWER_DIR)/stage.def,$(POWER_DIR)/stage.v)
+	python3 scripts/power_activity.py --netlist $(POWER_DIR)/stage.v --work $(POWER_DIR)/activity \
+	  --saif $(POWER_DIR)/workload.saif
+	POWER_DEF=$(abspath $(POWER_DIR))/stage.def POWER_LEFS="$(POWER_LEF_FILES)" \
+	  POWER_SAIF=$(abspath $(POWER_DIR))/workload.saif POWER_OUT=$(abspath $(POWER_DIR)) \
+	  POWER_SDC=$(abspath $(FUNC_SDC)) POWER_LIBS="$(POWER_LIB_FILES)" POWER_RC=$(abspath flow/set_rc.tcl) \
+	  openroad -no_init -exit flow/power_estimate.tcl > $(POWER_DIR)/estimate.log 2>&1 \
+	  || (tail -20 $(POWER_DIR)/estimate.log; exit 1)
+	grep -q '^power_estimate: wrote' $(POWER_DIR)/estimate.log
+	python3 scripts/power_breakdown.py --instances $(POWER_DIR)/instances.tsv --def $(POWER_DIR)/stage.def \
+	  --report $(POWER_DIR)/power.rpt > $(POWER_DIR)/breakdown.txt
+	cat $(POWER_DIR)/breakdown.txt

@@ -14,3 +14,12 @@ narrow_keep_logic,2026-12-23,signoff,0.016,0,0.082,1208,0,875931,56.2
 narrow_eco_margin,2026-12-23,signoff,0.333,0,0.082,1208,0,875936,56.2
 release_1_0_base,2026-12-23,signoff,0.434,0,0.041,324,0,883638,52.7
 release_1_0_narrow,2026-12-23,signoff,0.333,0,0.082,1208,0,875936,56.2
+release_1_1_base,2026-12-23,signoff,1.019,0,0.092,118,0,894049,53.3
+release_1_1_narrow,2026-12-23,signoff,1.124,0,0.059,1505,0,888033,57.0
+cr1_incremental_route,2026-12-23,eco,,,,,,,
+cr1_finish_route,2026-12-23,eco,,,,,43,,
+cr1_first_gates,2026-12-23,eco,,,,,1,,
+cr1_base,2026-12-23,eco,,,,,0,894049,53.3
+cr1_narrow,2026-12-23,eco,,,,,0,888033,57.0
+release_1_2_base,2026-12-23,signoff,0.998,0,0.092,118,0,894049,53.3
+release_1_2_narrow,2026-12-23,signoff,0.758,0,0.059,1505,0,888033,57.0

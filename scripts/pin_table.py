@@ -81,27 +81,101 @@ def pin_row(statement, scale, box):
     return [name, direction.group(1).lower(), edge, layers.pop(), f"{x:.3f}", f"{y:.3f}"]
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Write the signal pins of a DEF as a CSV table")
-    parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--out", required=True)
-    arguments = parser.parse_args()
+HEAD = ["name", "direction", "edge", "layer", "x_um", "y_um"]
+
+
+def table_of(def_path):
+    scale, box, statements = read_pins(def_path)
+    rows = []
+    skipped = []
+    for statement in statements:
+        row = pin_row(statement, scale, box)
+        if row is None:
+            skipped.append(statement.split()[1])
+        else:
+            rows.append(row)
+    return rows, skipped
+
+
+def read_table(path):
+    """A committed pin table: comment lines, then the head and one row per pin"""
     try:
-        scale, box, statements = read_pins(arguments.def_path)
-        rows = []
-        skipped = []
-        for statement in statements:
-            row = pin_row(statement, scale, box)
-            if row is None:
-                skipped.append(statement.split()[1])
-            else:
-                rows.append(row)
+        with open(path) as source:
+            lines = [line for line in source if not line.startswith("#")]
+    except OSError as error:
+        raise Failure(f"cannot read {path}: {error.strerror}")
+    rows = list(csv.reader(lines))
+    if not rows or rows[0] != HEAD:
+        raise Failure(f"{path}: the head is not {','.join(HEAD)}")
+    for row in rows[1:]:
+        if len(row) != len(HEAD):
+            raise Failure(f"{path}: unreadable row {row}")
+    return rows[1:]
+
+
+def compare(rows, committed):
+    """Differences between a layout's pins and a committed table, every field exactly"""
+    found = {row[0]: row for row in rows}
+    wanted = {row[0]: row for row in committed}
+    faults = [f"{name} missing" for name in sorted(wanted) if name not in found]
+    faults += [f"{name} not in the table" for name in sorted(found) if name not in wanted]
+    for name in sorted(set(found) & set(wanted)):
+        if found[name] != wanted[name]:
+            faults.append(f"{name} is {','.join(found[name][1:])}, the table has {','.join(wanted[name][1:])}")
+    return faults
+
+
+def self_test(def_path, table_path):
+    """A table with one pin moved by one track must fail the comparison; the table as committed must pass"""
+    rows, _ = table_of(def_path)
+    committed = read_table(table_path)
+    moved = [list(row) for row in committed]
+    moved[0][5] = f"{float(moved[0][5]) + 0.42:.3f}"
+    if compare(rows, committed):
+        print("pin_table: FAIL self-test: the layout differs from the committed table", flush=True)
+        return 1
+    if not compare(rows, moved):
+        print("pin_table: FAIL self-test: a table with a pin moved by 0.42 um passed", flush=True)
+        return 1
+    print(f"pin_table: PASS self-test: {moved[0][0]} moved by 0.42 um in a copy of the table failed, "
+          "the table as committed passed", flush=True)
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the signal pins of a DEF as a CSV table, "
+                                     "or compare them with a committed one")
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--out", help="write the table here")
+    parser.add_argument("--comment", default="", help="a comment line at the head of the written table")
+    parser.add_argument("--compare", help="committed table that every signal pin must equal")
+    parser.add_argument("--self-test", action="store_true", help="with --compare: a moved pin must fail")
+    arguments = parser.parse_args()
+    if not (arguments.out or arguments.compare):
+        parser.error("give --out or --compare")
+    try:
+        if arguments.self_test:
+            if not arguments.compare:
+                parser.error("--self-test needs --compare")
+            return self_test(arguments.def_path, arguments.compare)
+        rows, skipped = table_of(arguments.def_path)
+        if arguments.compare:
+            faults = compare(rows, read_table(arguments.compare))
+            if faults:
+                print(f"pin_table: FAIL {len(faults)} pins differ from {arguments.compare}: "
+                      + "; ".join(faults[:8]), flush=True)
+                return 1
+            print(f"pin_table: PASS {len(rows)} signal pins equal {arguments.compare} "
+                  "(name, direction, edge, layer, centre)", flush=True)
+            return 0
     except Failure as error:
         print(f"pin_table: FAIL {error}", flush=True)
         return 1
     with open(arguments.out, "w", newline="") as target:
+        if arguments.comment:
+            target.write(f"# {arguments.comment}\n")
         writer = csv.writer(target)
-        writer.writerow(["name", "direction", "edge", "layer", "x_um", "y_um"])
+        writer.writerow(HEAD)
         writer.writerows(rows)
     edges = {edge: sum(1 for row in rows if row[2] == edge) for edge in ("west", "south", "east", "north")}
     print(f"pin_table: {len(rows)} signal pins written to {arguments.out} "

@@ -97,3 +97,10 @@ output_ns = [0.0, 10.0]
 # release does; the extra rules take over an hour on this core.
 [decks]
 extra_rules = false
+
+# Setup margin kept through power recovery (doc/plan.rst, Power recovery,
+# release 1.3): the worst setup slack stays at 0.10 ns or more, for a later
+# metal change and the flow's own error. A goal of release 1.3, not a limit.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.10

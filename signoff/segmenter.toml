@@ -2,22 +2,19 @@
 include = ["signoff/segmenter.limits.toml", "signoff/segmenter.common.toml"]
 design = "design.json"
 
-# The layout is release 1.1's routed base with change request CR1 patched in
-# metal and vias (doc/plan.rst, Change requests; eco/cr1.patch). The reference
-# of the equivalence check is the changed RTL's synthesized netlist, which is
-# not laid out.
+# Release 1.3 lays out every layer again from the RTL (doc/plan.rst, Power
+# recovery, release 1.3).
 [files]
 synth = "build/segmenter/synth/segmenter.v"
 def = "build/segmenter/final.def"
 gds = "build/segmenter/final.gds"
 
-# Metal change: against release 1.1's routed base, rebuilt from its commit and
-# checked against its recorded SHA-256 (runs/release_1_1.rst)
-[frozen]
-start = "build/release_1_1/src/build/segmenter/final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Metal4", "Via3", "Metal5", "Via4", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "CR1 is made with spare cells in metal and vias alone: every cell, fill cell and pin keeps its place, and the layers above Metal3 keep every shape"
+# Workload power: at least 10% below release 1.2's 74.09 mW
+# (runs/release_1_2.rst). A goal of release 1.3, not a limit of the
+# specification.
+[[goal]]
+figure = "power_mw"
+max = 66.68
 
 # Supply feed points
 # The chip's TopMetal2 straps feed the block where they cross its TopMetal1

@@ -3,9 +3,8 @@
 # The strip along the east edge goes to the neighbouring defect detector. The
 # netlist is the base's, frozen: the layout starts again from the base's
 # synthesized netlist in a core 72.00 um narrower, with the scan chains in the
-# base's order (doc/plan.rst, Narrowed revision). Release 1.2 patches change
-# request CR1 into release 1.1's routed layout in metal and vias, with the same
-# patch as the base (doc/plan.rst, Change requests; eco/cr1.patch).
+# base's order (doc/plan.rst, Narrowed revision). Release 1.3 lays out every
+# layer again from the RTL (doc/plan.rst, Power recovery, release 1.3).
 include = ["signoff/segmenter.limits.toml", "signoff/segmenter.common.toml"]
 design = "design.json"
 
@@ -14,18 +13,24 @@ synth = "build/segmenter/synth/segmenter.v"
 def = "build/segmenter_narrow/final.def"
 gds = "build/segmenter_narrow/final.gds"
 
-# Metal change: against release 1.1's routed narrowed revision, rebuilt from
-# its commit and checked against its recorded SHA-256 (runs/release_1_1.rst).
-# The netlist of release 1.1 kept the base's (frozen logic, ports and pin
-# order, runs/release_1_1.rst); the same patch goes into both. Pin shapes are
-# held here against release 1.1's narrowed layout, and scripts/check_layout.py
-# still compares the west and south pins with the base's routed DEF exactly,
-# and the east pins' order, heights and layer.
+# Frozen netlist
+# Only sizes, buffers, the clock tree and hold buffers may differ from the
+# routed base. The east pins move with the edge, so pin shapes are not kept
+# here: scripts/check_layout.py compares the west and south pins with the
+# base's routed DEF exactly, and the east pins' order, heights and layer, and
+# scripts/pin_table.py compares every pin with release 1.2's (pins/).
 [frozen]
-start = "build/release_1_1/src/build/segmenter_narrow/final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Metal4", "Via3", "Metal5", "Via4", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "CR1 is made with spare cells in metal and vias alone: every cell, fill cell and pin keeps its place, and the layers above Metal3 keep every shape"
+# The routed base as DEF: the sign-off tool reads DEF, not the router's database.
+start = "build/segmenter/final.def"
+keep = ["logic", "ports", "pin_order"]
+reason = "the narrowed revision keeps the base's netlist, ports and pin order; its outline moves the east pins by 72.00 um"
+
+# Workload power: at least 10% below release 1.2's 73.52 mW
+# (runs/release_1_2.rst). A goal of release 1.3, not a limit of the
+# specification.
+[[goal]]
+figure = "power_mw"
+max = 66.17
 
 # Outline of the narrowed revision: die 1,668.96 x 1,663.20 um
 [[goal]]
