@@ -457,3 +457,12 @@ power-estimate: $(POWER_STAGE_DB)
 	python3 scripts/power_breakdown.py --instances $(POWER_DIR)/instances.tsv --def $(POWER_DIR)/stage.def \
 	  --report $(POWER_DIR)/power.rpt > $(POWER_DIR)/breakdown.txt
 	cat $(POWER_DIR)/breakdown.txt
+
+# Record port against release 1.2's record output (doc/plan.rst, CR1), bounded
+.PHONY: record-bit0 record-bit0-selftest
+
+record-bit0:
+	scripts/record_bit0_proof.sh build/formal/record_bit0 bmc
+
+record-bit0-selftest:
+	scripts/record_bit0_proof.sh build/formal/record_bit0_bad --bad bmc

@@ -113,6 +113,12 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # rules, read at 1.12 times the capacitance at the slow corner and 0.88 times
 # at the fast one (flow/extract.tcl). Its margins are guards on top of the
 # constraints' uncertainties.
-export EXTRACT_CAP_SCALES = slow 1.12 fast 0.88
+# The router's extraction gives 2.4 to 2.7% more capacitance in total than
+# sign-off's on the same routed layout (short nets 12 to 13% more, long ones
+# the same), so the scales are sign-off's over that ratio: on release 1.3's
+# first routed layouts scripts/extract_scale.py gave 1.12 / 1.0265 and
+# 1.12 / 1.0243 at the slow corner and 0.88 over the same ratios at the fast
+# one; the scales are their means (runs/correlation.rst).
+export EXTRACT_CAP_SCALES = slow 1.092 fast 0.858
 export ECO_HOLD_MARGIN = 0.02
 export ECO_SETUP_MARGIN = 0.05

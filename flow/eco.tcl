@@ -19,6 +19,11 @@ set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] extract.tcl]
 source [file join [file dirname [info script]] decap.tcl]
 extract_for_signoff $::env(RESULTS_DIR)/6_0_eco
+
+# The mean register arrival that the port delays count from is read from the
+# timer, so the constraints are read again with the extracted clock wires
+source $::env(CLOCK_TREE_SDC)
+set_propagated_clock [all_clocks]
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 puts [format "eco: routed setup slack %.3f ns, hold slack %.3f ns" $setup_slack $hold_slack]

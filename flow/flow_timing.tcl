@@ -7,11 +7,15 @@ set_propagated_clock [all_clocks]
 # Port delays follow the mean register arrival of the tree as it now stands,
 # as sign-off reads them: the constraints are read again, in the functional
 # mode as sign-off times it, with scan_en held low (the flow's other stages
-# leave it free, SDC_SCAN_EN_FREE)
-unset -nocomplain ::env(SDC_SCAN_EN_FREE)
-set ::clock_tree_built 1
-source $::env(CLOCK_TREE_SDC)
-set_propagated_clock [all_clocks]
+# leave it free, SDC_SCAN_EN_FREE), and once more after extraction below,
+# since the mean arrival is read from the timer
+proc read_constraints {} {
+  unset -nocomplain ::env(SDC_SCAN_EN_FREE)
+  set ::clock_tree_built 1
+  source $::env(CLOCK_TREE_SDC)
+  set_propagated_clock [all_clocks]
+}
+read_constraints
 
 # Check what sign-off checks
 # Sign-off also times recovery, removal and clock gating checks, so they
@@ -24,6 +28,12 @@ set folder $::env(FLOW_TIMING_DIR)
 file mkdir $folder
 source [file join [file dirname [info script]] extract.tcl]
 extract_for_signoff $folder/6_final
+
+# The mean register arrival that the port delays count from is read with the
+# extracted clock wires, as sign-off reads it; read before extraction, it
+# put the narrowed revision's rec_tready budget 0.19 ns late in release 1.3's
+# first routed run (runs/correlation.rst)
+read_constraints
 
 # Write the worst slack and endpoints of each corner and check
 set count 20

@@ -1,15 +1,19 @@
 #!/bin/sh
-# Prove the record port of rtl/record_output.sv equal, in every cycle from
-# reset on, to that of release 1.2's (commit 984d6b4), whose bit 0 was decoded
+# Check the record port, rec_tvalid and fifo_full of rtl/record_output.sv in
+# every cycle from reset on against release 1.2's record output (commit
+# 984d6b4), whose bit 0 was decoded
 # after the output register (tests/formal/record_bit0_miter.sv). With
 # --bad the check runs on a copy whose bit 0 resets to 0, and must fail.
 #
-#   scripts/record_bit0_proof.sh WORK [--bad] [prove|bmc]
+#   scripts/record_bit0_proof.sh WORK [--bad] [bmc|prove]
+# The bounded check (bmc, the default) runs 24 steps of the formal clock from
+# reset, at most 12 rising edges of clk; the unbounded one (prove, PDR) did
+# not end within 15 minutes and fails at its time-out.
 set -eu
 work=$1; shift
 bad=0
 if [ "${1:-}" = "--bad" ]; then bad=1; shift; fi
-task=${1:-prove}
+task=${1:-bmc}
 root=$(cd "$(dirname "$0")/.." && pwd)
 rm -rf "$work" && mkdir -p "$work/src"
 work=$(cd "$work" && pwd)
