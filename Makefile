@@ -206,16 +206,23 @@ bench:
 # Layout targets of the plan
 # Layout check of a DEF: $(1) DEF, $(2) tolerance on utilization in points,
 # $(3) the base's DEF whose west and south pins and east order the revision keeps
-layout_check = python3 scripts/check_layout.py --def $(1) --utilization $(UTILIZATION_TARGET) --tolerance $(2) \
+layout_check = python3 scripts/check_layout.py --def $(1) --utilization $(or $(4),$(UTILIZATION_TARGET)) --tolerance $(2) \
   --channel-c $(or $(strip $(CHANNEL_C_WIDTH)),$(CHANNEL_C_EXPECTED)) $(if $(3),--reference-def $(3)) \
   --setting MIN_ROUTING_LAYER=Metal2 --setting MAX_ROUTING_LAYER=Metal5
 
-# The placed design is checked with 3 points of tolerance on utilization,
-# because the clock tree and hold repair still add about 2 points; the final
-# layout is held to 2 points in the signoff target. A later revision's pins
-# are compared with the base's globally placed DEF, whose pins are final.
+# The placed design is checked against the final utilization less what the
+# clock tree, hold repair and the ECO stage add after placement, with the
+# final layout's tolerance of 2 points. In release 1.3 they added 2.4 points
+# to the base (48.65% placed, 51.06% final) and 2.3 to the narrowed revision
+# (52.75%, 55.01%); before release 1.3, with the enables' multiplexers in the
+# netlist, they added about 2 and the placed check took 3 points around the
+# final target. A later revision's pins are compared with the base's globally
+# placed DEF, whose pins are final.
+PLACED_GROWTH := 2.5
+PLACED_UTILIZATION := $(shell echo "$(UTILIZATION_TARGET) - $(PLACED_GROWTH)" | bc)
+
 check-layout: $(EARLY_DEF) $(EARLY_REFERENCE_DEF)
-	$(call layout_check,$(EARLY_DEF),3,$(EARLY_REFERENCE_DEF))
+	$(call layout_check,$(EARLY_DEF),2,$(EARLY_REFERENCE_DEF),$(PLACED_UTILIZATION))
 
 check-layout-selftest:
 	python3 scripts/check_layout.py --self-test
