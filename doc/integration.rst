@@ -10,15 +10,16 @@ This guide gives what you need to place, power, clock, constrain and test the
 block in the chip. The ports and registers are specified in
 ``doc/interface.rst``, and the function and floorplan in ``doc/plan.rst``.
 
-Release 1.2 is release 1.1's routed layouts with change request CR1 made in
-metal and vias (below, Metal revision CR1). Figures name the file that holds
-them. Where they come from the layout (outline, pins, supply, clock tree,
-scan, power) they are those of release 1.1 (commit ``c1141d0``), which CR1
-does not change: each revision's come from its final DEF, its whole sign-off
+Release 1.3 lays out every layer of both revisions again, with the
+function, outline, pins and limits of release 1.2 and less power (below,
+Release 1.3). Figures name the file that holds them. Where they come from the
+layout (supply, clock tree, power, timing) they are those of release 1.3:
+each revision's come from its final DEF, its whole sign-off
 (``build/signoff/segmenter/report.json`` and
 ``build/signoff/segmenter_narrow/report.json``, both SIGNOFF PASS), the
-project's clock check and the views that ``make views`` writes from them.
-Release 1.2's sign-off figures stand in ``runs/release_1_2.rst``.
+project's clock check and the views that ``make views`` writes from them,
+and ``runs/release_1_3.rst`` holds them with release 1.2's beside. Where a
+section still gives release 1.1's or 1.2's figures, it says so.
 
 Revisions
 ---------
@@ -33,19 +34,35 @@ narrowed    ``build/segmenter_narrow``  ``signoff/segmenter_narrow.toml``    the
 
 Use the base for the top-level trial only. The chip takes the narrowed
 revision, whose east edge stands 72.00 um further west to leave room for the
-detector's strip (``doc/plan.rst``, Narrowed revision). In release 1.1 its
-sign-off held a ``[frozen]`` table against the base's routed database that
-kept logic, ports and pin order with no exception (0 changes), and a die of
-2,775,814 um2 against a goal of at most 2,775,815 um2. From release 1.2 each
-revision's ``[frozen]`` table holds it against its own routed layout of
-release 1.1 (Metal revision CR1); the same patch goes into both.
+detector's strip (``doc/plan.rst``, Narrowed revision). Its sign-off holds a
+``[frozen]`` table against the base's routed layout that keeps logic, ports
+and pin order with no exception, and a die of 2,775,814 um2 against a goal of
+at most 2,775,815 um2. Every signal pin of each revision is release 1.2's, to
+the nanometre (``pins/``, the pin check of ``make signoff``).
 
-Metal revision CR1
-------------------
+Release 1.3
+-----------
 
-Release 1.2 makes change request CR1 (``doc/plan.rst``, Change requests) in
+What the chip sees change from release 1.2:
+
+* Power: the workload's power at the typical corner falls by at least 10% in
+  each revision (Supply, below; ``runs/power_recovery.rst``).
+* ``rec_tdata[0]`` now comes straight from the output register, as every
+  other record bit does, and shows in every cycle what release 1.2 showed;
+  the timing model's arc for it is now right for hold as well as setup.
+* Every mask is new: the layouts were made again from the RTL. Ports, pin
+  positions, outline, supply pins and the functional behaviour at every port
+  are release 1.2's; ``ID`` stays ``0x53470101``.
+* Clock tree: the registers are now mostly behind clock gates, and the tree's
+  insertion is shorter (Clocking, below).
+
+Metal revision CR1 (release 1.2)
+--------------------------------
+
+Release 1.2 made change request CR1 (``doc/plan.rst``, Change requests) in
 both revisions with 17 spare cells of release 1.1's layouts, in metal and
-vias alone. What the chip sees change:
+vias alone; release 1.3 keeps its function and lays out every layer again.
+What the chip saw change in release 1.2:
 
 * ``rec_tdata[0]`` of a tile record (type 0) is now 1 when the tile lies in
   tile column 0 or tile row 0 of its frame, "period search incomplete"; the
@@ -59,8 +76,8 @@ vias alone. What the chip sees change:
   base layer (cells, fill and decoupling cells), Metal4, Via3, Metal5, Via4,
   TopVia1, TopMetal1 and the pins keep every shape of release 1.1. A chip
   that already holds release 1.1's base masks takes the five new ones.
-* Nothing else moves: outline, pins, supply, clock tree and scan chains are
-  release 1.1's, and sign-off's ``[frozen]`` check holds them.
+* Nothing else moved: outline, pins, supply, clock tree and scan chains were
+  release 1.1's, and sign-off's ``[frozen]`` check held them.
 
 Outline, core and pins
 ----------------------
@@ -168,15 +185,17 @@ report):
 =========================  =================  =================
 figure                     base               narrowed
 =========================  =================  =================
-VDD drop                   0.200% (2.40 mV)   0.252% (3.02 mV)
-VSS drop                   0.136% (1.64 mV)   0.246% (2.95 mV)
-workload power             74.09 mW           73.52 mW
+VDD drop                   0.278% (3.34 mV)   0.181% (2.17 mV)
+VSS drop                   0.120% (1.44 mV)   0.200% (2.40 mV)
+workload power             57.59 mW           58.56 mW
+release 1.2's power        74.09 mW           73.52 mW
 =========================  =================  =================
 
 The limit is 3% per rail (36 mV at 1.20 V). The drops of the block and of the
 chip's grid add, so you share the 3% between the two levels. With the
 narrowed revision the chip's grid, from the pads to the crossings, may take up
-to 2.74% on VDD and 2.75% on VSS.
+to 2.81% on VDD and 2.80% on VSS. The supply pins, the grid and the supply
+sources are release 1.2's; the drops and the power are release 1.3's.
 
 Routing over and around the block
 ---------------------------------
@@ -223,21 +242,23 @@ propagated clocks and sign-off's parasitics:
 ==============================  ==============  ==============  ==============  ==============
 figure (ns)                     base, slow      base, fast      narrow, slow    narrow, fast
 ==============================  ==============  ==============  ==============  ==============
-``clk`` register insertion      2.390 to 2.925  0.975 to 1.160  2.020 to 2.335  0.825 to 0.970
-``clk`` mean arrival            2.621           1.066           2.161           0.894
-``clk`` skew, 7,115 registers   0.535           0.185           0.315           0.145
-``clk`` port-register skew      0.255           0.085           0.151           0.050
-``clk`` reference, early/late   2.490/2.752     1.012/1.119     2.053/2.269     0.849/0.939
-``pclk`` mean arrival           1.452           0.602           1.385           0.588
-``pclk`` port-register skew     0.038           0.017           0.028           0.020
-``pclk`` reference, early/late  1.379/1.524     0.572/0.632     1.316/1.455     0.558/0.617
-SRAM clock lead, 13 pins        0.991 to 1.241  0.391 to 0.541  0.906 to 1.141  0.359 to 0.474
+``clk`` register insertion      1.920 to 2.360  0.780 to 0.960  2.180 to 2.485  0.860 to 1.020
+``clk`` mean arrival            2.129           0.853           2.321           0.940
+``clk`` skew, 7,123 registers   0.440           0.180           0.305           0.160
+``clk`` port-register skew      0.209           0.101           0.164           0.056
+``pclk`` mean arrival           1.153           0.497           1.281           0.533
+``pclk`` port-register skew     0.039           0.016           0.031           0.024
+SRAM clock lead, 13 pins        0.879 to 1.054  0.318 to 0.408  0.876 to 1.246  0.360 to 0.505
 ==============================  ==============  ==============  ==============  ==============
 
+These are release 1.3's. The reference register of each clock, with its
+early and late arrival, stands in the header of each view SDC
+(``views/segmenter_func_slow.sdc`` and ``_fast.sdc``) that ``make views``
+writes.
 Insertion, skew and SRAM lead come from the clock check
 (``scripts/clock_check.tcl``, written to ``clock_check_slow.txt`` and
 ``clock_check_fast.txt`` in each build folder). The mean arrivals and the port-register skew
-(the farthest of the 117 ``clk`` or 255 ``pclk`` port registers from the mean)
+(the farthest of the 113 ``clk`` or 255 ``pclk`` port registers from the mean)
 come from each sign-off report (``clocks``, limits 0.5 ns on ``clk`` and
 0.6 ns on ``pclk``), and the references from the headers of
 ``views/segmenter_func_slow.sdc`` and ``_fast.sdc``. The typical corner is in
@@ -247,7 +268,7 @@ Every SRAM clock pin is clocked ahead of the registers around it, because the
 SRAM's data and address inputs need about 1.0 ns of hold at the slow corner
 (``doc/plan.rst``, Clocks and timing budgets). The clock check fails any lead
 outside 0.6 to 1.5 ns at the slow corner. The worst clock slew at the typical
-corner is 62.9 ps in the base and 66.0 ps in the narrowed revision (limit
+corner is 53.8 ps in the base and 63.9 ps in the narrowed revision (limit
 150 ps).
 
 Resets
@@ -300,10 +321,10 @@ early one, and an output delay loses it. In ``segmenter_func_CORNER.sdc``:
 ==========================  =============  =============  =============  =============
 written max / min (ns)      base, slow     base, fast     narrow, slow   narrow, fast
 ==========================  =============  =============  =============  =============
-``clk`` inputs              6.052/2.490    4.419/1.012    5.569/2.053    4.239/0.849
-``clk`` outputs             -0.202/-2.490  1.431/-1.012   0.281/-2.053   1.611/-0.849
-``pclk`` inputs             11.524/1.379   10.632/0.572   11.455/1.316   10.617/0.558
-``pclk`` outputs            8.476/-1.379   9.368/-0.572   8.545/-1.316   9.383/-0.558
+``clk`` inputs              5.535/2.022    4.196/0.810    5.737/2.205    4.287/0.893
+``clk`` outputs             0.315/-2.022   1.654/-0.810   0.113/-2.205   1.563/-0.893
+``pclk`` inputs             11.211/1.096   10.521/0.472   11.345/1.217   10.559/0.506
+``pclk`` outputs            8.789/-1.096   9.479/-0.472   8.655/-1.217   9.441/-0.506
 ==========================  =============  =============  =============  =============
 
 Use the file of the revision and corner you time. A file of one corner does
@@ -314,10 +335,11 @@ narrowed revision (``runs/views.rst``).
 The constraints assume an ``sg13g2_buf_4`` driving every input and 10 fF on
 every output. ``rec_tready`` is not registered at its pin, because it is the
 load enable of the 65 record output flops, so its buffer tree shares the same
-3.30 ns input budget. In the base's sign-off the tightest port path is
-``scan_in[7]`` into the scan input of ``u_apb.apb_pready`` (hold, +0.139 ns
-at the fast corner). In the narrowed revision it is ``pix_tdata[11]`` into
-``u_input.pin_data[11]`` (hold, +0.059 ns, fast, the block's worst hold).
+3.30 ns input budget. The written delays above are release 1.3's. Which
+port path is tightest in release 1.3 was not read out; the block's worst
+hold, +0.035 ns (base) and +0.055 ns (narrowed) at the fast corner, and its
+worst setup, +0.749 and +0.924 ns at the slow corner, include the port
+paths (``runs/release_1_3.rst``).
 
 Scan
 ----
@@ -376,7 +398,8 @@ and fixed. A functional change can therefore be made in the metal and via
 layers alone: clear ``dont_touch`` on the cells and nets to be rewired, move
 their inputs from the tie nets, route, and check the result with sign-off's
 ``[frozen]`` table keeping ``base_layers`` against the routed layout of
-release 1.1.
+the release that the chip holds (release 1.2 did so against release 1.1).
+Release 1.3's layouts carry the spares again at the same places.
 ``scripts/check_spares.py`` lists the spares of a DEF by region and type.
 
 The free rows hold the kit's decoupling cells (``sg13g2_decap_8`` and
@@ -415,12 +438,13 @@ file                              content
 ================================  ==================================================
 
 Read alone, the stand-alone SDC reproduced sign-off's slack at every port
-check within 0.45 ps (base) and 0.46 ps (narrowed), over 380 checks in
+check within 0.48 ps (base) and 0.49 ps (narrowed), over 380 checks in
 ``func`` and 396 in ``shift`` at each corner (``views/sdc_check.txt``). The
 timing models leave out the port drivers, the output load and the derates, so
 you add your own. Read back as a black box under the same SDC, each model
-agreed with the flat routed layout exactly at the inputs and within 3.5 ps
-(base) and 1.1 ps (narrowed) at the outputs, at the slow and the fast corner,
+agreed with the flat routed layout exactly at the inputs and within 2.5 ps
+(base) and 1.4 ps (narrowed) at the outputs (release 1.3; in release 1.2 the
+model missed ``rec_tdata[0]``'s earliest arrival), at the slow and the fast corner,
 against an allowed 20 ps (``views/model_check.txt``). ``runs/views.rst``
 describes the method and its self-tests.
 
@@ -435,9 +459,9 @@ rounded up to the next ps:
 inputs, setup   base, slow    base, fast    narrow, slow  narrow, fast
 / hold (ps)
 ==============  ============  ============  ============  ============
-``pix_*``       164 / 164     68 / 68       136 / 136     56 / 56
-``rec_tready``  248 / 194     101 / 79      202 / 127     83 / 53
-APB inputs      348 / 152     126 / 60      331 / 166     121 / 65
+``pix_*``       172 / 168     71 / 71       140 / 138     57 / 56
+``rec_tready``  224 / 131     88 / 54       210 / 128     84 / 52
+APB inputs      312 / 158     115 / 63      362 / 153     127 / 60
 ==============  ============  ============  ============  ============
 
 Known weaknesses
@@ -454,24 +478,19 @@ Known weaknesses
   shift is covered by the scan shift simulation alone. In the check against
   the RTL, 14 of 26,413 compare points (bits of ``u_classifier.product``) rest
   on 20,000 random cycles rather than a proof.
-* Setup at the slow corner keeps +1.019 ns in the base and +1.124 ns in the
-  narrowed revision, hold at the fast corner +0.092 ns and +0.059 ns
-  (release 1.1). The flow reads the final layout's worst slacks within 22 ps
-  of sign-off's, but up to 0.17 ns worse on other endpoints
+* Setup at the slow corner keeps +0.749 ns in the base and +0.924 ns in the
+  narrowed revision, hold at the fast corner +0.035 ns and +0.055 ns
+  (release 1.3). The flow reads the final layout's worst setup slack 51 ps
+  below sign-off's in both, and up to some 0.17 ns worse on other endpoints
   (``runs/correlation.rst``).
-* CR1 used 17 of the 744 spare cells; the clusters east_1 to east_3 now
-  hold 3 to 8 used gates each, so a later change near the record output has
-  fewer spares there (``runs/eco_cr1.rst``). The changed nets were routed in a
-  scratch layout with the other wires as blockages, and the patched layout was
-  checked whole afterwards.
-* Since CR1 the timing model reads ``rec_tdata[0]``'s earliest arrival from
-  its latest path (the decode): later than the flat layout by 1.43 ns (slow)
-  and 0.51 ns (fast) in the base and 1.86 and 0.68 ns in the narrowed
-  revision, so ``make views`` fails its model check on that port. The
-  model's arc is right for setup; for hold at the detector, time
-  ``rec_tdata[0]`` from the flat layout (earliest arrival 1.29 ns after the
-  clock edge at the fast corner in the narrowed revision, 1.55 ns in the
-  base; ``build/NAME/views/work/flat_fast.tsv``) or take the margin.
+* Release 1.3's clock gates made by synthesis open for every register enable
+  of eight bits or more; 211 of them are open over half of the workload and
+  save nothing there. The register clock pins behind gates toggle only when
+  their gate opens, so the clock's load on the chip's supply varies with the
+  pixel stream more than in release 1.2.
+* ``rec_tdata[0]`` is checked against release 1.2's port from reset in a
+  bounded check (12 clock edges) and by the bench in every cycle; the
+  unbounded proof did not end.
 * The timing model holds no OCV derate on its input setup and hold arcs (see
   the margins above). The typical model, the shift mode and the scan ports
   were not compared with the flat layout.
@@ -490,6 +509,6 @@ Known weaknesses
   with the SRAMs' only fast view, at -55 C.
 * The crossing check is structural. Gray coding, pulse widths and the
   stability of the held data are left to the testbench.
-* Four of 376 branches are not covered (``apb_registers.sv`` line 91,
+* Four of 382 branches are not covered (``apb_registers.sv`` line 92,
   ``classifier.sv`` line 168, ``region_labeler.sv`` line 558,
   ``reset_sync.sv`` line 25).

@@ -338,6 +338,9 @@ multiplexer; the accumulator 5,587 against 3,500, the texture unit 4,073
 against 2,500 and the record output 2,352 against 2,000. The horizontal lag
 unit (4,313 against 6,000) and the classifier (2,898 against 3,500) are
 smaller than their guides, and the core settings (818 cells) had no guide.
+From release 1.3 synthesis turns register enables into clock gates, which
+replace the enables' multiplexers: 33,079 cells with the same flops
+(sign-off's ``size`` figure; Power recovery, release 1.3).
 
 Layout adds 11,176 cells in the routed base (counted by instance name in
 ``build/segmenter/final.def``, fill aside): 7,160 buffers of slew,
@@ -860,7 +863,8 @@ reset and for each tied input: 18,725 um2 (7.26 um2 each, 2.1% of release
 1.2's cell area of 894,049 um2), and no power. Not shared in this release.
 
 The expected levers add up to 12.3 mW, 16.6% of release 1.2's 74.09 mW.
-Sign-off reads 57.59 mW on the base (``runs/power_recovery.rst``).
+Sign-off reads 57.59 mW on the base (-22.3%) and 58.56 mW on the narrowed
+revision (-20.4%; ``runs/power_recovery.rst``).
 
 Timing model of ``rec_tdata[0]``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

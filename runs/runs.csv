@@ -23,3 +23,11 @@ cr1_base,2026-12-23,eco,,,,,0,894049,53.3
 cr1_narrow,2026-12-23,eco,,,,,0,888033,57.0
 release_1_2_base,2026-12-23,signoff,0.998,0,0.092,118,0,894049,53.3
 release_1_2_narrow,2026-12-23,signoff,0.758,0,0.059,1505,0,888033,57.0
+power_cts_release_1_2_flow,2026-12-23,cts,0.94,0,0.10,,,,
+power_cts_clock_gates,2026-12-23,cts,0.93,0,0.10,,,,
+power_cts_tree_settings,2026-12-23,cts,0.98,0,0.10,,,,
+power_cts_release_1_3_rtl,2026-12-23,cts,0.78,0,0.10,,,,
+r13_first_base,2026-12-23,signoff,0.749,0,0.035,,0,,
+r13_first_narrow,2026-12-23,signoff,0.923,0,0.055,,0,,
+release_1_3_base,2026-12-24,signoff,0.749,0,0.035,105,0,856106,51.1
+release_1_3_narrow,2026-12-24,signoff,0.924,0,0.055,403,0,857407,55.0
