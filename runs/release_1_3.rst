@@ -28,7 +28,27 @@ revisions, the east pins 72.00 um apart in x.
 ``make signoff``
 ----------------
 
-@SIGNOFF@
+In the clone of ``1af7430`` (``a56aade`` changes only the placed layout check
+of ``make test``, which ``make signoff`` does not run), ``make signoff``
+synthesized the RTL, laid out the base and then the narrowed revision to GDS
+in their own build folders, ran the whole sign-off of each configuration and
+the project's own checks on each, in 4,329 s (72 minutes; 85 in release
+1.2). Both configurations gave **SIGNOFF PASS** (base: 29 checks passed,
+lock, frozen, rebuilt, levels and faults with nothing to judge; narrowed: 30
+passed, lock, rebuilt, levels and faults with nothing to judge; lock has no
+locked folder beside a clone). ``goals`` passed on both, with the power
+bounds and the setup floor, and ``record`` 21 of 21 figures within 2% of
+``runs/signoff.csv``.
+
+* Each final DEF equals the working tree's byte for byte (sha256
+  ``b93b0be8f03d02ef...`` base, ``a3ea1fec6e90e624...`` narrowed), so the
+  figures below, from the working tree's whole sign-off, are the release's.
+* Own checks, all passed on both: four-state reset check (RTL, and the
+  base's synthesized or the narrowed revision's routed netlist); scan shift
+  through all eight chains of the stitched and of the routed netlist; clock
+  check at the slow and fast corner; layout check; the pin check, 204 signal
+  pins equal to ``pins/NAME.csv``; spare check (744 spare and 248 tie cells
+  in 62 clusters, 0 faults); correlation.
 
 ====================================  ======================  ======================  ======================  ======================
 figure                                base 1.2                base 1.3                narrowed 1.2            narrowed 1.3
@@ -50,24 +70,70 @@ mutants, coverage                     26/30, 19/20; 100%,     26/30, 19/20; 100%
                                       98.9%                   98.95%                  98.9%                   98.95%
 ====================================  ======================  ======================  ======================  ======================
 
-@CHECKS@
+The power falls by 16.50 mW (base) and 14.96 mW (narrowed); where it went is
+in ``runs/power_recovery.rst``. The setup floor of +0.10 ns holds with
+0.65 ns and more to spare. The flow's reading of the worst setup path lies
+51 ps below sign-off's in both revisions, 1 ps outside the aim of 50 ps
+(``runs/correlation.rst``).
+
+The record port was also checked against release 1.2's record output with
+``scripts/record_bit0_proof.sh`` (``make record-bit0``) in the working tree:
+PASS, bounded to 24 formal steps
+from reset (at most 12 edges of ``clk``; about 6 minutes), and its self-test
+(``make record-bit0-selftest``, the bit resetting to 0) failed at step 1 as
+it must. Runs of the same check to 36 and 48 steps did not end within their
+30-minute limit and failed, as a check that cannot finish must; the
+unbounded proof (PDR) did not end within 15 minutes.
 
 ``signoff run --release``
 -------------------------
 
-@RELEASE@
+Both configurations were run with the release bars in the same clone
+(``signoff run signoff/NAME.toml --release -j 4``, each with its own
+``--out``) once ``make signoff`` had ended: **SIGNOFF PASS** for
+``segmenter`` (29 checks passed, 1,882 s) and ``segmenter_narrow`` (30
+passed, 1,631 s), ``goals`` and ``record`` (21 of 21) passed on both, nothing
+pending. The release bar at this size leaves out the kit's extra DRC rules,
+which were run separately.
 
 Extra DRC rules
 ---------------
 
-@EXTRA@
+They were run once on each revision's final GDS of the clone, with a copy of
+each configuration that sets ``[decks] extra_rules = true`` (scratch files
+in the clone's build folder, not committed) and ``signoff run --only drc -j
+3``: the ``drc`` check passed on both (1,527 s and 1,446 s), with 0 markers
+counted by sign-off. The report files hold only 1,032 markers of rule NW.b1
+in each revision, the rule and count of releases 1.0 to 1.2. A scratch
+script (not committed) compared each marker's polygon with the 13 SRAM
+boxes of the final DEF (placement, orientation and the LEF's size): all
+1,032 lie inside an SRAM box in both revisions, so they come from the kit's
+macros, which DRC reads as black boxes.
 
 ``make views``
 --------------
 
-@VIEWS@
+``make views`` in the same clone wrote every view of both revisions into
+``build/NAME/views`` and **passed** on both, in 235 s (325 s in release 1.2,
+which failed). Its SDC check: sign-off's port slacks within 0.48 ps (base)
+and 0.49 ps (narrowed) over 380 ``func`` and 396 ``shift`` checks at each
+corner. Its model check: every row within the 20 ps allowed, at the slow and
+the fast corner, ``rec_tdata[0]`` included now that it comes from a register
+(clock to output of ``rec_tdata`` and ``rec_tvalid``, base, slow corner:
+3.410 / 2.479 ns latest / earliest in the flat layout, 3.409 / 2.479 ns in
+the model). Each revision's ``model_check.txt`` equals the working tree's.
 
 Continuous integration
 ----------------------
 
-@CI@
+``.ci/run`` in a fresh clone, with an empty environment but ``PATH``,
+``PDK_ROOT`` and ``FLOW_HOME`` and no ``HOME``: on ``1af7430`` it failed after
+551 s, at the layout check of the base's placed design (utilization 48.65%
+against 52% with 3 points of tolerance: with the enables' multiplexers gone
+the placed design is smaller, in the same outline). ``a56aade`` checks the
+placed design against the final target less the 2.5 points that the tree,
+hold repair and the ECO stage add (2.4 and 2.3 measured), at the final check's
+2 points; on ``a56aade`` ``.ci/run`` passed in 707 s (755 s for release 1.2's
+candidate): the model's tests, the bench, mutants and coverage on the RTL of
+release 1.3, both revisions through placement with their checks, the
+equivalence proof and ``signoff run --early`` of each.
