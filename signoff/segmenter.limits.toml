@@ -11,10 +11,11 @@ top_layer = "Metal5"           # signals on Metal1 to Metal5
 top_supply_layer = "TopMetal1" # TopMetal2 belongs to the chip
 
 # Clocks
+# clk at the 160 MHz speed grade of release 1.4 (137 MHz, 7.30 ns, before it)
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 7.30
+period_ns = 6.25
 uncertainty_ns = [0.05, 0.22]
 
 [[timing.clock]]
