@@ -22,8 +22,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.3,
-      "target_ns": 7.3
+      "period_ns": 6.25,
+      "target_ns": 6.25
     },
     {
       "port": "pclk",

@@ -2,8 +2,14 @@
 
 source /opt/signoff/sdc.tcl
 
+# Core clock period
+# The one place that states it: every period-based bound below, the shift
+# mode's crossings (constraints/shift.sdc), the flow, the power estimate and
+# the views read it from here (doc/plan.rst, Speed grade, release 1.4).
+set core_period_ns 6.25
+
 # Clocks
-create_clock -name clk -period 7.30 [get_ports clk]
+create_clock -name clk -period $core_period_ns [get_ports clk]
 create_clock -name pclk -period 20.0 [get_ports pclk]
 set_clock_uncertainty -setup 0.22 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk pclk}]
@@ -85,7 +91,7 @@ if {[info exists ::env(SDC_CONTROLS_AS_INPUTS)] && ![info exists ::env(SIGNOFF_M
   set_input_delay 0.0 -clock clk [get_ports {rst_n scan_mode scan_en}]
   set_input_delay 0.0 -clock pclk [get_ports presetn]
 } else {
-  set_max_delay -ignore_clock_latency 7.30 -from [get_ports rst_n]
+  set_max_delay -ignore_clock_latency $core_period_ns -from [get_ports rst_n]
   set_false_path -hold -from [get_ports rst_n]
   set_max_delay -ignore_clock_latency 20.0 -from [get_ports presetn]
   set_false_path -hold -from [get_ports presetn]
@@ -95,7 +101,7 @@ if {[info exists ::env(SDC_CONTROLS_AS_INPUTS)] && ![info exists ::env(SIGNOFF_M
 # The clocks are asynchronous. Every crossing enters a two-flop synchronizer or
 # is data that a four-phase handshake holds still, so it needs only a bound of
 # one core clock period and no hold check.
-set_max_delay -ignore_clock_latency 7.30 -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $core_period_ns -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay -ignore_clock_latency 7.30 -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period_ns -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -73,10 +73,16 @@ set_max_delay -ignore_clock_latency 20.0 -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 
 # Crossings between clk and pclk
+# The bound is the functional core clock period, read from the functional
+# constraints beside this file, which state it once.
+set func_sdc [file join [file dirname [info script]] func.sdc]
+if {![regexp -line {^set core_period_ns ([0-9.]+)$} [read [open $func_sdc]] -> core_period_ns]} {
+  error "shift.sdc: no core period in $func_sdc"
+}
 # No chain crosses a clock, and the functional crossings are cut by the scan
 # multiplexers. What remains enters a synchronizer, so it needs only a bound and
 # no hold check.
-set_max_delay -ignore_clock_latency 7.30 -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $core_period_ns -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay -ignore_clock_latency 7.30 -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period_ns -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -27,12 +27,23 @@ ROOT = shift.ROOT
 TRACE = os.path.join(ROOT, "scripts", "power_trace.sv")
 
 
+def core_period():
+    """The core clock period, from the one line of the functional constraints that states it."""
+    sdc = open(os.path.join(ROOT, "constraints", "func.sdc")).read()
+    found = re.findall(r"^set core_period_ns ([0-9.]+)$", sdc, re.M)
+    if len(found) != 1:
+        raise SystemExit("power_activity: constraints/func.sdc states the core period "
+                         f"{len(found)} times, not once")
+    return found[0]
+
+
 def workload_arguments():
+    """The workload run of design.json, at the core clock period, as sign-off runs it."""
     design = json.load(open(os.path.join(ROOT, "design.json")))
     runs = [run for run in design["bench"]["plusargs"] if "test=workload" in run]
     if len(runs) != 1:
         raise SystemExit(f"power_activity: design.json has {len(runs)} workload runs, not one")
-    return runs[0].split(), design["bench"]
+    return runs[0].split() + [f"+period_ns={core_period()}"], design["bench"]
 
 
 def main():
