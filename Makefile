@@ -258,7 +258,7 @@ model-test:
 # What continuous integration runs: the base through placement with the
 # bench, equivalence and early sign-off, then the narrowed revision through
 # placement with its checks and early sign-off
-test: model-test bench ci-flow equivalence early check-layout-selftest check-layout check-spares-selftest
+test: model-test bench unit-equivalence unit-equivalence-selftest ci-flow equivalence early check-layout-selftest check-layout check-spares-selftest
 	$(MAKE) --no-print-directory REVISION=narrow ci-flow early check-layout check-spares
 
 # Clock tree, routing, ECO and finishing
@@ -464,6 +464,23 @@ power-estimate: $(POWER_STAGE_DB)
 	python3 scripts/power_breakdown.py --instances $(POWER_DIR)/instances.tsv --def $(POWER_DIR)/stage.def \
 	  --report $(POWER_DIR)/power.rpt > $(POWER_DIR)/breakdown.txt
 	cat $(POWER_DIR)/breakdown.txt
+
+# Units whose release 1.4 change keeps every register, each proved equal to
+# its release 1.3 RTL (commit a56aade) from reset (doc/plan.rst, Speed grade,
+# release 1.4); the self-test inverts one select of the new unit and must fail
+RELEASE_1_3 := a56aade
+UNITS_KEPT := record_output
+
+.PHONY: unit-equivalence unit-equivalence-selftest
+
+unit-equivalence:
+	for unit in $(UNITS_KEPT); do \
+	  tools/unit_equivalence.sh $$unit $(RELEASE_1_3) build/unit_equivalence/$$unit || exit 1; \
+	done
+
+unit-equivalence-selftest:
+	status=0; tools/unit_equivalence.sh record_output $(RELEASE_1_3) build/unit_equivalence/selftest --bad || status=$$?; \
+	echo "self-test exit $$status, 1 passes"; test $$status -eq 1
 
 # Record port against release 1.2's record output (doc/plan.rst, CR1), bounded
 .PHONY: record-bit0 record-bit0-selftest

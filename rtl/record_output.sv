@@ -23,10 +23,27 @@ module record_output (
   logic        write_accept;
   logic        output_load;
   logic        read_accept;
+  logic        not_empty;
+  logic        read_if_waiting;
+  logic [4:0]  count_if_ready;
+  logic [4:0]  count_if_waiting;
+  logic        full_if_ready;
+  logic        full_if_waiting;
 
+  // rec_tready arrives late in the cycle (3.3 ns of the period go outside the
+  // block), so every register that it steers takes both of its next values
+  // from registers and record_write alone, and rec_tready only selects
+  // between them: one multiplexer from the port to each register
+  // (doc/plan.rst, Speed grade, release 1.4). The handshake is unchanged.
   assign write_accept = record_write && !fifo_full;
   assign output_load  = !rec_tvalid || rec_tready;
-  assign read_accept  = output_load && count != 5'd0;
+  assign read_accept  = output_load && not_empty;
+  assign not_empty        = count != 5'd0;
+  assign read_if_waiting  = !rec_tvalid && not_empty;
+  assign count_if_ready   = count + {4'd0, write_accept} - {4'd0, not_empty};
+  assign count_if_waiting = count + {4'd0, write_accept} - {4'd0, read_if_waiting};
+  assign full_if_ready    = count_if_ready == 5'd16;
+  assign full_if_waiting  = count_if_waiting == 5'd16;
 
   // Store each record in its own gated entry
   for (genvar index = 0; index < 16; index++) begin : g_entry
@@ -61,11 +78,9 @@ module record_output (
       if (write_accept) begin
         write_pointer <= write_pointer + 4'd1;
       end
-      if (read_accept) begin
-        read_pointer <= read_pointer + 4'd1;
-      end
-      count     <= count + {4'd0, write_accept} - {4'd0, read_accept};
-      fifo_full <= count + {4'd0, write_accept} - {4'd0, read_accept} == 5'd16;
+      read_pointer <= rec_tready ? read_pointer + {3'd0, not_empty} : read_pointer + {3'd0, read_if_waiting};
+      count     <= rec_tready ? count_if_ready : count_if_waiting;
+      fifo_full <= rec_tready ? full_if_ready : full_if_waiting;
     end
   end
 
@@ -85,8 +100,8 @@ module record_output (
     if (!rst_n) begin
       rec_tvalid <= 1'b0;
       rec_tdata  <= 64'd1;
-    end else if (output_load) begin
-      rec_tvalid <= count != 5'd0;
+    end else begin
+      rec_tvalid <= rec_tready ? not_empty : rec_tvalid || not_empty;
       if (read_accept) begin
         rec_tdata <= {head_word[63:1], head_bit0};
       end
