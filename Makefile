@@ -82,7 +82,7 @@ EQUIVALENCE_NETLIST ?= $(GLOBAL_PLACE_DEF:.def=.v)
 # Stage inputs
 FLOORPLAN_SCRIPTS := flow/tracks.tcl flow/scan_replace.tcl flow/pins.tcl flow/floorplan.tcl flow/pdn.tcl \
   flow/set_rc.tcl flow/spares.tcl
-PLACE_SCRIPTS := flow/scan_stitch.tcl
+PLACE_SCRIPTS := flow/global_place_hook.tcl flow/scan_stitch.tcl flow/reset_tree.tcl
 CHECK_SCRIPT := flow/check_placed.tcl
 
 # The flow reads the outline and placement settings from the environment

@@ -61,8 +61,10 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/spares.tcl
 
 # Placement
 # Timing-driven global placement is off, because scan flops are swapped in
-# before it. Chains are stitched by location after global placement.
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+# before it. Chains are stitched by location after global placement, and
+# each reset synchronizer's net is then built as a buffered tree
+# (flow/global_place_hook.tcl).
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_hook.tcl
 export GPL_TIMING_DRIVEN = 0
 export PLACE_DENSITY ?= 0.60
 export HOLD_SLACK_MARGIN = 0.1

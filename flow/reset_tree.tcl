@@ -1,0 +1,140 @@
+# Reset distribution: a buffered tree from each reset synchronizer
+#
+# Each reset synchronizer (rtl/reset_sync.sv) drives its whole domain through
+# its scan bypass multiplexer. Left to timing repair, that net became a chain
+# of up to some 25 slew buffers in series (release 1.3: 4.5 ns from the
+# synchronizer to the farthest reset pin). Here, after global placement and
+# before any repair, each such net gets a balanced tree instead: the sinks are
+# split by location, halving the longer side, into clusters of at most
+# RESET_TREE_FANOUT (the kit's fanout limit of 8), each cluster gets a buffer
+# on its member nearest the cluster's centre, and the buffers are clustered the
+# same way, level by level, until the multiplexer drives at most that many
+# (doc/plan.rst, Speed grade, release 1.4: reset distribution). Detailed
+# placement legalizes the buffers; repair may still size them.
+
+set ::reset_tree_block [ord::get_db_block]
+set ::reset_tree_fanout 8
+# Buffer sizes by level from the sinks up: short leaf nets, longer nets above
+set ::reset_tree_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Centre of an instance in database units
+proc reset_tree_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Split items {x y payload} by halving the longer side until each part holds
+# at most the fanout
+proc reset_tree_split {items} {
+  if {[llength $items] <= $::reset_tree_fanout} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [reset_tree_split [lrange $sorted 0 [expr {$half - 1}]]] \
+    [reset_tree_split [lrange $sorted $half end]]]
+}
+
+# The reset nets: from each synchronizer's second stage through its scan
+# bypass multiplexer, and through the buffers and inverters that synthesis put
+# behind it, every net with more loads than the fanout limit allows
+proc reset_tree_roots {} {
+  set roots {}
+  set queue {}
+  foreach inst [$::reset_tree_block getInsts] {
+    if {[string match "u_*_reset.second_stage*" [$inst getName]]} {
+      lappend queue [list [[$inst findITerm Q] getNet] 0]
+    }
+  }
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net depth
+    set queue [lrange $queue 1 end]
+    if {[llength [$net getITerms]] > $::reset_tree_fanout + 1} {
+      lappend roots $net
+    }
+    if {$depth >= 4} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {([string match "sg13g2_mux2_*" $master] && $pin in {A0 A1}) || [regexp {^sg13g2_(buf|inv)_} $master]} {
+        set output [$load findITerm [expr {[string match "sg13g2_inv_*" $master] ? "Y" : "X"}]]
+        set next [$output getNet]
+        if {$next ne "NULL"} {
+          lappend queue [list $next [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return $roots
+}
+
+set reset_tree_total 0
+set reset_tree_report {}
+foreach root [reset_tree_roots] {
+  set root_name [$root getName]
+  # Sinks: every input on the net, each with its location
+  set items {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lappend items [concat [reset_tree_centre [$iterm getInst]] [list $iterm]]
+  }
+  set sinks [llength $items]
+  set level 0
+  while {[llength $items] > $::reset_tree_fanout} {
+    set master_name [lindex $::reset_tree_masters [expr {min($level, [llength $::reset_tree_masters] - 1)}]]
+    set master [[ord::get_db] findMaster $master_name]
+    set next {}
+    set index 0
+    foreach cluster [reset_tree_split $items] {
+      # The buffer stands on the member nearest the cluster's centre
+      set cx [expr {double([tcl::mathop::+ {*}[lmap item $cluster {lindex $item 0}]]) / [llength $cluster]}]
+      set cy [expr {double([tcl::mathop::+ {*}[lmap item $cluster {lindex $item 1}]]) / [llength $cluster]}]
+      set best [lindex $cluster 0]
+      set best_distance inf
+      foreach item $cluster {
+        set distance [expr {abs([lindex $item 0] - $cx) + abs([lindex $item 1] - $cy)}]
+        if {$distance < $best_distance} {
+          set best $item
+          set best_distance $distance
+        }
+      }
+      set name "reset_tree_${root_name}_l${level}_$index"
+      set buffer [odb::dbInst_create $::reset_tree_block $master $name]
+      set net [odb::dbNet_create $::reset_tree_block "${name}_net"]
+      [$buffer findITerm X] connect $net
+      foreach item $cluster {
+        set iterm [lindex $item 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      [$buffer findITerm A] connect $root
+      $buffer setLocation [expr {int([lindex $best 0])}] [expr {int([lindex $best 1])}]
+      $buffer setPlacementStatus PLACED
+      lappend next [list [lindex $best 0] [lindex $best 1] [$buffer findITerm A]]
+      incr index
+    }
+    lappend reset_tree_report "$root_name level $level: $index $master_name"
+    incr reset_tree_total $index
+    set items $next
+    incr level
+  }
+  puts "reset_tree: $root_name, $sinks sinks, $level levels below the multiplexer"
+}
+foreach line $reset_tree_report {
+  puts "reset_tree: $line"
+}
+puts "reset_tree: $reset_tree_total buffers"
+global_connect
