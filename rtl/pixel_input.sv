@@ -57,6 +57,7 @@ module pixel_input (
   logic [11:0] next_line;
   logic        read_word;
   logic        write_word;
+  logic [7:0]  read_site;
 
   logic [31:0] stage_data;
   logic        stage_valid;
@@ -130,10 +131,16 @@ module pixel_input (
   assign lb_address    = beat_index[8:1];
   assign lb_write_data = {pin_data, stage_data};
 
+  // A site is read only where its word belongs to this frame: in the frame's first
+  // eight lines, line L reads the sites below L, which hold lines 0 to L-1; the
+  // others still hold the previous frame, and their differences are neither
+  // counted nor passed on (site_counted, site_lag_one), so their reads are left out
+  // (doc/plan.rst, Speed grade, release 1.4: power).
   always_comb begin
     for (int site = 0; site < 8; site++) begin
+      read_site[site] = read_word & ((beat_line >= 12'd8) | (beat_line[2:0] > site[2:0]));
       lb_write[site]  = write_word & (beat_line[2:0] == site[2:0]);
-      lb_enable[site] = read_word | lb_write[site];
+      lb_enable[site] = read_site[site] | lb_write[site];
     end
   end
 
