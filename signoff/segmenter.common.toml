@@ -99,8 +99,9 @@ output_ns = [0.0, 10.0]
 extra_rules = false
 
 # Setup margin kept through power recovery (doc/plan.rst, Power recovery,
-# release 1.3): the worst setup slack stays at 0.10 ns or more, for a later
-# metal change and the flow's own error. A goal of release 1.3, not a limit.
+# release 1.3) and at the 160 MHz grade of release 1.4: the worst setup slack
+# stays at 0.10 ns or more, for a later metal change and the flow's own
+# error. A goal, not a limit.
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.10

@@ -9,12 +9,13 @@ synth = "build/segmenter/synth/segmenter.v"
 def = "build/segmenter/final.def"
 gds = "build/segmenter/final.gds"
 
-# Workload power: at least 10% below release 1.2's 74.09 mW
-# (runs/release_1_2.rst). A goal of release 1.3, not a limit of the
+# Workload power at the 160 MHz grade: no more energy per cycle than release
+# 1.3's, whose 57.59 mW at 7.30 ns (runs/release_1_3.rst) is 67.26 mW at
+# 6.25 ns (57.59 x 7.30 / 6.25). A goal of release 1.4, not a limit of the
 # specification.
 [[goal]]
 figure = "power_mw"
-max = 66.68
+max = 67.26
 
 # Supply feed points
 # The chip's TopMetal2 straps feed the block where they cross its TopMetal1

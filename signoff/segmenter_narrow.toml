@@ -25,12 +25,13 @@ start = "build/segmenter/final.def"
 keep = ["logic", "ports", "pin_order"]
 reason = "the narrowed revision keeps the base's netlist, ports and pin order; its outline moves the east pins by 72.00 um"
 
-# Workload power: at least 10% below release 1.2's 73.52 mW
-# (runs/release_1_2.rst). A goal of release 1.3, not a limit of the
+# Workload power at the 160 MHz grade: no more energy per cycle than release
+# 1.3's, whose 58.56 mW at 7.30 ns (runs/release_1_3.rst) is 68.39 mW at
+# 6.25 ns (58.56 x 7.30 / 6.25). A goal of release 1.4, not a limit of the
 # specification.
 [[goal]]
 figure = "power_mw"
-max = 66.17
+max = 68.39
 
 # Outline of the narrowed revision: die 1,668.96 x 1,663.20 um
 [[goal]]
