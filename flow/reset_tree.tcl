@@ -10,7 +10,10 @@
 # on its member nearest the cluster's centre, and the buffers are clustered the
 # same way, level by level, until the multiplexer drives at most that many
 # (doc/plan.rst, Speed grade, release 1.4: reset distribution). Detailed
-# placement legalizes the buffers; repair may still size them.
+# placement legalizes the buffers. The buffers and nets of the tree, the root
+# net too, are kept from repair (dont-touch): left free, timing repair took
+# the tree's buffers into trees of its own and strung up to 17 of them in
+# series again.
 
 set ::reset_tree_block [ord::get_db_block]
 set ::reset_tree_fanout 8
@@ -79,6 +82,7 @@ proc reset_tree_roots {} {
   return $roots
 }
 
+set ::reset_tree_kept {}
 set reset_tree_total 0
 set reset_tree_report {}
 foreach root [reset_tree_roots] {
@@ -121,6 +125,7 @@ foreach root [reset_tree_roots] {
         $iterm connect $net
       }
       [$buffer findITerm A] connect $root
+      lappend ::reset_tree_kept $buffer $net
       $buffer setLocation [expr {int([lindex $best 0])}] [expr {int([lindex $best 1])}]
       $buffer setPlacementStatus PLACED
       lappend next [list [lindex $best 0] [lindex $best 1] [$buffer findITerm A]]
@@ -131,10 +136,15 @@ foreach root [reset_tree_roots] {
     set items $next
     incr level
   }
+  lappend ::reset_tree_kept $root
   puts "reset_tree: $root_name, $sinks sinks, $level levels below the multiplexer"
 }
 foreach line $reset_tree_report {
   puts "reset_tree: $line"
+}
+# Kept from repair once the whole tree stands
+foreach object $::reset_tree_kept {
+  $object setDoNotTouch 1
 }
 puts "reset_tree: $reset_tree_total buffers"
 global_connect
