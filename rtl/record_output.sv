@@ -23,12 +23,16 @@ module record_output (
   logic        write_accept;
   logic        output_load;
   logic        read_accept;
-  logic        not_empty;
-  logic        read_if_waiting;
-  logic [4:0]  count_if_ready;
-  logic [4:0]  count_if_waiting;
-  logic        full_if_ready;
-  logic        full_if_waiting;
+  // Kept, so that synthesis builds each next value whole ahead of its select
+  (* keep *) logic       not_empty;
+  (* keep *) logic       read_if_waiting;
+  (* keep *) logic [4:0] count_if_ready;
+  (* keep *) logic [4:0] count_if_waiting;
+  (* keep *) logic       full_if_ready;
+  (* keep *) logic       full_if_waiting;
+  (* keep *) logic [3:0] pointer_if_ready;
+  (* keep *) logic [3:0] pointer_if_waiting;
+  (* keep *) logic       valid_if_waiting;
 
   // rec_tready arrives late in the cycle (3.3 ns of the period go outside the
   // block), so every register that it steers takes both of its next values
@@ -44,6 +48,9 @@ module record_output (
   assign count_if_waiting = count + {4'd0, write_accept} - {4'd0, read_if_waiting};
   assign full_if_ready    = count_if_ready == 5'd16;
   assign full_if_waiting  = count_if_waiting == 5'd16;
+  assign pointer_if_ready   = read_pointer + {3'd0, not_empty};
+  assign pointer_if_waiting = read_pointer + {3'd0, read_if_waiting};
+  assign valid_if_waiting   = rec_tvalid || not_empty;
 
   // Store each record in its own gated entry
   for (genvar index = 0; index < 16; index++) begin : g_entry
@@ -78,7 +85,7 @@ module record_output (
       if (write_accept) begin
         write_pointer <= write_pointer + 4'd1;
       end
-      read_pointer <= rec_tready ? read_pointer + {3'd0, not_empty} : read_pointer + {3'd0, read_if_waiting};
+      read_pointer <= rec_tready ? pointer_if_ready : pointer_if_waiting;
       count     <= rec_tready ? count_if_ready : count_if_waiting;
       fifo_full <= rec_tready ? full_if_ready : full_if_waiting;
     end
@@ -101,7 +108,7 @@ module record_output (
       rec_tvalid <= 1'b0;
       rec_tdata  <= 64'd1;
     end else begin
-      rec_tvalid <= rec_tready ? not_empty : rec_tvalid || not_empty;
+      rec_tvalid <= rec_tready ? not_empty : valid_if_waiting;
       if (read_accept) begin
         rec_tdata <= {head_word[63:1], head_bit0};
       end
