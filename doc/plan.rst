@@ -6,8 +6,9 @@ inspector. It takes four 8-bit pixels a cycle and labels every 32x32-pixel
 tile of the wafer image as memory array, logic or blank. Neighbouring tiles of
 one class are joined into regions, and tile, merge, region and parameter
 records go east to the defect detector, which picks its thresholds by region.
-The block is one flat level, ``segmenter``, in IHP SG13G2 at 137 MHz
-(7.30 ns), with 13 SRAM macros. The requirements estimate about 32,000
+The block is one flat level, ``segmenter``, in IHP SG13G2 at 160 MHz
+(6.25 ns) from release 1.4 (137 MHz, 7.30 ns, up to release 1.3; section
+Speed grade, release 1.4), with 13 SRAM macros. The requirements estimate about 32,000
 placed standard cells; the design as built holds 38,513 cells at synthesis
 and 49,676 placed standard cells in the routed base (section Size says where
 the excess sits).
@@ -606,32 +607,41 @@ output on a net, or if a tie cell drives more than 8 inputs.
 Clocks and timing budgets
 -------------------------
 
-``clk`` (7.30 ns) and ``pclk`` (20 ns) are asynchronous. Only the two
-four-phase copies cross between them, each line through a two-flop
-synchronizer, with the data held still in source registers while the other
-side samples it.
+``clk`` (6.25 ns from release 1.4; 7.30 ns before) and ``pclk`` (20 ns) are
+asynchronous. Only the two four-phase copies cross between them, each line
+through a two-flop synchronizer, with the data held still in source registers
+while the other side samples it. The core period is stated once, in
+``constraints/func.sdc`` (``core_period_ns``): the bound on ``rst_n`` and
+the crossings' bounds of both modes are that period, and the flow's power
+estimate runs the workload at it.
 
 At the slow corner an SRAM's clock-to-output is 5.0 to 5.4 ns, and its data
 and address inputs need about 1.0 ns of hold. The SRAM clock pins are
-therefore clocked about 0.8 ns ahead of the registers around them. The inputs
-then meet hold at both corners and keep more than 3.5 ns of setup margin, and
-the read path keeps about 2 ns for the wire and the capturing register after
-derate and uncertainty. A lead from 0.6 to 1.5 ns serves: below 0.6 ns the
-inputs lose hold at the slow corner, and above 1.5 ns the inputs keep less
-than 2.8 ns of setup margin. The project's clock check holds every SRAM clock
-pin of the routed design to that range at the slow corner. Every SRAM output goes straight into a register placed
-at its pins.
+therefore clocked about 0.8 ns ahead of the registers around them. A lead
+from 0.6 to 1.5 ns serves at both periods; the derivation at 6.25 ns is in
+Speed grade, release 1.4. Below 0.6 ns the inputs lose hold at the slow
+corner, whatever the period. At 7.30 ns a lead above 1.5 ns left the inputs
+less than 2.8 ns of setup margin; at 6.25 ns the read path needs at least
+0.22 ns of lead and the find hop allows at most 1.88 ns, so 1.5 ns still
+bounds the window. The project's clock check holds every SRAM clock pin of
+the routed design to that range at the slow corner. Every SRAM output goes
+straight into a register placed at its pins.
 
-Any other stage has about 6.0 ns for logic and wire after clock-to-output,
-setup, 5% derate, 0.22 ns of uncertainty and the scan multiplexer. Synthesis
-aims at 82% of the period with the derate counted, which left at least 0.61 ns
-on every endpoint of the first pipelined netlist.
+Any other stage has about 4.9 ns at 6.25 ns (6.0 ns at 7.30 ns) for logic
+and wire after clock-to-output, setup, 5% derate, 0.22 ns of uncertainty and
+the scan multiplexer. Synthesis aims at 82% of the period with the derate
+counted, which left at least 0.61 ns on every endpoint of the first pipelined
+netlist at 7.30 ns.
 
-Port budgets count from the mean clock arrival at the port registers. A pixel
-input has 7.30 - 3.3 = 4.0 ns, less uncertainty and setup, for the wire to its
-register at the west edge, and a record output 7.30 - 2.55 = 4.75 ns for
-clock-to-output and the wire to the east edge. ``rec_tready`` enables the 65
-output flops directly, so its buffer tree must fit in the same 4.0 ns.
+Port budgets count from the mean clock arrival at the port registers. At
+6.25 ns a pixel input has 6.25 - 3.3 = 2.95 ns (4.0 ns at 7.30 ns), less
+uncertainty and setup, for the wire to its register at the west edge, and a
+record output 6.25 - 2.55 = 3.70 ns (4.75 ns) for clock-to-output and the
+wire to the east edge. ``rec_tready`` steers the output register's load, the
+FIFO's read pointer, count and full flag; from release 1.4 each of those
+registers takes its two next values from registers and ``rec_tready`` only
+selects between them, so its buffer tree and one multiplexer fit the same
+2.95 ns.
 
 Power
 -----
@@ -877,3 +887,133 @@ port comes from a register as every other record bit does: the model's
 single arc from the clock is then right for both hold and setup, which early
 and late models of a decode would only approximate. The port shows in every
 cycle what release 1.2's port showed.
+
+Speed grade, release 1.4
+------------------------
+
+Release 1.4 is a faster grade of the same block for a higher line rate: the
+core clock at 160 MHz (6.25 ns) in place of 137 MHz (7.30 ns), with
+function, outlines, pins, modes and every other figure of this plan as they
+are. The port budgets stay absolute (3.3 ns in, 2.55 ns out, 10 ns on APB),
+as do the uncertainties (0.22 ns setup, 0.05 ns hold) and the 5% derate, so
+every path loses 1.05 ns and a port path loses it from a budget that is
+already the smaller part of the period. Each revision's configuration holds
+a power goal of no more energy per cycle than release 1.3: 57.59 and
+58.56 mW at 7.30 ns are 67.26 and 68.39 mW at 6.25 ns. The setup floor of
+0.10 ns stays. ``runs/speed_grade.rst`` holds the measurements.
+
+Where 6.25 ns fails in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's routed layouts, timed by sign-off at 6.25 ns with the new
+constraints (``runs/speed_grade.rst``, before), miss on one class only: the
+record port, ``rec_tready`` into ``u_records.fifo_full``, -0.301 ns on the
+base and -0.126 ns on the narrowed revision (2 and 1 endpoints). The other
+classes meet with little left: SRAM reads +0.187 / +0.235 ns, the find hop
++0.424 / +0.180 ns, arithmetic +0.277 / +0.164 ns, clock-gate enables
++0.540 / +0.084 ns and reset recovery +0.663 / +0.246 ns.
+
+Budgets and fixes by class
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+*Ports.* ``rec_tready`` has 6.25 - 3.3 - 0.22 = 2.73 ns less the capturing
+register's setup (about 0.34 ns) for its input buffer, its fanout and its
+logic. In release 1.3 it passed the FIFO's read accept, the count's adder and
+the full compare (about 2.4 ns after the port buffer). The FIFO now computes
+each register's next value for either value of ``rec_tready`` from
+registers and ``record_write`` alone, keeps those values as nets through
+synthesis, and lets ``rec_tready`` select: one multiplexer from the port to
+the count, full flag, read pointer and ``rec_tvalid``. The output register's
+load is one AND-OR gate from the port into its clock gate. The handshake at
+the port is unchanged; the unit keeps every register and is proved equal to
+release 1.3's from reset (``make unit-equivalence``). Pixel inputs (2.95 ns
+to a register at the west edge) and record outputs (3.70 ns from a register
+at the east edge) keep their form; the port-register skew limit is unchanged.
+
+*SRAM reads.* The macros' read access is 5.15 to 5.30 ns at the slow corner
+with their load, 5.41 to 5.57 ns with the 5% derate, and the capturing
+register needs 0.37 to 0.52 ns of setup at the slow slews of a macro output.
+With a lead ``L`` the read path keeps ``6.25 + L - 5.57 - 0.52 - 0.22 -
+wire``, so it needs ``L`` of at least 0.22 ns for a 0.1 ns wire. The SRAM's
+address and enables come from registers through the find hop or the address
+counters; the find hop as laid out reaches the PAR macro 3.68 ns after its
+register's clock, and the macro needs 0.58 ns of setup, so ``L`` may be at
+most ``6.25 - 0.22 - 0.58 - 3.68 + 0.11`` (the common clock path) = 1.88 ns.
+Hold at the macro inputs still needs 0.6 ns at the slow corner. The lead
+window of 0.6 to 1.5 ns of Clocks and timing budgets therefore stands at
+6.25 ns, and the tree's taps by lead (``flow/cts.tcl``) are unchanged. The
+capture registers stay at the macro pins.
+
+*The find hop.* The architecture gives the slot's find one cycle: a PAR
+read into ``par_data``, then the compare, the address select and the wire
+back to PAR. Its two halves are the SRAM read above and the hop's logic to
+the macro's inputs, and the lead moves time between them: with the hop's
+3.68 ns and the read's 6.47 ns (access, setup, uncertainty and wire, less
+the lead), both fit a period ``T`` when ``T - 4.37 >= 6.47 - T``, that is
+``T >= 5.42 ns``. 6.25 ns leaves 0.83 ns over both. No change was needed.
+
+*Arithmetic.* The texture gradients and squares, the lag sums, the
+partial sums and the totals are one-cycle sums whose longest path is about
+4.8 ns from the clock in release 1.3, within the 4.9 ns that a stage has at
+6.25 ns. Synthesis already aims at 82% of the period, so at 6.25 ns it
+builds their carry networks for 5.1 ns instead of 6.0 ns; no RTL change.
+
+*Clock-gate enables.* A gate's enable must settle before the gate's own
+clock edge, which comes its branch's delay (0.2 to 0.5 ns) ahead of the
+registers behind it, and the latch needs about 0.2 ns. The gates that
+synthesis inferred stand next to their registers, as in release 1.3. The
+worst enables at 6.25 ns were the output register's load from
+``rec_tready`` (now one gate from the port) and, in the narrowed revision,
+the settings shadow's load through the reset chain, which the reset tree
+below shortens.
+
+*Reset distribution.* Recovery at a register's reset pin needs the release
+from the synchronizer's second stage, through its scan bypass multiplexer
+and the distribution, to arrive 0.22 ns of uncertainty and about 0.37 ns of
+recovery time before the next edge. Release 1.3 left the distribution to
+repair, which built chains of up to some 25 slew buffers in series (4.5 ns
+from the multiplexer), and kept 0.66 and 0.25 ns at 6.25 ns. From release
+1.4 each synchronizer's net is built as a tree after global placement
+(``flow/reset_tree.tcl``): the reset pins are split by location into
+clusters of at most 8 (the kit's fanout limit), a buffer stands on the
+member nearest each cluster's centre, and the buffers are clustered the
+same way, level by level, with sizes 2, 4, 8 and 16 from the pins up; the
+tree is kept from repair. The core reset's 7,044 pins are four buffers below
+the multiplexer, about 2 ns. Removal (the same path at the fast corner
+against the same edge) gains nothing from a longer path, and has more than
+0.2 ns.
+
+Power at 6.25 ns
+~~~~~~~~~~~~~~~~
+
+Dynamic power grows with the clock, so the same layout reads 7.30 / 6.25 =
+1.168 times release 1.3's power, right at the goal. The faster grade's
+repair (setup repair and a deeper tree) adds some 0.4 mW at sign-off on the
+base. Release 1.4 takes back the line-buffer reads that reach above a frame
+(Power recovery, release 1.3, Levers): in a frame's first eight lines, line
+``L`` reads only the sites below ``L``, which hold lines 0 to ``L - 1``;
+the others hold the previous frame, and their differences are neither
+counted nor passed on. That leaves out 36 of 512 site-line reads of a
+64-line frame, about 1.3 mW at 6.25 ns. ``runs/speed_grade.rst`` has the
+figures of each revision.
+
+Why 160 MHz fits, and what bounds a faster grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The architecture's one-cycle steps (a tile slot of eight cycles, the
+accumulator's read, add and write of one word in three cycles, the find
+hop) need no new stage at 6.25 ns: the SRAM read with a lead of 0.6 to
+1.5 ns, the stage logic within 4.9 ns and the ports within their absolute
+budgets all fit, as the before-and-after tables show. Throughput stays four
+pixels and one eighth of a tile decision a cycle, so the block takes 640
+Mpixel/s at 160 MHz (548 at 137 MHz).
+
+A faster grade meets, in this order: the find hop with the PAR read at
+about 5.4 ns (185 MHz), since both halves of the hop are single cycles that
+only the lead can trade; the texture and accumulator sums at about 5.4 ns
+unless synthesis aims tighter; then the port budgets, which take 3.3 ns of
+every period and leave ``rec_tready`` 1.25 ns less than now at 5.0 ns.
+Below about 5.4 ns the find hop needs a second cycle. The closing pass runs
+the same hop, two cycles a label, and its 256 hops fill one line of 512
+cycles, so a longer hop would also move the closing pass over more lines: a
+change of the architecture, not of this grade.
