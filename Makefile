@@ -420,7 +420,7 @@ REVISION_TITLE := $(if $(filter base,$(REVISION)),base revision,narrowed revisio
 
 picture: $(FINAL_DEF)
 	python3 scripts/floorplan_picture.py --def $(FINAL_DEF) --out runs/layout_$(REVISION).svg \
-	  --title "segmenter, $(REVISION_TITLE) (routed, release 1.3)"
+	  --title "segmenter, $(REVISION_TITLE) (routed, release 1.4)"
 
 # Hand-off views of both routed revisions, each into its build folder's
 # views/ (mk/views.mk). They read sign-off's extraction, so each revision's

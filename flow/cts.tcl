@@ -28,6 +28,18 @@ proc net_driver {net} {
 
 set block [ord::get_db_block]
 
+# Loads on a net: its inputs, the driver left out
+set sram_tap_fanout 8
+proc tap_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 # Read the constraints against the built tree
 # Port delays follow the mean register arrival once the tree stands.
 set ::clock_tree_built 1
@@ -36,9 +48,15 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Hang each SRAM clock pin on an early net of the tree
-# Each pin gets a buffer of its own. Its input then tries the nets from the
-# pin's leaf towards the root, while the lead stays under the window's top,
-# and stays on the net whose lead lies nearest the aim within the window.
+# Each pin, or each pair of pins that face each other across a channel
+# (within sram_pair_distance), gets a buffer of its own. Its input then tries
+# the nets from the first pin's leaf towards the root, while the lead stays
+# under the window's top, and stays on the net whose lead lies nearest the aim
+# within the window for every pin of the group. At 6.25 ns the tree is
+# shallower and only nets near its root give a lead in the window; with one
+# buffer for each of the 13 pins those nets ran out of room under the fanout
+# limit in the narrowed revision, so the line-buffer and accumulator macros
+# that face each other share a buffer (doc/plan.rst, Speed grade, release 1.4).
 proc sram_lead {mean pin_name} {
   estimate_parasitics -placement
   set arrival [clock_arrival $pin_name slow]
@@ -48,10 +66,61 @@ proc sram_lead {mean pin_name} {
   return [expr {$mean - $arrival}]
 }
 
+proc iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Pair pins nearest first, each at most once
+set sram_pair_distance 100.0
+set sram_pins [sram_clock_pins $block]
+set pairs {}
+for {set i 0} {$i < [llength $sram_pins]} {incr i} {
+  for {set j [expr {$i + 1}]} {$j < [llength $sram_pins]} {incr j} {
+    lassign [iterm_centre [lindex $sram_pins $i]] xi yi
+    lassign [iterm_centre [lindex $sram_pins $j]] xj yj
+    set distance [expr {abs($xi - $xj) + abs($yi - $yj)}]
+    if {$distance <= $sram_pair_distance} {
+      lappend pairs [list $distance $i $j]
+    }
+  }
+}
+set grouped {}
+set sram_groups {}
+foreach pair [lsort -real -index 0 $pairs] {
+  lassign $pair distance i j
+  if {$i in $grouped || $j in $grouped} {
+    continue
+  }
+  lappend grouped $i $j
+  lappend sram_groups [list [lindex $sram_pins $i] [lindex $sram_pins $j]]
+}
+for {set i 0} {$i < [llength $sram_pins]} {incr i} {
+  if {$i ni $grouped} {
+    lappend sram_groups [list [lindex $sram_pins $i]]
+  }
+}
+
+# Leads of a group's pins on the net that its buffer's input stands on
+proc group_leads {mean names} {
+  set leads {}
+  foreach name $names {
+    set lead [sram_lead $mean $name]
+    if {$lead eq ""} {
+      return ""
+    }
+    lappend leads $lead
+  }
+  return $leads
+}
+
 set mean [register_mean slow]
 set index 0
-foreach iterm [sram_clock_pins $block] {
-  set pin_name [iterm_name $iterm]
+foreach group $sram_groups {
+  set iterm [lindex $group 0]
+  set names [lmap member $group {iterm_name $member}]
+  set pin_name [join $names " and "]
   set taps {}
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -62,10 +131,19 @@ foreach iterm [sram_clock_pins $block] {
     }
     set net [[[$driver getInst] findITerm A] getNet]
   }
-  set box [$iterm getBBox]
-  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  insert_buffer -buffer_cell $sram_buffer_cell -load_pins [get_pins $pin_name] \
+  set xs [lmap member $group {lindex [iterm_centre $member] 0}]
+  set ys [lmap member $group {lindex [iterm_centre $member] 1}]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  # The group's pins hang on the first pin's net before they get their buffer
+  foreach member [lrange $group 1 end] {
+    if {[$member getNet] ne [$iterm getNet]} {
+      set first_net [$iterm getNet]
+      $member disconnect
+      $member connect $first_net
+    }
+  }
+  insert_buffer -buffer_cell $sram_buffer_cell -load_pins [get_pins $names] \
     -buffer_name sram_clock_$index -net_name sram_clock_$index -location [list $x $y]
   set buffer_input [[[net_driver [$iterm getNet]] getInst] findITerm A]
 
@@ -74,27 +152,35 @@ foreach iterm [sram_clock_pins $block] {
   foreach tap $taps {
     $buffer_input disconnect
     $buffer_input connect $tap
-    set lead [sram_lead $mean $pin_name]
-    if {$lead eq ""} {
+    set leads [group_leads $mean $names]
+    if {$leads eq ""} {
       # An inverting stage of the tree drives the net: its phase is wrong
       puts "cts: $pin_name has no rising clock arrival on [$tap getName]"
       continue
     }
-    lappend tried [list $tap $lead]
-    if {$lead > $sram_lead_high} {
+    lappend tried [list $tap $leads]
+    if {[tcl::mathfunc::max {*}$leads] > $sram_lead_high} {
       break
     }
   }
+  # A tap keeps the kit's fanout limit: a net that already drives that many
+  # loads takes no further SRAM buffer. At 6.25 ns the tree is shallower, and
+  # without this eleven of the narrowed revision's thirteen SRAMs took one net,
+  # which then drove 17 loads.
+  $buffer_input disconnect
   set chosen ""
   foreach window $sram_lead_windows {
     lassign $window low high
     set best ""
     foreach try $tried {
-      lassign $try tap lead
-      if {$lead < $low || $lead > $high} {
+      lassign $try tap leads
+      if {[tcl::mathfunc::min {*}$leads] < $low || [tcl::mathfunc::max {*}$leads] > $high} {
         continue
       }
-      set distance [expr {abs($lead - $sram_lead_aim)}]
+      if {[tap_loads $tap] >= $sram_tap_fanout} {
+        continue
+      }
+      set distance [tcl::mathfunc::max {*}[lmap lead $leads {expr {abs($lead - $sram_lead_aim)}}]]
       if {$best eq "" || $distance < $best} {
         set best $distance
         set chosen $tap
@@ -105,11 +191,11 @@ foreach iterm [sram_clock_pins $block] {
     }
   }
   if {$chosen eq ""} {
-    error "cts: no tap gives $pin_name a lead within $low to $high ns: [lmap try $tried {format {%s %.3f} [[lindex $try 0] getName] [lindex $try 1]}]"
+    error "cts: no tap with room gives $pin_name a lead within $low to $high ns: [lmap try $tried {format {%s %s %d} [[lindex $try 0] getName] [lindex $try 1] [tap_loads [lindex $try 0]]}]"
   }
-  $buffer_input disconnect
   $buffer_input connect $chosen
-  puts [format "cts: %s now on %s, lead %.3f ns" $pin_name [$chosen getName] [sram_lead $mean $pin_name]]
+  puts [format "cts: %s now on %s, lead %s ns" $pin_name [$chosen getName] \
+    [join [lmap lead [group_leads $mean $names] {format %.3f $lead}] " and "]]
   incr index
 }
 
