@@ -941,8 +941,12 @@ register's clock, and the macro needs 0.58 ns of setup, so ``L`` may be at
 most ``6.25 - 0.22 - 0.58 - 3.68 + 0.11`` (the common clock path) = 1.88 ns.
 Hold at the macro inputs still needs 0.6 ns at the slow corner. The lead
 window of 0.6 to 1.5 ns of Clocks and timing budgets therefore stands at
-6.25 ns, and the tree's taps by lead (``flow/cts.tcl``) are unchanged. The
-capture registers stay at the macro pins.
+6.25 ns. The tree's taps by lead (``flow/cts.tcl``) now also keep the kit's
+fanout limit of 8 on the tapped net, and the four pairs of line-buffer
+macros that face each other across a channel share one clock buffer (9
+buffers for 13 pins): in release 1.4's layouts few nets near the tree's root
+gave a lead in the window, and one of them had taken eleven SRAM buffers.
+The capture registers stay at the macro pins.
 
 *The find hop.* The architecture gives the slot's find one cycle: a PAR
 read into ``par_data``, then the compare, the address select and the wire

@@ -52,11 +52,11 @@ estimate_parasitics -placement
 # (within sram_pair_distance), gets a buffer of its own. Its input then tries
 # the nets from the first pin's leaf towards the root, while the lead stays
 # under the window's top, and stays on the net whose lead lies nearest the aim
-# within the window for every pin of the group. At 6.25 ns the tree is
-# shallower and only nets near its root give a lead in the window; with one
+# within the window for every pin of the group. In release 1.4's layouts
+# only a few nets near the tree's root gave a lead in the window; with one
 # buffer for each of the 13 pins those nets ran out of room under the fanout
-# limit in the narrowed revision, so the line-buffer and accumulator macros
-# that face each other share a buffer (doc/plan.rst, Speed grade, release 1.4).
+# limit in the narrowed revision, so the line-buffer macros that face each
+# other across a channel share a buffer (runs/speed_grade.rst).
 proc sram_lead {mean pin_name} {
   estimate_parasitics -placement
   set arrival [clock_arrival $pin_name slow]
@@ -164,9 +164,9 @@ foreach group $sram_groups {
     }
   }
   # A tap keeps the kit's fanout limit: a net that already drives that many
-  # loads takes no further SRAM buffer. At 6.25 ns the tree is shallower, and
-  # without this eleven of the narrowed revision's thirteen SRAMs took one net,
-  # which then drove 17 loads.
+  # loads takes no further SRAM buffer. Without this, eleven of the narrowed
+  # revision's thirteen SRAM buffers of release 1.4 took one net, which then
+  # drove 17 loads.
   $buffer_input disconnect
   set chosen ""
   foreach window $sram_lead_windows {
