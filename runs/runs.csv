@@ -31,3 +31,13 @@ r13_first_base,2026-12-23,signoff,0.749,0,0.035,,0,,
 r13_first_narrow,2026-12-23,signoff,0.923,0,0.055,,0,,
 release_1_3_base,2026-12-24,signoff,0.749,0,0.035,105,0,856106,51.1
 release_1_3_narrow,2026-12-24,signoff,0.924,0,0.055,403,0,857407,55.0
+r14_before_base,2026-12-24,signoff,-0.301,-0.482,0.035,,,,
+r14_before_narrow,2026-12-24,signoff,-0.126,-0.126,0.055,,,,
+r14_first_base,2026-12-24,signoff,0.353,0,0.081,,,,
+r14_tree_kept_base,2026-12-24,signoff,0.606,0,0.088,,,,
+r14_lb_reads_base,2026-12-24,signoff,0.560,0,0.078,,,,
+r14_lb_reads_narrow,2026-12-24,signoff,0.442,0,0.052,,,,
+r14_fifo_keep_base,2026-12-24,signoff,0.652,0,0.080,,,,
+r14_fifo_keep_narrow,2026-12-24,signoff,0.530,0,0.075,,,,
+r14_sram_taps_base,2026-12-24,signoff,0.579,0,0.084,,,,
+r14_sram_taps_narrow,2026-12-24,signoff,0.637,0,0.079,,,,
