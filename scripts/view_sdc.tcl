@@ -144,6 +144,10 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks all_inputs all
 }
 interp alias $child at_mean_arrival {} view_reference
 interp alias $child source {} view_source
+# The child reads the constraints as their own file, as sign-off does, so that
+# one that finds a file beside itself (constraints/shift.sdc reads the core
+# period from func.sdc) finds it
+$child eval [list info script [file normalize $source_sdc]]
 $child eval {rename unknown {}}
 $child eval {proc unknown {args} { error "command not handled: [lindex $args 0]" }}
 
