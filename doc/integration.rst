@@ -2,7 +2,8 @@ Segmenter integration guide
 ===========================
 
 The segmenter is a flat hard block in IHP SG13G2 with 13 SRAM macros, clocked
-at 137 MHz (``clk``) and 50 MHz (``pclk``). Two routed revisions are built
+at 160 MHz (``clk``, 6.25 ns, from release 1.4; 137 MHz up to release 1.3)
+and 50 MHz (``pclk``). Two routed revisions are built
 from one frozen synthesized netlist (``build/segmenter/synth/segmenter.v``),
 so their ports, pin order, logic and scan chains are the same. They differ in
 outline, east pin positions, placement, buffering, clock tree and routing.
@@ -10,16 +11,17 @@ This guide gives what you need to place, power, clock, constrain and test the
 block in the chip. The ports and registers are specified in
 ``doc/interface.rst``, and the function and floorplan in ``doc/plan.rst``.
 
-Release 1.3 lays out every layer of both revisions again, with the
-function, outline, pins and limits of release 1.2 and less power (below,
-Release 1.3). Figures name the file that holds them. Where they come from the
-layout (supply, clock tree, power, timing) they are those of release 1.3:
-each revision's come from its final DEF, its whole sign-off
-(``build/signoff/segmenter/report.json`` and
+Release 1.4 is the 160 MHz speed grade of both revisions, laid out again on
+every layer with the function, outline, pins and limits of release 1.3 but
+the core clock (below, Release 1.4). Figures name the file that holds them.
+Where they come from the layout (supply, clock tree, power, timing) they are
+those of release 1.4 at 6.25 ns: each revision's come from its final DEF, its
+whole sign-off (``build/signoff/segmenter/report.json`` and
 ``build/signoff/segmenter_narrow/report.json``, both SIGNOFF PASS), the
 project's clock check and the views that ``make views`` writes from them,
-and ``runs/release_1_3.rst`` holds them with release 1.2's beside. Where a
-section still gives release 1.1's or 1.2's figures, it says so.
+and ``runs/release_1_4.rst`` holds them with release 1.3's beside. Where a
+section still gives an earlier release's figures, it says so. Release 1.3
+(commit ``a56aade``) stays the signed-off 137 MHz release.
 
 Revisions
 ---------
@@ -40,10 +42,32 @@ and pin order with no exception, and a die of 2,775,814 um2 against a goal of
 at most 2,775,815 um2. Every signal pin of each revision is release 1.2's, to
 the nanometre (``pins/``, the pin check of ``make signoff``).
 
+Release 1.4
+-----------
+
+What the chip sees change from release 1.3:
+
+* Clock: ``clk`` runs at 160 MHz (6.25 ns) in place of 137 MHz (7.30 ns),
+  for a higher line rate: 640 Mpixel/s. The port budgets stay absolute
+  (3.3 ns in, 2.55 ns out, 10 ns on APB), so your side keeps the same
+  external delays and the block's inside takes the shorter period. ``pclk``
+  stays at 50 MHz, scan shift at 25 MHz.
+* ``rst_n`` is bounded at the pin by one period, now 6.25 ns; the crossings
+  between ``clk`` and ``pclk`` likewise.
+* Power at 6.25 ns: 65.44 mW (base) and 67.09 mW (narrowed) on the workload at
+  the typical corner, 409 and 419 pJ a cycle against release 1.3's 420 and
+  428 pJ (Supply, below).
+* Function, ``ID`` (``0x53470101``), ports, pin positions, outline and supply
+  pins are release 1.3's; every mask is new. The reset now reaches the
+  registers through a buffered tree, and four pairs of line-buffer macros
+  share a clock buffer.
+* Release 1.4's layouts also meet 137 MHz: a timing run at 7.30 ns on them
+  met setup and hold (``runs/release_1_4.rst``).
+
 Release 1.3
 -----------
 
-What the chip sees change from release 1.2:
+What the chip saw change from release 1.2:
 
 * Power: the workload's power at the typical corner falls by at least 10% in
   each revision (Supply, below; ``runs/power_recovery.rst``).
@@ -185,17 +209,18 @@ report):
 =========================  =================  =================
 figure                     base               narrowed
 =========================  =================  =================
-VDD drop                   0.278% (3.34 mV)   0.181% (2.17 mV)
-VSS drop                   0.120% (1.44 mV)   0.200% (2.40 mV)
-workload power             57.59 mW           58.56 mW
-release 1.2's power        74.09 mW           73.52 mW
+VDD drop                   0.213% (2.56 mV)   0.253% (3.03 mV)
+VSS drop                   0.158% (1.90 mV)   0.156% (1.88 mV)
+workload power, 6.25 ns    65.44 mW           67.09 mW
+release 1.3's, 7.30 ns     57.59 mW           58.56 mW
 =========================  =================  =================
 
 The limit is 3% per rail (36 mV at 1.20 V). The drops of the block and of the
 chip's grid add, so you share the 3% between the two levels. With the
 narrowed revision the chip's grid, from the pads to the crossings, may take up
-to 2.81% on VDD and 2.80% on VSS. The supply pins, the grid and the supply
-sources are release 1.2's; the drops and the power are release 1.3's.
+to 2.74% on VDD and 2.84% on VSS. The supply pins, the grid and the supply
+sources are release 1.2's; the drops and the power are release 1.4's at
+6.25 ns.
 
 Routing over and around the block
 ---------------------------------
@@ -227,7 +252,7 @@ the outline.
 Clocks
 ------
 
-``clk`` (7.30 ns, west pin at y = 787.50 um) and ``pclk`` (20.0 ns, south pin
+``clk`` (6.25 ns from release 1.4, 7.30 ns before; west pin at y = 787.50 um) and ``pclk`` (20.0 ns, south pin
 at x = 22.08 um) are asynchronous to each other. Only the two four-phase
 copies cross between them, each line through a two-flop synchronizer. The
 block's constraints bound every crossing by one ``clk`` period with no hold
@@ -242,16 +267,16 @@ propagated clocks and sign-off's parasitics:
 ==============================  ==============  ==============  ==============  ==============
 figure (ns)                     base, slow      base, fast      narrow, slow    narrow, fast
 ==============================  ==============  ==============  ==============  ==============
-``clk`` register insertion      1.920 to 2.360  0.780 to 0.960  2.180 to 2.485  0.860 to 1.020
-``clk`` mean arrival            2.129           0.853           2.321           0.940
-``clk`` skew, 7,123 registers   0.440           0.180           0.305           0.160
-``clk`` port-register skew      0.209           0.101           0.164           0.056
-``pclk`` mean arrival           1.153           0.497           1.281           0.533
-``pclk`` port-register skew     0.039           0.016           0.031           0.024
-SRAM clock lead, 13 pins        0.879 to 1.054  0.318 to 0.408  0.876 to 1.246  0.360 to 0.505
+``clk`` register insertion      1.960 to 2.305  0.785 to 0.905  1.980 to 2.295  0.755 to 0.965
+``clk`` mean arrival            2.126           0.853           2.166           0.897
+``clk`` skew, 7,123 registers   0.345           0.120           0.315           0.210
+``clk`` port-register skew      0.100           0.050           0.149           0.110
+``pclk`` mean arrival           1.300           0.538           1.252           0.519
+``pclk`` port-register skew     0.021           0.022           0.035           0.014
+SRAM clock lead, 13 pins        0.896 to 1.181  0.358 to 0.453  0.936 to 1.356  0.357 to 0.507
 ==============================  ==============  ==============  ==============  ==============
 
-These are release 1.3's. The reference register of each clock, with its
+These are release 1.4's. The reference register of each clock, with its
 early and late arrival, stands in the header of each view SDC
 (``views/segmenter_func_slow.sdc`` and ``_fast.sdc``) that ``make views``
 writes.
@@ -268,8 +293,10 @@ Every SRAM clock pin is clocked ahead of the registers around it, because the
 SRAM's data and address inputs need about 1.0 ns of hold at the slow corner
 (``doc/plan.rst``, Clocks and timing budgets). The clock check fails any lead
 outside 0.6 to 1.5 ns at the slow corner. The worst clock slew at the typical
-corner is 53.8 ps in the base and 63.9 ps in the narrowed revision (limit
-150 ps).
+corner is 58.5 ps in the base and 55.3 ps in the narrowed revision (limit
+150 ps). From release 1.4 the four pairs of line-buffer macros that face
+each other across a channel share one clock buffer, so each pair has one
+lead.
 
 Resets
 ------
@@ -281,7 +308,7 @@ reset is low.
 =============  =====================================================  ==========================
 reset          minimum length                                         timed at the pin
 =============  =====================================================  ==========================
-``rst_n``      4 ``clk`` cycles                                       max delay 7.30 ns, no hold
+``rst_n``      4 ``clk`` cycles                                       max delay 6.25 ns, no hold
 ``presetn``    4 ``pclk`` cycles                                      max delay 20.0 ns, no hold
 both           4 ``clk`` and 4 ``pclk`` cycles, overlapping           as above
 =============  =====================================================  ==========================
@@ -321,10 +348,10 @@ early one, and an output delay loses it. In ``segmenter_func_CORNER.sdc``:
 ==========================  =============  =============  =============  =============
 written max / min (ns)      base, slow     base, fast     narrow, slow   narrow, fast
 ==========================  =============  =============  =============  =============
-``clk`` inputs              5.535/2.022    4.196/0.810    5.737/2.205    4.287/0.893
-``clk`` outputs             0.315/-2.022   1.654/-0.810   0.113/-2.205   1.563/-0.893
-``pclk`` inputs             11.211/1.096   10.521/0.472   11.345/1.217   10.559/0.506
-``pclk`` outputs            8.789/-1.096   9.479/-0.472   8.655/-1.217   9.441/-0.506
+``clk`` inputs              5.532/2.019    4.196/0.810    5.575/2.058    4.241/0.852
+``clk`` outputs             0.318/-2.019   1.654/-0.810   0.275/-2.058   1.609/-0.852
+``pclk`` inputs             11.365/1.235   10.565/0.511   11.315/1.189   10.545/0.493
+``pclk`` outputs            8.635/-1.235   9.435/-0.511   8.685/-1.189   9.455/-0.493
 ==========================  =============  =============  =============  =============
 
 Use the file of the revision and corner you time. A file of one corner does
@@ -335,11 +362,14 @@ narrowed revision (``runs/views.rst``).
 The constraints assume an ``sg13g2_buf_4`` driving every input and 10 fF on
 every output. ``rec_tready`` is not registered at its pin, because it is the
 load enable of the 65 record output flops, so its buffer tree shares the same
-3.30 ns input budget. The written delays above are release 1.3's. Which
-port path is tightest in release 1.3 was not read out; the block's worst
-hold, +0.035 ns (base) and +0.055 ns (narrowed) at the fast corner, and its
-worst setup, +0.749 and +0.924 ns at the slow corner, include the port
-paths (``runs/release_1_3.rst``).
+3.30 ns input budget; from release 1.4 ``rec_tready`` passes one
+multiplexer to each FIFO register. The written delays above are release
+1.4's, at 6.25 ns (an output's ``-max`` is the 2.55 ns budget less the
+reference's late arrival). At 6.25 ns the port paths keep:
+``rec_tready`` +0.817 ns (base, into ``u_records.fifo_full``); the block's
+worst setup, +0.579 and +0.637 ns at the slow corner, and its worst hold,
++0.084 and +0.079 ns at the fast corner, include every port path
+(``runs/speed_grade.rst``, ``runs/release_1_4.rst``).
 
 Scan
 ----
@@ -438,13 +468,14 @@ file                              content
 ================================  ==================================================
 
 Read alone, the stand-alone SDC reproduced sign-off's slack at every port
-check within 0.48 ps (base) and 0.49 ps (narrowed), over 380 checks in
+check within 0.44 ps (base) and 0.49 ps (narrowed), over 380 checks in
 ``func`` and 396 in ``shift`` at each corner (``views/sdc_check.txt``). The
 timing models leave out the port drivers, the output load and the derates, so
 you add your own. Read back as a black box under the same SDC, each model
-agreed with the flat routed layout exactly at the inputs and within 2.5 ps
-(base) and 1.4 ps (narrowed) at the outputs (release 1.3; in release 1.2 the
-model missed ``rec_tdata[0]``'s earliest arrival), at the slow and the fast corner,
+agreed with the flat routed layout exactly at the inputs and within 2.2 ps
+(base) and 1.3 ps (narrowed) at the outputs (release 1.4 at 6.25 ns; in
+release 1.2 the model missed ``rec_tdata[0]``'s earliest arrival), at the
+slow and the fast corner,
 against an allowed 20 ps (``views/model_check.txt``). ``runs/views.rst``
 describes the method and its self-tests.
 
@@ -459,9 +490,9 @@ rounded up to the next ps:
 inputs, setup   base, slow    base, fast    narrow, slow  narrow, fast
 / hold (ps)
 ==============  ============  ============  ============  ============
-``pix_*``       172 / 168     71 / 71       140 / 138     57 / 56
-``rec_tready``  224 / 131     88 / 54       210 / 128     84 / 52
-APB inputs      312 / 158     115 / 63      362 / 153     127 / 60
+``pix_*``       138 / 136     57 / 57       132 / 132     53 / 52
+``rec_tready``  158 / 128     61 / 51       120 / 129     50 / 54
+APB inputs      314 / 160     115 / 61      365 / 156     134 / 60
 ==============  ============  ============  ============  ============
 
 Known weaknesses
@@ -478,11 +509,15 @@ Known weaknesses
   shift is covered by the scan shift simulation alone. In the check against
   the RTL, 14 of 26,413 compare points (bits of ``u_classifier.product``) rest
   on 20,000 random cycles rather than a proof.
-* Setup at the slow corner keeps +0.749 ns in the base and +0.924 ns in the
-  narrowed revision, hold at the fast corner +0.035 ns and +0.055 ns
-  (release 1.3). The flow reads the final layout's worst setup slack 51 ps
-  below sign-off's in both, and up to some 0.17 ns worse on other endpoints
-  (``runs/correlation.rst``).
+* At 6.25 ns setup at the slow corner keeps +0.579 ns in the base and
+  +0.637 ns in the narrowed revision, hold at the fast corner +0.084 ns and
+  +0.079 ns (release 1.4). The flow reads the final layout's worst setup
+  slack 22 ps (base) and 45 ps (narrowed) above sign-off's, the optimistic
+  side (``runs/correlation.rst``).
+* Release 1.4 is commit ``9a20e24``; its clean-checkout ``make signoff`` ran
+  on ``0ddb876``, whose ``make signoff`` reads the same files, and its
+  ``make views`` on ``9a20e24``, because the view writer of ``0ddb876``
+  could not read ``constraints/shift.sdc`` (``runs/release_1_4.rst``).
 * Release 1.3's clock gates made by synthesis open for every register enable
   of eight bits or more; 211 of them are open over half of the workload and
   save nothing there. The register clock pins behind gates toggle only when

@@ -41,3 +41,7 @@ r14_fifo_keep_base,2026-12-24,signoff,0.652,0,0.080,,,,
 r14_fifo_keep_narrow,2026-12-24,signoff,0.530,0,0.075,,,,
 r14_sram_taps_base,2026-12-24,signoff,0.579,0,0.084,,,,
 r14_sram_taps_narrow,2026-12-24,signoff,0.637,0,0.079,,,,
+release_1_4_base,2026-12-24,signoff,0.579,0,0.084,60,0,858284,51.2
+release_1_4_narrow,2026-12-24,signoff,0.637,0,0.079,1507,0,869317,55.8
+r14_at_730_base,2026-12-24,signoff,1.629,0,0.084,,,,
+r14_at_730_narrow,2026-12-24,signoff,1.687,0,0.079,,,,
