@@ -116,4 +116,26 @@ on the RTL of release 1.4, the unit equivalence and its self-test, both
 revisions through placement with their checks, the equivalence proof and
 ``signoff run --early`` of each.
 
-@BARS@
+``signoff run --release``
+-------------------------
+
+Both configurations were run with the release bars in the same clone, on
+``0ddb876`` (``signoff run signoff/NAME.toml --release -j 4``, each with its
+own ``--out``), once ``make signoff`` had ended: **SIGNOFF PASS** for
+``segmenter`` (29 checks passed, 1,826 s) and ``segmenter_narrow`` (30
+passed, 1,776 s), ``goals`` and ``record`` passed on both, nothing pending.
+The release bar at this size leaves out the kit's extra DRC rules, which
+were run separately.
+
+Extra DRC rules
+---------------
+
+They were run once on each revision's final GDS of the clone, with a copy of
+each configuration that sets ``[decks] extra_rules = true`` (scratch files in
+the clone's build folder, not committed) and ``signoff run --only drc -j
+3``: the ``drc`` check passed on both (1,668 s and 1,631 s), with 0 markers
+counted by sign-off. The report files hold only 1,032 markers of rule NW.b1
+in each revision, the rule and count of releases 1.0 to 1.3; a scratch
+script (not committed) compared each marker's polygon with the 13 SRAM boxes
+of the final DEF: all 1,032 lie inside an SRAM box in both revisions, so they
+come from the kit's macros, which DRC reads as black boxes.
