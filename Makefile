@@ -6,9 +6,12 @@
 #
 # REVISION selects the outline. The base (build/segmenter) is synthesized and
 # laid out at 52% utilization. The narrowed revision (build/segmenter_narrow)
-# gives up a strip along the east edge: it reads the base's synthesized
-# netlist unchanged, stitches the scan chains in the base's order, and redoes
-# floorplan, grid, placement, clock tree and routing at 56%.
+# gives up a strip along the east edge, and the column revision
+# (build/segmenter_column) stands in a die 1,200.00 um wide with pixels at the
+# south edge and records at the north. Both read the base's synthesized
+# netlist unchanged, stitch the scan chains in the base's order, and redo
+# floorplan, grid, placement, clock tree and routing, at 56% and 52%.
+# COLUMN_TRIAL=NAME builds a trial of the column in build/segmenter_column_NAME.
 
 DESIGN := segmenter
 NUM_CORES ?= 4
@@ -45,11 +48,29 @@ EARLY_REFERENCE_DEF := $(BASE_BUILD)/global_place.def
 # The four-state reset check runs on the revision's own routed netlist
 XCHECK_NETLIST = $(RESULTS)/6_final.v
 XCHECK_PREREQUISITE = $(FINAL_DEF)
+else ifeq ($(REVISION),column)
+REVISION_NAME := $(DESIGN)_column
+UTILIZATION_TARGET := 52
+CORE_WIDTH := 1179.84
+CORE_HEIGHT := 2388.96
+PLACE_DENSITY := $(or $(COLUMN_PLACE_DENSITY),$(call flow_default,PLACE_DENSITY))
+CHANNEL_C_EXPECTED :=
+SCAN_CHAIN_ORDER := $(BASE_BUILD)/flow/reports/ihp-sg13g2/$(DESIGN)/base/scan_chains.txt
+REFERENCE_DEF := $(BASE_BUILD)/final.def
+EARLY_REFERENCE_DEF := $(BASE_BUILD)/global_place.def
+XCHECK_NETLIST = $(RESULTS)/6_final.v
+XCHECK_PREREQUISITE = $(FINAL_DEF)
 else
-$(error REVISION is base or narrow, not '$(REVISION)')
+$(error REVISION is base, narrow or column, not '$(REVISION)')
 endif
+LAYOUT_REVISION := $(REVISION)
+COLUMN_ARRANGEMENT ?= $(call flow_default,COLUMN_ARRANGEMENT)
+COLUMN_CHANNEL_AB ?= $(call flow_default,COLUMN_CHANNEL_AB)
+COLUMN_SOUTH_BAND ?= $(call flow_default,COLUMN_SOUTH_BAND)
+COLUMN_METAL2_ADJUSTMENT ?= $(call flow_default,COLUMN_METAL2_ADJUSTMENT)
+COLUMN_METAL4_ADJUSTMENT ?= $(call flow_default,COLUMN_METAL4_ADJUSTMENT)
 FLOW_VARIANT := $(REVISION)
-BUILD := build/$(REVISION_NAME)
+BUILD := build/$(REVISION_NAME)$(if $(filter column,$(REVISION)),$(if $(COLUMN_TRIAL),_$(COLUMN_TRIAL)))
 STAMPS := $(BUILD)/stamps
 FLOW_WORK := $(BUILD)/flow
 RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/$(FLOW_VARIANT)
@@ -82,13 +103,21 @@ EQUIVALENCE_NETLIST ?= $(GLOBAL_PLACE_DEF:.def=.v)
 # Stage inputs
 FLOORPLAN_SCRIPTS := flow/tracks.tcl flow/scan_replace.tcl flow/pins.tcl flow/floorplan.tcl flow/pdn.tcl \
   flow/set_rc.tcl flow/spares.tcl
-PLACE_SCRIPTS := flow/global_place_hook.tcl flow/scan_stitch.tcl flow/reset_tree.tcl
+PLACE_SCRIPTS := flow/pre_global_place_hook.tcl flow/global_place_hook.tcl flow/scan_stitch.tcl flow/reset_tree.tcl \
+  flow/sram_capture.tcl
 CHECK_SCRIPT := flow/check_placed.tcl
 
 # The flow reads the outline and placement settings from the environment
-export CORE_WIDTH CORE_HEIGHT CHANNEL_C_WIDTH EAST_PIN_OFFSET PLACE_DENSITY
+export CORE_WIDTH CORE_HEIGHT CHANNEL_C_WIDTH EAST_PIN_OFFSET PLACE_DENSITY LAYOUT_REVISION
+export COLUMN_ARRANGEMENT COLUMN_CHANNEL_AB COLUMN_SOUTH_BAND COLUMN_METAL2_ADJUSTMENT COLUMN_METAL4_ADJUSTMENT
+# A revision that keeps the base's chain order stitches it before placement
+SCAN_STITCH_BEFORE_PLACEMENT := $(if $(filter column,$(REVISION)),$(or $(COLUMN_SCAN_STITCH_BEFORE_PLACEMENT),1),0)
+CAPTURE_AT_SRAM_PINS := $(if $(filter column,$(REVISION)),$(or $(COLUMN_CAPTURE_AT_SRAM_PINS),0),0)
+export SCAN_STITCH_BEFORE_PLACEMENT CAPTURE_AT_SRAM_PINS
 export SCAN_CHAIN_ORDER := $(if $(SCAN_CHAIN_ORDER),$(abspath $(SCAN_CHAIN_ORDER)))
-FLOW_SETTINGS = $(NUM_CORES) $(FLOW_VARIANT) $(CORE_WIDTH) $(CORE_HEIGHT) $(CHANNEL_C_WIDTH) $(EAST_PIN_OFFSET) $(PLACE_DENSITY)
+FLOW_SETTINGS = $(NUM_CORES) $(FLOW_VARIANT) $(CORE_WIDTH) $(CORE_HEIGHT) $(CHANNEL_C_WIDTH) $(EAST_PIN_OFFSET) $(PLACE_DENSITY) \
+  $(if $(filter column,$(REVISION)),$(COLUMN_ARRANGEMENT) $(COLUMN_CHANNEL_AB) $(COLUMN_SOUTH_BAND) $(COLUMN_METAL2_ADJUSTMENT) \
+  $(COLUMN_METAL4_ADJUSTMENT) $(SCAN_STITCH_BEFORE_PLACEMENT) $(CAPTURE_AT_SRAM_PINS))
 
 include tools/tools.mk
 
@@ -182,11 +211,13 @@ SPARES_DEF ?= $(PLACE_DEF)
 
 .PHONY: check-spares check-spares-selftest
 
+SPARE_REGIONS := $(if $(filter column,$(REVISION)),column,base)
+
 check-spares: $(SPARES_DEF)
-	python3 scripts/check_spares.py --def $(SPARES_DEF)
+	python3 scripts/check_spares.py --def $(SPARES_DEF) --regions $(SPARE_REGIONS)
 
 check-spares-selftest: $(SPARES_DEF)
-	python3 scripts/check_spares.py --def $(SPARES_DEF) --self-test
+	python3 scripts/check_spares.py --def $(SPARES_DEF) --regions $(SPARE_REGIONS) --self-test
 
 # Check that a copy of the netlist with one gate changed is found unequal
 .PHONY: equivalence-selftest
@@ -206,8 +237,9 @@ bench:
 # Layout targets of the plan
 # Layout check of a DEF: $(1) DEF, $(2) tolerance on utilization in points,
 # $(3) the base's DEF whose west and south pins and east order the revision keeps
-layout_check = python3 scripts/check_layout.py --def $(1) --utilization $(or $(4),$(UTILIZATION_TARGET)) --tolerance $(2) \
-  --channel-c $(or $(strip $(CHANNEL_C_WIDTH)),$(CHANNEL_C_EXPECTED)) $(if $(3),--reference-def $(3)) \
+layout_check = python3 scripts/check_layout.py --revision $(REVISION) --def $(1) --utilization $(or $(4),$(UTILIZATION_TARGET)) \
+  --tolerance $(2) $(if $(or $(strip $(CHANNEL_C_WIDTH)),$(CHANNEL_C_EXPECTED)),--channel-c $(or $(strip $(CHANNEL_C_WIDTH)),$(CHANNEL_C_EXPECTED))) \
+  $(if $(3),--reference-def $(3)) \
   --setting MIN_ROUTING_LAYER=Metal2 --setting MAX_ROUTING_LAYER=Metal5
 
 # The placed design is checked against the final utilization less what the
@@ -251,6 +283,22 @@ routing-compare: $(ROUTING_FACTORS) $(GLOBAL_PLACE_DEF) $(FINAL_DEF)
 	python3 scripts/routing_model.py compare --placed $(GLOBAL_PLACE_DEF) --factors $(ROUTING_FACTORS) \
 	  --guide $(RESULTS)/route.guide --routed $(FINAL_DEF) | tee $(BUILD)/routing_comparison.txt
 
+# Endpoints by timing class of a stage of the flow, wires estimated from
+# placement (doc/plan.rst, Column revision; runs/column_trials.rst)
+STAGE_CLASSES_DB ?= $(CTS_DB)
+STAGE_CLASSES := $(BUILD)/stage_classes
+
+.PHONY: stage-classes
+
+stage-classes: $(STAGE_CLASSES_DB)
+	mkdir -p $(STAGE_CLASSES)
+	$(call run_script,flow/stage_classes.tcl,stage_classes,CLASS_ODB=$(abspath $(STAGE_CLASSES_DB)) \
+	  CLASS_SDC=$(abspath $(FUNC_SDC)) CLASS_OUT=$(abspath $(STAGE_CLASSES))/classes.tsv \
+	  CLASS_PATHS=$(abspath $(STAGE_CLASSES))/class_paths.rpt CLASS_MARGIN_NS=0.5 CLASS_HOLD_MARGIN_NS=0.1) \
+	  > $(STAGE_CLASSES)/classes.log 2>&1
+	grep -q '^timing_classes: wrote' $(STAGE_CLASSES)/classes.log
+	cat $(STAGE_CLASSES)/classes.tsv
+
 # Reference model's own tests
 model-test:
 	python3 -m pytest -q model/test_model.py
@@ -260,6 +308,7 @@ model-test:
 # placement with its checks and early sign-off
 test: model-test bench unit-equivalence unit-equivalence-selftest ci-flow equivalence early check-layout-selftest check-layout check-spares-selftest
 	$(MAKE) --no-print-directory REVISION=narrow ci-flow early check-layout check-spares
+	$(MAKE) --no-print-directory REVISION=column ci-flow early check-layout check-spares check-spares-selftest
 
 # Clock tree, routing, ECO and finishing
 # These stages follow placement in the same flow folder. Each keeps its
@@ -294,9 +343,13 @@ cts: $(CTS_DB)
 $(STAMPS)/grt: FORCE | $(CTS_DB)
 	$(call stamp,grt,$(STAMPS)/cts $(ROUTE_SCRIPTS),)
 
+# The column's cuts run across the block, the others' across each SRAM column
+ROUTE_CUTS_COMMAND = $(if $(filter column,$(REVISION)),python3 scripts/routing_model.py cuts --placed $(PLACE_DEF) \
+  --guide $(RESULTS)/route.guide,python3 scripts/route_cuts.py --def $(PLACE_DEF) --guide $(RESULTS)/route.guide)
+
 $(GLOBAL_ROUTE_DB): $(STAMPS)/grt | $(PLACE_DEF)
 	$(call run_flow,do-5_1_grt)
-	python3 scripts/route_cuts.py --def $(PLACE_DEF) --guide $(RESULTS)/route.guide > $(ROUTE_CUTS)
+	$(ROUTE_CUTS_COMMAND) > $(ROUTE_CUTS)
 
 grt: $(GLOBAL_ROUTE_DB)
 
@@ -354,6 +407,15 @@ pin-lists:
 	    || exit 1; \
 	done
 
+# The column revision's list comes from its own routed layout, release 1.5
+# (make column-pin-list), and holds every later build of it to those pins.
+.PHONY: column-pin-list
+
+column-pin-list:
+	test -f build/$(DESIGN)_column/final.def || (echo "column-pin-list: route the column first"; exit 1)
+	python3 scripts/pin_table.py --def build/$(DESIGN)_column/final.def --out pins/$(DESIGN)_column.csv \
+	  --comment "generated by scripts/pin_table.py (make column-pin-list) from the routed $(DESIGN)_column of release 1.5 (final DEF sha256 $$(sha256sum build/$(DESIGN)_column/final.def | cut -c1-16)...); do not edit"
+
 pin-check: $(FINAL_DEF)
 	python3 scripts/pin_table.py --def $(FINAL_DEF) --compare $(PIN_LIST)
 
@@ -397,10 +459,23 @@ ifeq ($(filter mk/checks.mk,$(MAKEFILE_LIST)),)
 include mk/checks.mk
 endif
 
+# The base is built first, since the others read its netlist, chain order
+# and routed DEF. The three revisions' layouts, sign-off runs and own checks
+# then go side by side, each with its own log, printed when all have ended.
+SIGNOFF_REVISIONS := base narrow column
+
 signoff:
-	status=0; \
-	$(MAKE) --no-print-directory REVISION=base revision-signoff || status=1; \
-	$(MAKE) --no-print-directory REVISION=narrow revision-signoff || status=1; \
+	$(MAKE) --no-print-directory REVISION=base final global-place
+	mkdir -p build/logs
+	status=0; jobs=""; \
+	for revision in $(SIGNOFF_REVISIONS); do \
+	  $(MAKE) --no-print-directory REVISION=$$revision revision-signoff > build/logs/signoff_$$revision.log 2>&1 & \
+	  jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	for revision in $(SIGNOFF_REVISIONS); do \
+	  echo "==== $$revision"; cat build/logs/signoff_$$revision.log; \
+	done; \
 	exit $$status
 
 # One revision's sign-off and own checks
@@ -408,29 +483,31 @@ revision-signoff: $(FINAL_DEF) $(FINAL_GDS) $(GLOBAL_PLACE_DEF) $(REFERENCE_DEF)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory correlation || status=1; \
-	python3 scripts/check_spares.py --def $(FINAL_DEF) || status=1; \
+	python3 scripts/check_spares.py --def $(FINAL_DEF) --regions $(SPARE_REGIONS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(call layout_check,$(FINAL_DEF),2,$(REFERENCE_DEF)) || status=1; \
 	python3 scripts/pin_table.py --def $(FINAL_DEF) --compare $(PIN_LIST) || status=1; \
 	exit $$status
 
 # Floorplan picture of the revision's final layout, committed as
-# runs/layout_base.svg and runs/layout_narrow.svg
-REVISION_TITLE := $(if $(filter base,$(REVISION)),base revision,narrowed revision)
+# runs/layout_base.svg, runs/layout_narrow.svg and runs/layout_column.svg
+LAYOUT_RELEASE := $(if $(filter column,$(REVISION)),1.5,1.4)
+REVISION_TITLE := $(if $(filter base,$(REVISION)),base revision,$(if $(filter narrow,$(REVISION)),narrowed revision,column revision))
 
 picture: $(FINAL_DEF)
 	python3 scripts/floorplan_picture.py --def $(FINAL_DEF) --out runs/layout_$(REVISION).svg \
-	  --title "segmenter, $(REVISION_TITLE) (routed, release 1.4)"
+	  --title "segmenter, $(REVISION_TITLE) (routed, release $(LAYOUT_RELEASE))"
 
-# Hand-off views of both routed revisions, each into its build folder's
+# Hand-off views of every routed revision, each into its build folder's
 # views/ (mk/views.mk). They read sign-off's extraction, so each revision's
 # sign-off must have run first.
 .PHONY: views
 
 views:
 	status=0; \
-	$(MAKE) --no-print-directory REVISION=base revision-views || status=1; \
-	$(MAKE) --no-print-directory REVISION=narrow revision-views || status=1; \
+	for revision in $(SIGNOFF_REVISIONS); do \
+	  $(MAKE) --no-print-directory REVISION=$$revision revision-views || status=1; \
+	done; \
 	exit $$status
 
 include mk/views.mk

@@ -43,6 +43,17 @@ export CORE_WIDTH ?= 1720.80
 export CORE_HEIGHT ?= 1640.52
 export EAST_PIN_OFFSET ?=
 export CHANNEL_C_WIDTH ?=
+# The column revision stands its line buffers in four columns two high, as
+# the base's columns 1 to 4, and the accumulators and record table in a tier
+# above them (doc/plan.rst, Column revision). The other arrangements, channel
+# widths and Metal2 reserves stay settable for their trials
+# (runs/column_trials.rst).
+export LAYOUT_REVISION ?= base
+export COLUMN_ARRANGEMENT ?= columns_flip
+export COLUMN_CHANNEL_AB ?= 80.16
+export COLUMN_SOUTH_BAND ?= 0
+export COLUMN_METAL2_ADJUSTMENT ?= 0.45
+export COLUMN_METAL4_ADJUSTMENT ?= 0.15
 export DIE_AREA = 0 0 $(shell echo "$(CORE_WIDTH) + 20.16" | bc) $(shell echo "$(CORE_HEIGHT) + 22.68" | bc)
 export CORE_AREA = 10.08 11.34 $(shell echo "$(CORE_WIDTH) + 10.08" | bc) $(shell echo "$(CORE_HEIGHT) + 11.34" | bc)
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
@@ -63,8 +74,11 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/spares.tcl
 # Timing-driven global placement is off, because scan flops are swapped in
 # before it. Chains are stitched by location after global placement, and
 # each reset synchronizer's net is then built as a buffered tree
-# (flow/global_place_hook.tcl).
+# (flow/global_place_hook.tcl). The column revision stitches the base's order
+# before global placement instead (flow/pre_global_place_hook.tcl).
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/pre_global_place_hook.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_hook.tcl
+export SCAN_STITCH_BEFORE_PLACEMENT ?= 0
 export GPL_TIMING_DRIVEN = 0
 export PLACE_DENSITY ?= 0.60
 export HOLD_SLACK_MARGIN = 0.1
@@ -123,4 +137,8 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # one; the scales are their means (runs/correlation.rst).
 export EXTRACT_CAP_SCALES = slow 1.092 fast 0.858
 export ECO_HOLD_MARGIN = 0.02
-export ECO_SETUP_MARGIN = 0.05
+# The column's ECO repairs setup to 0.15 ns, so that its routed layout keeps
+# the goal of 0.10 ns at sign-off: its first layout read 0.069 ns in the flow
+# and 0.063 ns at sign-off, on an accumulator read through a long wire
+# (runs/column_trials.rst).
+export ECO_SETUP_MARGIN = $(if $(filter column,$(LAYOUT_REVISION)),0.15,0.05)

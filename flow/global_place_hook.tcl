@@ -1,5 +1,12 @@
 # After global placement: scan chains stitched by location (flow/scan_stitch.tcl),
-# then each reset synchronizer's net built as a buffered tree (flow/reset_tree.tcl)
+# unless stitched before placement, then each reset synchronizer's net built
+# as a buffered tree (flow/reset_tree.tcl), and in the column revision the
+# SRAM capture registers moved to their pins (flow/sram_capture.tcl)
 set ::global_place_hook_dir [file dirname [file normalize [info script]]]
-source [file join $::global_place_hook_dir scan_stitch.tcl]
+if {![info exists ::scan_chains_stitched]} {
+  source [file join $::global_place_hook_dir scan_stitch.tcl]
+}
 source [file join $::global_place_hook_dir reset_tree.tcl]
+if {[info exists ::env(CAPTURE_AT_SRAM_PINS)] && $::env(CAPTURE_AT_SRAM_PINS)} {
+  source [file join $::global_place_hook_dir sram_capture.tcl]
+}

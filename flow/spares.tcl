@@ -69,35 +69,159 @@ proc spare_macro {name} {
   return [$inst getBBox]
 }
 
-# Find the regions from the macro columns
+# Base's cluster names, in the order of the base's grid points
+set ::spare_names {}
+dict for {region grid} $::spare_grids {
+  lassign $grid count_x count_y
+  for {set index 0} {$index < $count_x * $count_y} {incr index} {
+    lappend ::spare_names [list $region $index]
+  }
+}
+for {set index 0} {$index < 6} {incr index} {
+  lappend ::spare_names [list corridor $index]
+}
+
 set core [$::spare_block getCoreArea]
-set columns {}
-foreach name {
-  u_site0.u_sram.u_macro u_site2.u_sram.u_macro u_site4.u_sram.u_macro
-  u_site6.u_sram.u_macro u_accum.u_acc0.u_macro u_accum.u_acc2.u_macro
-} {
-  lappend columns [spare_macro $name]
+if {$::env(LAYOUT_REVISION) eq "column" && $::env(COLUMN_ARRANGEMENT) eq "columns_flip"} {
+
+  # Find the column's regions from its two tiers
+  # The line-buffer tier's west strip and channels A and B, and the north
+  # tier's channel C1 and the labeler's area east of ACC2 take the base's 62
+  # clusters, by name in the base's order, so that the spares keep their
+  # names and contents. The narrow east strip and the band between the tiers
+  # take none.
+  foreach {key name} {
+    lb0 u_site0.u_sram.u_macro lb1 u_site1.u_sram.u_macro lb2 u_site2.u_sram.u_macro
+    lb4 u_site4.u_sram.u_macro lb6 u_site6.u_sram.u_macro rec u_labeler.u_rec.u_macro
+    acc0 u_accum.u_acc0.u_macro acc1 u_accum.u_acc1.u_macro acc2 u_accum.u_acc2.u_macro
+  } {
+    set $key [spare_macro $name]
+  }
+  set lb_top [$lb1 yMax]
+  set north_tier [$acc0 yMin]
+  set regions [dict create \
+    west_strip [list [$core xMin] [$core yMin] [$lb0 xMin] $lb_top] \
+    channel_a [list [$lb0 xMax] [$core yMin] [$lb2 xMin] $lb_top] \
+    channel_b [list [$lb4 xMax] [$core yMin] [$lb6 xMin] $lb_top] \
+    channel_c1 [list [$acc0 xMax] $north_tier [$acc1 xMin] [$core yMax]] \
+    labeler_area [list [$acc2 xMax] $north_tier [$rec xMin] [$core yMax]]]
+  set ::spare_grids {
+    west_strip {3 8} channel_a {1 8} channel_b {1 8} channel_c1 {1 6} labeler_area {4 4}
+  }
+  set corridor_points {}
+
+} elseif {$::env(LAYOUT_REVISION) eq "column" && $::env(COLUMN_ARRANGEMENT) eq "columns_north"} {
+
+  # Find the column's regions from its two tiers
+  # The line-buffer tier's west strip and channels A and B, and the north
+  # tier's labeler area and channels C1 and C2, take the base's 62 clusters,
+  # by name in the base's order, so that the spares keep their names and
+  # contents. The narrow east strip and the band between the tiers take none.
+  foreach {key name} {
+    lb0 u_site0.u_sram.u_macro lb1 u_site1.u_sram.u_macro lb2 u_site2.u_sram.u_macro
+    lb4 u_site4.u_sram.u_macro lb6 u_site6.u_sram.u_macro rec u_labeler.u_rec.u_macro
+    acc0 u_accum.u_acc0.u_macro acc1 u_accum.u_acc1.u_macro acc2 u_accum.u_acc2.u_macro
+  } {
+    set $key [spare_macro $name]
+  }
+  set lb_top [$lb1 yMax]
+  set north_tier [$acc0 yMin]
+  set regions [dict create \
+    west_strip [list [$core xMin] [$core yMin] [$lb0 xMin] $lb_top] \
+    channel_a [list [$lb0 xMax] [$core yMin] [$lb2 xMin] $lb_top] \
+    channel_b [list [$lb4 xMax] [$core yMin] [$lb6 xMin] $lb_top] \
+    labeler_area [list [$core xMin] $north_tier [$rec xMin] [$core yMax]] \
+    channel_c1 [list [$acc0 xMax] $north_tier [$acc1 xMin] [$core yMax]] \
+    channel_c2 [list [$acc2 xMax] $north_tier [$core xMax] [$core yMax]]]
+  set ::spare_grids {
+    west_strip {3 6} channel_a {1 8} channel_b {1 8} labeler_area {2 5} channel_c1 {1 6} channel_c2 {2 6}
+  }
+  set corridor_points {}
+
+} elseif {$::env(LAYOUT_REVISION) eq "column" && $::env(COLUMN_ARRANGEMENT) ne "ladder"} {
+
+  # Spread the clusters over the whole core in a trial arrangement
+  # Points between macros back to back lie up to 120 um from a free row.
+  set regions [dict create core [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]
+  set ::spare_grids {core {2 31}}
+  set ::spare_reach 150.0
+
+} elseif {$::env(LAYOUT_REVISION) eq "column"} {
+
+  # Find the column's regions from its stack of lying macros
+  # The strips beside the stack, each channel between two macros and the
+  # band north of the stack take the base's 62 clusters, by name in the
+  # base's order, so that the spares keep their names and contents.
+  set stack {}
+  foreach inst [$::spare_block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "RM_IHPSG13_1P_256x64_c2_bm_bist"} {
+      lappend stack [$inst getBBox]
+    }
+  }
+  set stack [lsort -integer -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $stack]
+  set stack_west [tcl::mathfunc::min {*}[lmap box $stack {$box xMin}]]
+  set stack_east [tcl::mathfunc::max {*}[lmap box $stack {$box xMax}]]
+  set stack_top [tcl::mathfunc::max {*}[lmap box $stack {$box yMax}]]
+  set par_bottom [[spare_macro u_labeler.u_par.u_macro] yMin]
+  set spare_column_grids [list west_strip {1 12} east_strip {1 12}]
+  set regions [dict create \
+    west_strip [list [$core xMin] [$core yMin] $stack_west $stack_top] \
+    east_strip [list $stack_east [$core yMin] [$core xMax] $stack_top]]
+  set channel 0
+  foreach below [lrange $stack 0 end-1] above [lrange $stack 1 end] {
+    if {[$above yMin] - [$below yMax] > [spare_dbu 20.0]} {
+      incr channel
+      dict set regions channel_$channel [list $stack_west [$below yMax] $stack_east [$above yMin]]
+      lappend spare_column_grids channel_$channel {2 1}
+    }
+  }
+  dict set regions north_band [list [$core xMin] $stack_top [$core xMax] $par_bottom]
+  lappend spare_column_grids north_band {13 2}
+  set ::spare_grids $spare_column_grids
+  set corridor_points {}
+
+} else {
+
+  # Find the regions from the macro columns
+  set columns {}
+  foreach name {
+    u_site0.u_sram.u_macro u_site2.u_sram.u_macro u_site4.u_sram.u_macro
+    u_site6.u_sram.u_macro u_accum.u_acc0.u_macro u_accum.u_acc2.u_macro
+  } {
+    lappend columns [spare_macro $name]
+  }
+  set north_macros {
+    u_site1.u_sram.u_macro u_site3.u_sram.u_macro u_site5.u_sram.u_macro
+    u_site7.u_sram.u_macro u_accum.u_acc1.u_macro u_labeler.u_rec.u_macro
+  }
+  lassign $columns column1 column2 column3 column4 column5 column6
+  set bottom [$core yMin]
+  set top [$core yMax]
+  set regions [dict create \
+    west [list [$core xMin] $bottom [$column1 xMin] $top] \
+    chan_a [list [$column1 xMax] $bottom [$column2 xMin] $top] \
+    chan_b [list [$column3 xMax] $bottom [$column4 xMin] $top] \
+    chan_c [list [$column5 xMax] $bottom [$column6 xMin] [[spare_macro u_labeler.u_par.u_macro] yMin]] \
+    east [list [$column6 xMax] $bottom [$core xMax] $top]]
+
+  # Put one corridor point at the middle of each column's corridor
+  set corridor_points {}
+  set index 0
+  foreach south $columns north_name $north_macros {
+    set north [spare_macro $north_name]
+    set x [expr {([$south xMin] + [$south xMax]) / 2}]
+    set y [expr {([$south yMax] + [$north yMin]) / 2}]
+    lappend corridor_points [list corridor $index $x $y]
+    incr index
+  }
 }
-set north_macros {
-  u_site1.u_sram.u_macro u_site3.u_sram.u_macro u_site5.u_sram.u_macro
-  u_site7.u_sram.u_macro u_accum.u_acc1.u_macro u_labeler.u_rec.u_macro
-}
-lassign $columns column1 column2 column3 column4 column5 column6
-set bottom [$core yMin]
-set top [$core yMax]
-set regions [dict create \
-  west [list [$core xMin] $bottom [$column1 xMin] $top] \
-  chan_a [list [$column1 xMax] $bottom [$column2 xMin] $top] \
-  chan_b [list [$column3 xMax] $bottom [$column4 xMin] $top] \
-  chan_c [list [$column5 xMax] $bottom [$column6 xMin] [[spare_macro u_labeler.u_par.u_macro] yMin]] \
-  east [list [$column6 xMax] $bottom [$core xMax] $top]]
 dict for {region box} $regions {
   lassign $box x1 y1 x2 y2
   puts [format "spares: %-8s %9.2f %9.2f %9.2f %9.2f um" $region [spare_um $x1] [spare_um $y1] [spare_um $x2] [spare_um $y2]]
 }
 
 # Put one grid point at the centre of each cell of each region's grid
-set points {}
+set grid_points {}
 dict for {region grid} $::spare_grids {
   lassign $grid count_x count_y
   lassign [dict get $regions $region] x1 y1 x2 y2
@@ -106,20 +230,25 @@ dict for {region grid} $::spare_grids {
     for {set column 0} {$column < $count_x} {incr column} {
       set x [expr {$x1 + ($x2 - $x1) * ($column + 0.5) / $count_x}]
       set y [expr {$y1 + ($y2 - $y1) * ($row + 0.5) / $count_y}]
-      lappend points [list $region $index $x $y]
+      lappend grid_points [list $region $index $x $y]
       incr index
     }
   }
 }
+if {$::env(LAYOUT_REVISION) eq "column"} {
 
-# Put one corridor point at the middle of each column's corridor
-set index 0
-foreach south $columns north_name $north_macros {
-  set north [spare_macro $north_name]
-  set x [expr {([$south xMin] + [$south xMax]) / 2}]
-  set y [expr {([$south yMax] + [$north yMin]) / 2}]
-  lappend points [list corridor $index $x $y]
-  incr index
+  # Give the column's grid points the base's cluster names
+  if {[llength $grid_points] != [llength $::spare_names]} {
+    error "spares: [llength $grid_points] grid points for [llength $::spare_names] clusters"
+  }
+  set points {}
+  foreach point $grid_points name $::spare_names {
+    lassign $point region index x y
+    puts [format "spares: spare_%s_%d on %s point %d" {*}$name $region $index]
+    lappend points [list {*}$name $x $y]
+  }
+} else {
+  set points [concat $grid_points $corridor_points]
 }
 
 # Collect the rows by height

@@ -350,3 +350,121 @@ corridor is low (-41%).
 The full tables (every region and layer, and the vias) are printed by the
 commands above; the figures here come from one run of each on the narrowed
 build that was signed off (``runs/narrow_signoff.rst``).
+
+Column revision
+---------------
+
+The column revision lays the macros out in one of two arrangements, and the
+script derives its regions from the macros in the DEF whenever the six pairs
+do not form the base's columns side by side. The twelve 256x64 macros are
+grouped into rows that share their south and north edges. When every row holds
+one macro and all of them share one x extent, the macros form a stack (the
+ladder). When every row holds two or more macros, the rows are tiers. Any other
+arrangement, or a macro that overlaps a row without lining up with it, ends the
+run with an error.
+
+===================  ==========================================  ==========================================
+region               stack                                       tiers
+===================  ==========================================  ==========================================
+west and east strip  beside the stack, from its south edge to    beside each tier's macros, the tier's
+                     its north edge                              height (``north tier east strip``)
+channel A/B          between two macros of the stack, stack      between two macros of a tier, tier height
+                     width
+gap A/B              as a channel, where no pins face it         as a channel, where no pins face it
+band                 ``south band``, ``north band``: full core   ``band`` between the tiers, and the south
+                     width beyond the stack                      and north bands, full core width
+over A               Metal5 only, the macro's own box            Metal5 only, the macro's own box
+===================  ==========================================  ==========================================
+
+A space is a channel when the signal pins of one of its two macros lie on the
+edge that faces it, and a gap otherwise. PAR is a macro of its own (``over
+PAR``) and lies inside a band. Regions narrower than 1 um are left out, such as
+the 0.16 um left east of LB7 in the tiers. The regions do not overlap, except
+``over PAR`` with its band.
+
+The factors stay those of the base, calibrated as above. One change applies to
+the stack and the tiers alone. Nothing crosses a macro from south to north, so
+the vertical length that the spread puts over a macro is moved, within its bin
+row, to the nearest open bin, and counted on Metal2 and Metal4 with the open
+factor. Open runs narrower than two bins (9.60 um) take none of it, so that a
+4.80 um gap between macros back to back does not take a whole tier's length.
+This move rests on no calibration. In the base 13% of the spread vertical
+length lies over the macros (193 of 1,442 mm), its factor over the macros is
+about 0 on Metal2 and Metal4, and the open factor absorbs the detour. In the
+ladder's global placement the share is 26% (587 of 2,229 mm). The script
+prints the length that it moves. The detour also adds horizontal length on
+Metal3 to reach the strip, which the model leaves out.
+
+Global route of a candidate
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A candidate is judged at placement, before any detailed route, so ``compare``
+also takes the global route's log and congestion report::
+
+    python3 scripts/routing_model.py compare --placed BUILD/global_place.def --factors FACTORS \
+        --router-log BUILD/flow/logs/ihp-sg13g2/segmenter/column/5_1_grt.log \
+        --congestion BUILD/flow/reports/ihp-sg13g2/segmenter/column/congestion.rpt
+
+Add ``--guide`` when the global route wrote its guides. A global route that
+stops with an error writes none. The region table then carries the router's usage and
+overflow of each layer, and a second table sets the prediction over the whole
+core beside the router's resource, demand, usage and overflow per layer, with
+the region of highest ratio. The router's resource counts tracks across gcell
+edges after its layer adjustments, so compare its usage with the base's rather
+than with the model's ratio. The last table sums the congestion report's
+gcells by the region that holds their centre, vertical (Metal2 and Metal4) and
+horizontal (Metal3 and Metal5). The script stops with an error when the log
+holds no final congestion report, when a line of it does not parse, when its
+layers do not add up to its total line, or when the congestion report's sum
+differs from the log's total overflow.
+
+On the base these figures read:
+
+======  ================  ============  ===============  ===============
+layer   predicted/supply  router usage  router overflow  highest region
+======  ================  ============  ===============  ===============
+Metal2  0.27              47.08%        54               channel A, 0.39
+Metal3  0.32              33.96%        0                corridor, 0.40
+Metal4  0.45              41.49%        17               channel A, 0.63
+Metal5  0.20              20.54%        0                column 1, 0.33
+======  ================  ============  ===============  ===============
+
+Horizontal cuts
+^^^^^^^^^^^^^^^
+
+Every south-to-north net crosses each horizontal line between its pins, and
+across a macro only the Metal2 and Metal4 tracks beside it are open. The
+``cuts`` command counts both for one cut through the middle of each row of
+macros and one across the middle of each space between rows (channel, gap and
+band)::
+
+    python3 scripts/routing_model.py cuts --placed BUILD/global_place.def \
+        [--guide BUILD/flow/results/ihp-sg13g2/segmenter/column/route.guide] [--routed BUILD/final.def]
+
+A cut sits in the middle of a cell row, clear of the supply rails and of the
+router's gcell edges, and the script stops if a guide box ends on it. The free
+tracks are the 0.48 um tracks of the DEF that the model's blocking rule leaves
+open at that point, so the macros, their pins and the supply shapes are taken
+out. The bits are the nets whose pins lie on both sides of the cut. A guide
+crossing is one Metal2 or Metal4 guide box of one net that spans the cut, and
+a routed crossing is one vertical wire segment across it. Each ratio is the
+crossings over the free Metal4 tracks. The floorplan rule of the column
+revision holds each cut to at most 0.8 on Metal4.
+
+The base, from its global placement, guides and routed DEF:
+
+==================  ======  ===========  ===========  ====  ===========  ============  =============
+cut                 tracks  over macros  Metal4 free  bits  bits/Metal4  guide Metal4  routed Metal4
+==================  ======  ===========  ===========  ====  ===========  ============  =============
+through south tier  3585    1485         2092         1012  0.48         958 (0.46)    762 (0.36)
+band (corridor)     3585    0            3585         1070  0.30         1026 (0.29)   732 (0.20)
+through north tier  3585    1485         2092         1311  0.63         1221 (0.58)   937 (0.45)
+==================  ======  ===========  ===========  ====  ===========  ============  =============
+
+The base's cuts through the macros read 0.48 and 0.63 of Metal4 in bits, and
+its routed wires 0.36 and 0.45. A cut across a gap between macros back to back
+counts the gap's full width, but those tracks end at the macros on both sides,
+so read the cuts through the rows for the limit.
+
+``scripts/route_cuts.py``, which the global-route step runs, still counts the
+vertical cuts across the base's columns and stops on the column's macros.

@@ -39,7 +39,25 @@ LAYOUT = {
     "ACC2": (6, "south", "E"), "REC": (6, "north", "E"),
     "PAR": (None, "north", "N"),
 }
-PIN_SIDE_OF_ORIENT = {"W": "east", "E": "west", "N": "south", "S": "north"}
+PIN_SIDE_OF_ORIENT = {"W": "east", "E": "west", "N": "south", "S": "north", "FS": "north", "FN": "south"}
+
+# Column revision: line-buffer columns west to east (south, north, DEF orientation), then the north tier
+COLUMN_LINE_BUFFERS = [("LB0", "LB1", "W"), ("LB2", "LB3", "E"), ("LB4", "LB5", "W"), ("LB6", "LB7", "E")]
+COLUMN_NORTH_TIER = [("ACC0", "W"), ("ACC1", "E"), ("ACC2", "W"), ("REC", "E")]
+COLUMN_PAR = ("PAR", "N")
+COLUMN_EAST_STRIP = 20.16
+
+# Channel C1 between the first two macros of the north tier, and channel C2
+# east of the tier's third, where the labeler's area begins, um
+COLUMN_CHANNEL_C1 = 130.08
+COLUMN_CHANNEL_C2 = 100.32
+
+# Narrowest channel or space that a pin edge may face, um
+CHANNEL_MIN = 45.0
+
+# Edge of each port group in the column revision, and the base's edge whose order it keeps
+COLUMN_EDGE_OF_BASE = {"west": "south", "east": "north", "south": "west"}
+COLUMN_LAYER = {"south": "Metal2", "north": "Metal2", "west": "Metal3"}
 
 
 class Failure(Exception):
@@ -160,9 +178,12 @@ def read_def(path):
     design["supply"] = supply
 
     # Placement blockages
+    # Soft and partial ones keep out only the initial placement, and later
+    # repair may fill them, so they count as open.
     blockages = []
-    for match in re.finditer(r"- PLACEMENT[^;]*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", found.get("BLOCKAGES", "")):
-        blockages.append([int(value) / scale for value in match.groups()])
+    for match in re.finditer(r"- PLACEMENT([^;]*?)RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", found.get("BLOCKAGES", "")):
+        if not re.search(r"\+ (SOFT|PARTIAL)", match.group(1)):
+            blockages.append([int(value) / scale for value in match.groups()[1:]])
     design["blockages"] = blockages
     return design
 
@@ -222,9 +243,7 @@ def find_macros(design, cells):
 
 
 def check_floorplan(check, design, cells, arguments):
-    rows = design["rows"]
-    core = [min(r[0] for r in rows), min(r[1] for r in rows),
-            max(r[0] + r[2] * r[3] for r in rows), max(r[1] for r in rows) + cells_row_height(cells, rows)]
+    core = core_box(design, cells)
     macros, strays = find_macros(design, cells)
     check.result(not strays and len(macros) == len(LAYOUT), "macros",
                  f"{len(macros)} of {len(LAYOUT)} found" + (f", unknown {strays}" if strays else ""))
@@ -266,8 +285,12 @@ def check_floorplan(check, design, cells, arguments):
     if arguments.channel_c is not None:
         check.result(abs(channel_c - arguments.channel_c) < 0.01, "channel C width",
                      f"{channel_c:.2f} um against {arguments.channel_c:.2f}")
+    check_keepouts(check, design, cells, core, macros)
+    return core, macros
 
-    # Keep-outs: no standard cell within a macro's halo, and placement blockages over each halo
+
+def check_keepouts(check, design, cells, core, macros):
+    """No standard cell within a macro's halo, and placement blockages over each halo"""
     halos = []
     uncovered = []
     for key, macro in macros.items():
@@ -297,6 +320,187 @@ def check_floorplan(check, design, cells, arguments):
                 intruders.append(f"{name} in {key}")
                 break
     check.result(not intruders, "keep-outs", ", ".join(intruders[:5]) or "no cell inside a halo")
+
+
+def core_box(design, cells):
+    rows = design["rows"]
+    return [min(r[0] for r in rows), min(r[1] for r in rows),
+            max(r[0] + r[2] * r[3] for r in rows), max(r[1] for r in rows) + cells_row_height(cells, rows)]
+
+
+def facing_space(key, macros, core):
+    """Free space in front of a macro's pin edge, up to the next macro across from it or the core edge"""
+    box = macros[key]["box"]
+    side = PIN_SIDE_OF_ORIENT.get(macros[key]["orient"], "unknown")
+    others = [m["box"] for other, m in macros.items() if other != key]
+    if side in ("north", "south"):
+        across = [o for o in others if o[0] < box[2] - 1e-6 and box[0] < o[2] - 1e-6]
+    elif side in ("east", "west"):
+        across = [o for o in others if o[1] < box[3] - 1e-6 and box[1] < o[3] - 1e-6]
+    else:
+        return side, None
+    if side == "north":
+        return side, min([o[1] for o in across if o[1] >= box[3] - 1e-6] + [core[3]]) - box[3]
+    if side == "south":
+        return side, box[1] - max([o[3] for o in across if o[3] <= box[1] + 1e-6] + [core[1]])
+    if side == "east":
+        return side, min([o[0] for o in across if o[0] >= box[2] - 1e-6] + [core[2]]) - box[2]
+    return side, box[0] - max([o[2] for o in across if o[2] <= box[0] + 1e-6] + [core[0]])
+
+
+def back_to_back(row):
+    """Neighbouring pairs of a row, west to east, whose pin edges face away from each other"""
+    return [(west, east) for (west, west_orient), (east, east_orient) in zip(row, row[1:])
+            if PIN_SIDE_OF_ORIENT[west_orient] == "west" and PIN_SIDE_OF_ORIENT[east_orient] == "east"]
+
+
+def check_column_floorplan(check, design, cells):
+    """Floorplan of the column revision: line buffers in four columns at the south, ACC0-2 and REC at the north"""
+    core = core_box(design, cells)
+    wanted = {}
+    for south, north, orient in COLUMN_LINE_BUFFERS:
+        wanted[south] = wanted[north] = orient
+    wanted.update(COLUMN_NORTH_TIER + [COLUMN_PAR])
+    macros, strays = find_macros(design, cells)
+    check.result(not strays and len(macros) == len(wanted), "macros",
+                 f"{len(macros)} of {len(wanted)} found" + (f", unknown {strays}" if strays else ""))
+    missing = [key for key in wanted if key not in macros]
+    if missing:
+        raise Failure(f"macros missing: {missing}")
+    box = {key: macro["box"] for key, macro in macros.items()}
+
+    # Orientation and status
+    wrong = [f"{key} {macros[key]['orient']} (want {orient})" for key, orient in wanted.items()
+             if macros[key]["orient"] != orient]
+    check.result(not wrong, "macro orientation", ", ".join(wrong) or "all 13 face their channels")
+    loose = [key for key in wanted if macros[key]["status"] not in ("FIXED", "FIRM", "COVER")]
+    check.result(not loose, "macros fixed", ", ".join(loose) or "all fixed")
+
+    # Macros inside the core
+    outside = [key for key, found in box.items()
+               if found[0] < core[0] - 1e-3 or found[1] < core[1] - 1e-3
+               or found[2] > core[2] + 1e-3 or found[3] > core[3] + 1e-3]
+    check.result(not outside, "macros inside the core", ", ".join(outside) or "no macro crosses the core edge")
+
+    # Line-buffer columns
+    problems = []
+    south_row = [south for south, _, _ in COLUMN_LINE_BUFFERS]
+    north_row = [north for _, north, _ in COLUMN_LINE_BUFFERS]
+    for number, (south, north, _) in enumerate(COLUMN_LINE_BUFFERS, 1):
+        if abs(box[south][0] - box[north][0]) > 0.01:
+            problems.append(f"column {number} not aligned ({south} at x {box[south][0]:.2f}, {north} at {box[north][0]:.2f} um)")
+        if box[north][1] < box[south][3] - 1e-6:
+            problems.append(f"{north} not north of {south}")
+    for name, row in (("south", south_row), ("north", north_row)):
+        heights = [box[key][1] for key in row]
+        if max(heights) - min(heights) > 0.01:
+            problems.append(f"{name} row not aligned (" + ", ".join(f"{key} at y {box[key][1]:.2f}" for key in row) + ")")
+    low = [key for key in south_row if abs(box[key][1] - core[1]) > 0.01]
+    if low:
+        problems.append(f"{', '.join(low)} not on the core's south edge {core[1]:.2f} um")
+    for number, (west, east) in enumerate(zip(south_row, south_row[1:]), 1):
+        if box[east][0] < box[west][2] - 1e-6:
+            problems.append(f"column {number + 1} not east of column {number}")
+    west_strip = box["LB0"][0] - core[0]
+    channel_a = box["LB2"][0] - box["LB0"][2]
+    channel_b = box["LB6"][0] - box["LB4"][2]
+    east_strip = core[2] - box["LB6"][2]
+    row_gap = box["LB1"][1] - box["LB0"][3]
+    if abs(channel_a - channel_b) > 0.01:
+        problems.append(f"channel A {channel_a:.2f} um, channel B {channel_b:.2f} um")
+    if abs(east_strip - COLUMN_EAST_STRIP) > 0.01:
+        problems.append(f"column 4 ends {east_strip:.2f} um from the core's east edge, not {COLUMN_EAST_STRIP:.2f}")
+    check.result(not problems, "line-buffer tier", ", ".join(problems)
+                 or f"four columns on the south edge, rows {row_gap:.2f} um apart, channels A and B {channel_a:.2f} um, "
+                    f"column 4 {east_strip:.2f} um from the east edge")
+
+    # North tier, west to east along the north edge, from the west core edge to the east
+    problems = []
+    tier = [key for key, _ in COLUMN_NORTH_TIER]
+    high = [key for key in tier if abs(box[key][3] - core[3]) > 0.01]
+    if high:
+        problems.append(", ".join(f"{key} top at {box[key][3]:.2f} um" for key in high) + f", core edge {core[3]:.2f} um")
+    for west, east in zip(tier, tier[1:]):
+        if box[east][0] < box[west][2] - 1e-6:
+            problems.append(f"{east} not east of {west}")
+    if abs(box[tier[0]][0] - core[0]) > 0.01:
+        problems.append(f"{tier[0]} at x {box[tier[0]][0]:.2f} um, not on the core's west edge {core[0]:.2f} um")
+    if abs(box[tier[-1]][2] - core[2]) > 0.01:
+        problems.append(f"{tier[-1]} ends at x {box[tier[-1]][2]:.2f} um, not on the core's east edge {core[2]:.2f} um")
+    channel_c1 = box[tier[1]][0] - box[tier[0]][2]
+    if abs(channel_c1 - COLUMN_CHANNEL_C1) > 0.01:
+        problems.append(f"channel C1 {channel_c1:.2f} um, not {COLUMN_CHANNEL_C1:.2f}")
+    labeler_west = box[tier[2]][2] + COLUMN_CHANNEL_C2
+    labeler_area = box[tier[-1]][0] - labeler_west
+    check.result(not problems, "north tier", ", ".join(problems)
+                 or f"{', '.join(tier)} west to east on the north edge from core edge to core edge, "
+                    f"channel C1 {channel_c1:.2f} um, labeler area {labeler_area:.2f} um past channel C2")
+
+    # Line-buffer tier wholly south of the north tier
+    lb_top = max(box[key][3] for key in south_row + north_row)
+    tier_bottom = min(box[key][1] for key in tier)
+    check.result(tier_bottom >= lb_top - 1e-6, "tiers",
+                 f"band of {tier_bottom - lb_top:.2f} um between the line-buffer tier (top {lb_top:.2f} um) "
+                 f"and the north tier (bottom {tier_bottom:.2f} um)")
+
+    # Pin edge of each macro facing a channel
+    faults = []
+    spaces = []
+    for key in wanted:
+        side, space = facing_space(key, macros, core)
+        if space is None or space < CHANNEL_MIN:
+            faults.append(f"{key} pins {side} face {'nothing' if space is None else f'{space:.2f} um'}")
+        else:
+            spaces.append(space)
+    check.result(not faults, "pin edges", ", ".join(faults)
+                 or f"every pin edge faces {min(spaces):.2f} um or more (channel minimum {CHANNEL_MIN:.0f} um)")
+
+    # Gaps back to back and between the rows, blocked for placement
+    gaps = []
+    for west, east in back_to_back([(south, orient) for south, _, orient in COLUMN_LINE_BUFFERS]):
+        north_west, north_east = north_row[south_row.index(west)], north_row[south_row.index(east)]
+        gaps.append((f"{west}/{east}", [box[west][2], min(box[west][1], box[east][1]), box[east][0],
+                                        max(box[north_west][3], box[north_east][3])]))
+    for south, north in zip(south_row, north_row):
+        gaps.append((f"{south}/{north}", [max(box[south][0], box[north][0]), box[south][3],
+                                          min(box[south][2], box[north][2]), box[north][1]]))
+    for west, east in back_to_back(COLUMN_NORTH_TIER):
+        gaps.append((f"{west}/{east}", [box[west][2], max(box[west][1], box[east][1]), box[east][0],
+                                        min(box[west][3], box[east][3])]))
+    covers = design["blockages"] + list(box.values())
+    open_gaps = [f"{pair} ({gap[2] - gap[0]:.2f} x {gap[3] - gap[1]:.2f} um)" for pair, gap in gaps
+                 if gap[2] - gap[0] > 1e-6 and gap[3] - gap[1] > 1e-6 and not covered(gap, covers)]
+    widths = sorted({f"{min(gap[2] - gap[0], gap[3] - gap[1]):.2f}" for _, gap in gaps})
+    check.result(not open_gaps, "macro gaps", ", ".join(open_gaps)
+                 or f"{len(gaps)} gaps back to back and between rows blocked, {' and '.join(widths)} um wide")
+
+    # Parent table centred in the labeler area, at the north tier's mid-height on the row grid
+    par = box[COLUMN_PAR[0]]
+    labeler_east = box[tier[-1]][0]
+    row_height = cells_row_height(cells, design["rows"])
+    problems = []
+    if par[0] < box[tier[2]][2] - 1e-3 or par[2] > labeler_east + 1e-6:
+        problems.append(f"x {par[0]:.2f} to {par[2]:.2f} um, outside {tier[2]} to {tier[-1]} "
+                        f"({box[tier[2]][2]:.2f} to {labeler_east:.2f} um)")
+    west_margin = par[0] - labeler_west
+    east_margin = labeler_east - par[2]
+    if abs(west_margin - east_margin) > 0.48 + 1e-3:
+        problems.append(f"not centred ({west_margin:.2f} um west, {east_margin:.2f} um east)")
+    if par[1] < tier_bottom - 1e-6 or par[3] > core[3] + 1e-6:
+        problems.append(f"y {par[1]:.2f} to {par[3]:.2f} um, outside the north tier {tier_bottom:.2f} to {core[3]:.2f} um")
+    rows_up = (par[1] - core[1]) / row_height
+    if abs(rows_up - round(rows_up)) > 1e-3:
+        problems.append(f"y {par[1]:.2f} um off the row grid")
+    middle = (par[1] + par[3]) / 2
+    tier_middle = (tier_bottom + core[3]) / 2
+    if abs(middle - tier_middle) > row_height + 1e-3:
+        problems.append(f"middle at y {middle:.2f} um, the north tier's at {tier_middle:.2f} um")
+    check.result(not problems, "parent table", ", ".join(problems)
+                 or f"PAR centred in the labeler area ({west_margin:.2f} and {east_margin:.2f} um), "
+                    f"{middle - tier_middle:+.2f} um from the north tier's middle")
+    print(f"check_layout: figures: core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, "
+          f"west strip {west_strip:.2f} um, labeler area {labeler_area:.2f} um, band {tier_bottom - lb_top:.2f} um")
+    check_keepouts(check, design, cells, core, macros)
     return core, macros
 
 
@@ -363,6 +567,17 @@ def bit_order(name):
     return (match.group(1), int(match.group(2) or -1))
 
 
+def check_pin_tracks(check, signal, die):
+    """Track grid of each pin"""
+    off_grid = []
+    for name, pin in signal.items():
+        side = pin_side(pin, die)
+        value, pitch = (pin["y"], 0.42) if side in ("west", "east") else (pin["x"], 0.48)
+        if abs(value / pitch - round(value / pitch)) > 1e-3:
+            off_grid.append(name)
+    check.result(not off_grid, "pin tracks", ", ".join(off_grid[:5]) or "every port on a routing track")
+
+
 def check_pins(check, design, arguments):
     die = design["die"]
     signal = {name: pin for name, pin in design["pins"].items() if not pin["supply"]}
@@ -381,14 +596,7 @@ def check_pins(check, design, arguments):
             wrong.append(f"{name} on {pin['layer']}")
     check.result(not wrong, "pin sides", ", ".join(wrong[:8]) or f"{len(signal)} ports on their edges, none north")
 
-    # Track grid of each pin
-    off_grid = []
-    for name, pin in signal.items():
-        side = pin_side(pin, die)
-        value, pitch = (pin["y"], 0.42) if side in ("west", "east") else (pin["x"], 0.48)
-        if abs(value / pitch - round(value / pitch)) > 1e-3:
-            off_grid.append(name)
-    check.result(not off_grid, "pin tracks", ", ".join(off_grid[:5]) or "every port on a routing track")
+    check_pin_tracks(check, signal, die)
 
     # Exact west and south positions, east order, against the base revision
     if arguments.reference_def:
@@ -409,6 +617,93 @@ def check_pins(check, design, arguments):
         shifted = [name for name in order if name in reference["pins"] and (
             abs(signal[name]["y"] - reference["pins"][name]["y"]) > 1e-3 or signal[name]["layer"] != reference["pins"][name]["layer"])]
         check.result(not shifted, "east heights", ", ".join(shifted[:5]) or "every east port at the reference's y and layer")
+
+
+def column_side(name):
+    base = name.split("[")[0]
+    if base.startswith("pix_") or base in ("clk", "rst_n"):
+        return "south"
+    if base.startswith("rec_"):
+        return "north"
+    if base.startswith(("apb_", "scan_")) or base in ("pclk", "presetn"):
+        return "west"
+    return None
+
+
+def edge_position(pin, side):
+    return pin["x"] if side in ("south", "north") else pin["y"]
+
+
+def check_column_pins(check, design, arguments):
+    """Pins of the column revision: each group on its edge, in the order of the base's edge it came from"""
+    die = design["die"]
+    signal = {name: pin for name, pin in design["pins"].items() if not pin["supply"]}
+    unplaced = [name for name, pin in signal.items() if pin["x"] is None]
+    if unplaced:
+        raise Failure(f"ports without a position: {unplaced[:5]}")
+
+    # Orders of the base's edges
+    reference = read_def(arguments.reference_def)
+    base_pins = {name: pin for name, pin in reference["pins"].items() if not pin["supply"]}
+    base_edges = defaultdict(list)
+    for name, pin in base_pins.items():
+        if pin["x"] is None:
+            raise Failure(f"{arguments.reference_def}: port {name} has no position")
+        base_edges[pin_side(pin, reference["die"])].append(name)
+    stray = {side: names for side, names in base_edges.items() if side not in COLUMN_EDGE_OF_BASE}
+    if stray:
+        raise Failure(f"{arguments.reference_def}: ports off the base's west, east and south edges: {stray}")
+    wanted = {}
+    for base_side, side in COLUMN_EDGE_OF_BASE.items():
+        names = sorted(base_edges[base_side], key=lambda name: edge_position(base_pins[name], base_side))
+        wanted[side] = [normal(name) for name in names]
+    print(f"check_layout: pin orders from {arguments.reference_def}: " + ", ".join(
+        f"{side} edge {len(wanted[side])} ports as the base's {base_side}" for base_side, side in COLUMN_EDGE_OF_BASE.items()))
+
+    # Edges: each group on its own, west pins in the south half, nothing east
+    edge_of = {name: side for side, names in wanted.items() for name in names}
+    wrong = []
+    for name, pin in signal.items():
+        side = pin_side(pin, die)
+        want = edge_of.get(normal(name))
+        if want is None:
+            wrong.append(f"{name} not in the reference")
+        elif column_side(normal(name)) != want:
+            wrong.append(f"{name} named for the {column_side(normal(name))} edge, the reference puts it {want}")
+        elif side != want:
+            wrong.append(f"{name} {side}")
+        elif side == "west" and pin["y"] >= (die[1] + die[3]) / 2:
+            wrong.append(f"{name} north of the middle")
+    missing = sorted(set(edge_of) - {normal(name) for name in signal})
+    wrong += [f"{name} missing" for name in missing]
+    counts = {side: sum(1 for pin in signal.values() if pin_side(pin, die) == side) for side in ("south", "north", "west")}
+    check.result(not wrong, "pin sides", ", ".join(wrong[:8])
+                 or f"{counts['south']} south, {counts['north']} north, {counts['west']} west in its south half, none east")
+
+    # Layers: vertical south and north, horizontal west
+    wrong = [f"{name} on {pin['layer']}" for name, pin in signal.items()
+             if pin["layer"] != COLUMN_LAYER.get(pin_side(pin, die))]
+    check.result(not wrong, "pin layers", ", ".join(wrong[:8]) or "south and north on Metal2, west on Metal3")
+
+    check_pin_tracks(check, signal, die)
+
+    # Order along each edge, west to east or south to north
+    for side in ("south", "north", "west"):
+        on_edge = sorted((name for name, pin in signal.items() if pin_side(pin, die) == side),
+                         key=lambda name: edge_position(signal[name], side))
+        order = [normal(name) for name in on_edge]
+        problems = []
+        for first, second in zip(on_edge, on_edge[1:]):
+            if abs(edge_position(signal[first], side) - edge_position(signal[second], side)) < 1e-3:
+                problems.append(f"{first} and {second} at one position")
+        if order != wanted[side]:
+            index = next((i for i, (a, b) in enumerate(zip(order, wanted[side])) if a != b), min(len(order), len(wanted[side])))
+            found = order[index] if index < len(order) else "nothing"
+            due = wanted[side][index] if index < len(wanted[side]) else "nothing"
+            problems.append(f"position {index}: {found} where the base's order has {due}")
+        direction = "west to east" if side in ("south", "north") else "south to north"
+        check.result(not problems, f"{side} order", ", ".join(problems[:4])
+                     or f"{len(order)} ports {direction} in the reference's order")
 
 
 def drivers_and_loads(design, cells):
@@ -623,6 +918,19 @@ def write_sources(design, path, pitch, offsets):
         output.write("\n".join(lines) + "\n")
 
 
+def missed_failures(output, expected):
+    """Expected failures not in the output; a line 'label: text' also needs text in that check's detail"""
+    failed = defaultdict(list)
+    for label, detail in re.findall(r"^check_layout: FAIL ([^:(]+): (.*)$", output, re.M):
+        failed[label].append(detail)
+    missed = []
+    for line in expected:
+        label, _, wanted = (part.strip() for part in line.partition(":"))
+        if label not in failed or not any(wanted in detail for detail in failed[label]):
+            missed.append(line)
+    return missed
+
+
 def self_test():
     """Run the check on the bad case and require each expected failure"""
     case = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "layout_bad")
@@ -636,8 +944,7 @@ def self_test():
     print(f"check_layout: self-test on {case}")
     run = subprocess.run(command, capture_output=True, text=True)
     print(run.stdout, end="")
-    failed = set(re.findall(r"^check_layout: FAIL ([^:(]+):", run.stdout, re.M))
-    missed = [label for label in expected if label not in failed]
+    missed = missed_failures(run.stdout, expected)
     if run.returncode != 1 or missed:
         print(f"check_layout: FAIL self-test: exit {run.returncode}, expected failures not seen: {missed}")
         return 1
@@ -665,6 +972,69 @@ def self_test():
         return 1
     print(f"check_layout: PASS self-test: a south pin moved in the reference failed ({verdicts['moved'][1]}), "
           "an unchanged reference passed")
+    return self_test_column()
+
+
+def swap_pins(text, first, second):
+    """DEF text with the positions of two ports exchanged"""
+    spans = []
+    for name in (first, second):
+        match = re.search(rf"^- {re.escape(name)} .*?\+ FIXED \( (-?\d+ -?\d+) \)", text, re.S | re.M)
+        if not match:
+            raise Failure(f"port {name} not found")
+        spans.append((match.start(1), match.end(1), match.group(1)))
+    (start_a, end_a, place_a), (start_b, end_b, place_b) = sorted(spans)
+    return text[:start_a] + place_b + text[end_a:start_b] + place_a + text[end_b:]
+
+
+def self_test_column():
+    """Run the column check on its bad case, then on copies with the pins in order and without a reference"""
+    case = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "layout_bad_column")
+    paths = {name: os.path.join(case, name) for name in ("placed.def", "reference.def", "expected_failures.txt")}
+    absent = [path for path in paths.values() if not os.path.isfile(path)]
+    if absent:
+        print(f"check_layout: FAIL self-test: missing {', '.join(absent)}")
+        return 1
+    expected = [line.strip() for line in open(paths["expected_failures.txt"]) if line.strip()]
+    command = [sys.executable, os.path.abspath(__file__), "--revision", "column",
+               "--setting", "MIN_ROUTING_LAYER=Metal2", "--setting", "MAX_ROUTING_LAYER=Metal5"]
+    print(f"check_layout: self-test on {case}")
+    run = subprocess.run(command + ["--def", paths["placed.def"], "--reference-def", paths["reference.def"]],
+                         capture_output=True, text=True)
+    print(run.stdout, end="")
+    missed = missed_failures(run.stdout, expected)
+    if run.returncode != 1 or missed:
+        print(f"check_layout: FAIL self-test: exit {run.returncode}, expected failures not seen: {missed}")
+        return 1
+    print(f"check_layout: PASS self-test: the bad column case failed on {len(expected)} expected failures")
+
+    # Put the three swapped pairs back in order: every order check must pass
+    text = open(paths["placed.def"]).read()
+    try:
+        for first, second in (("clk", "pix_tvalid"), ("rec_tready", "rec_tdata[0]"), ("presetn", "pclk")):
+            text = swap_pins(text, first, second)
+    except Failure as error:
+        print(f"check_layout: FAIL self-test: {error} in the bad column case")
+        return 1
+    with tempfile.TemporaryDirectory() as folder:
+        ordered = os.path.join(folder, "placed_in_order.def")
+        with open(ordered, "w") as output:
+            output.write(text)
+        run = subprocess.run(command + ["--def", ordered, "--reference-def", paths["reference.def"]],
+                             capture_output=True, text=True)
+        verdicts = re.findall(r"^check_layout: (PASS|FAIL) (\w+ order):", run.stdout, re.M)
+        if sorted(verdicts) != [("PASS", "north order"), ("PASS", "south order"), ("PASS", "west order")]:
+            print(f"check_layout: FAIL self-test: the copy with its pins in order gave {verdicts}")
+            return 1
+
+        # Without the base's DEF the orders are unknown, so the check must not pass
+        run = subprocess.run(command + ["--def", ordered], capture_output=True, text=True)
+        if run.returncode != 1 or "could not check" not in run.stdout:
+            print(f"check_layout: FAIL self-test: the column check without a reference gave exit {run.returncode}: "
+                  f"{run.stdout.strip()[-200:]}")
+            return 1
+    print("check_layout: PASS self-test: a copy with its pins in order passed the three order checks, "
+          "and the column check without a reference could not check")
     return 0
 
 
@@ -672,8 +1042,11 @@ def main():
     if sys.argv[1:] == ["--self-test"]:
         return self_test()
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--self-test", action="store_true", help="run on tests/cases/layout_bad and require it to fail")
+    parser.add_argument("--self-test", action="store_true",
+                        help="run on tests/cases/layout_bad and layout_bad_column and require them to fail")
     parser.add_argument("--def", dest="def_file", required=True, help="placed (or later) DEF of the block")
+    parser.add_argument("--revision", choices=("base", "narrow", "column"), default="base",
+                        help="floorplan and pin rule: six macro columns (base, narrow) or the column's two tiers")
     parser.add_argument("--lef", action="append", default=[], help="LEF files (default: the kit's cells and SRAMs)")
     parser.add_argument("--utilization", type=float, default=52.0, help="target in percent")
     parser.add_argument("--tolerance", type=float, default=2.0, help="allowed distance from the target, in points")
@@ -683,6 +1056,8 @@ def main():
     parser.add_argument("--power-sources", help="write the TopMetal2 crossing points to this TOML file")
     parser.add_argument("--chip-pitch", type=float, default=151.2, help="pitch of each net's chip TopMetal2 straps")
     arguments = parser.parse_args()
+    if arguments.revision == "column" and arguments.channel_c is not None:
+        parser.error("the column revision has no channel C")
 
     lefs = arguments.lef
     if not lefs:
@@ -691,6 +1066,8 @@ def main():
         lefs = [os.path.join(platform, "lef/sg13g2_stdcell.lef")] + glob.glob(os.path.join(sram, "RM_IHPSG13_1P_256x*_c2_bm_bist.lef"))
     check = Checker()
     try:
+        if arguments.revision == "column" and not arguments.reference_def:
+            raise Failure("the column's pin orders come from the base's DEF: give --reference-def")
         for path in lefs + [arguments.def_file] + ([arguments.reference_def] if arguments.reference_def else []):
             if not os.path.isfile(path):
                 raise Failure(f"missing input {path}")
@@ -698,9 +1075,15 @@ def main():
         cells = read_lef(lefs)
         design = read_def(arguments.def_file)
         print(f"check_layout: {len(design['components'])} components, {len(design['pins'])} ports, {len(design['nets'])} nets")
-        core, macros = check_floorplan(check, design, cells, arguments)
+        if arguments.revision == "column":
+            core, macros = check_column_floorplan(check, design, cells)
+        else:
+            core, macros = check_floorplan(check, design, cells, arguments)
         check_utilization(check, design, cells, core, macros, arguments)
-        check_pins(check, design, arguments)
+        if arguments.revision == "column":
+            check_column_pins(check, design, arguments)
+        else:
+            check_pins(check, design, arguments)
         check_scan(check, design, cells)
         check_layers(check, design, arguments)
         if arguments.power_sources:

@@ -2,6 +2,8 @@
 """Spare cell check of a segmenter layout"""
 
 import argparse
+import glob
+import math
 import os
 import re
 import sys
@@ -30,6 +32,18 @@ TIES = {"tielo_0": "sg13g2_tielo", "tielo_1": "sg13g2_tielo", "tielo_2": "sg13g2
 TIE_OUTPUT = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
 TIE_FANOUT = 8
 SPARE = re.compile(r"^spare_(west|chan_a|chan_b|chan_c|east|corridor)_(\d+)_(\w+)$")
+
+# Column revision: macros that bound its regions, and each region's grid (columns by rows)
+# The grid points take the clusters above in order.
+COLUMN_MACROS = {
+    "lb0": "u_site0.u_sram.u_macro", "lb1": "u_site1.u_sram.u_macro", "lb2": "u_site2.u_sram.u_macro",
+    "lb4": "u_site4.u_sram.u_macro", "lb6": "u_site6.u_sram.u_macro", "rec": "u_labeler.u_rec.u_macro",
+    "acc0": "u_accum.u_acc0.u_macro", "acc1": "u_accum.u_acc1.u_macro", "acc2": "u_accum.u_acc2.u_macro",
+}
+COLUMN_GRIDS = {"west_strip": (3, 8), "channel_a": (1, 8), "channel_b": (1, 8),
+                "channel_c1": (1, 6), "labeler_area": (4, 4)}
+SPARE_REACH_UM = 80.0
+EMPTY_REGIONS = "regions without area, so the macros are not in the column's tiers"
 
 
 class Failure(Exception):
@@ -91,7 +105,11 @@ def read_def(path):
         if len(fields) < 3:
             raise Failure(f"{path}: cannot read component '{statement[:60]}'")
         place = re.search(r"\+ (PLACED|FIXED|COVER|UNPLACED)", statement)
-        components[clean(fields[1])] = {"master": fields[2], "status": place.group(1) if place else "UNPLACED"}
+        location = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+        components[clean(fields[1])] = {"master": fields[2], "status": place.group(1) if place else "UNPLACED",
+                                        "x": int(location.group(1)) if location else None,
+                                        "y": int(location.group(2)) if location else None,
+                                        "orient": location.group(3) if location else None}
     nets = {}
     pin_net = {}
     for statement in section(text, "NETS", path):
@@ -104,6 +122,137 @@ def read_def(path):
         for instance, pin in connections:
             pin_net[(instance, pin)] = clean(fields[1])
     return components, nets, pin_net
+
+
+def read_sizes(paths):
+    """Size of every cell and site in the LEF files, um"""
+    cells, sites = {}, {}
+    for path in paths:
+        if not os.path.isfile(path):
+            raise Failure(f"missing LEF {path}")
+        text = open(path).read()
+        for kind, found in (("MACRO", cells), ("SITE", sites)):
+            for match in re.finditer(rf"^{kind}\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
+                size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
+                if size:
+                    found[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+    return cells, sites
+
+
+def tcl_round(value):
+    """Round half away from zero, as Tcl's round() does"""
+    return math.floor(value + 0.5) if value >= 0 else -math.floor(-value + 0.5)
+
+
+def column_points(def_path, components, sizes, sites):
+    """Regions and named grid points of the column revision, derived from the macros as the spare script does"""
+    text = open(def_path).read()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    if not units:
+        raise Failure(f"{def_path}: no UNITS")
+    scale = int(units.group(1))
+    rows = [(int(x), int(y), int(count), int(step), site) for site, x, y, count, step in re.findall(
+        r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY \d+ STEP (\d+) \d+", text, re.M)]
+    if not rows:
+        raise Failure(f"{def_path}: no ROW statements")
+    site = rows[0][4]
+    if site not in sites:
+        raise Failure(f"site {site} of the rows is in no LEF")
+    row_height = tcl_round(sites[site][1] * scale)
+    core = (min(r[0] for r in rows), min(r[1] for r in rows),
+            max(r[0] + r[2] * r[3] for r in rows), max(r[1] for r in rows) + row_height)
+    row_left = min(r[0] for r in rows)
+    site_width = rows[0][3]
+
+    # Boxes of the macros that bound the regions
+    box = {}
+    for key, name in COLUMN_MACROS.items():
+        component = components.get(name)
+        if component is None:
+            raise Failure(f"macro {name} not found")
+        if component["x"] is None:
+            raise Failure(f"macro {name} is not placed")
+        if component["master"] not in sizes:
+            raise Failure(f"{component['master']} is in no LEF")
+        width, height = (tcl_round(value * scale) for value in sizes[component["master"]])
+        if component["orient"] in ("W", "E", "FW", "FE"):
+            width, height = height, width
+        box[key] = (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+    # Line-buffer tier's west strip and channels, north tier's channel C1 and labeler area
+    lb_top = box["lb1"][3]
+    north_tier = box["acc0"][1]
+    regions = [
+        ("west_strip", (core[0], core[1], box["lb0"][0], lb_top)),
+        ("channel_a", (box["lb0"][2], core[1], box["lb2"][0], lb_top)),
+        ("channel_b", (box["lb4"][2], core[1], box["lb6"][0], lb_top)),
+        ("channel_c1", (box["acc0"][2], north_tier, box["acc1"][0], core[3])),
+        ("labeler_area", (box["acc2"][2], north_tier, box["rec"][0], core[3])),
+    ]
+    empty = [f"{region} ({(x2 - x1) / scale:.2f} x {(y2 - y1) / scale:.2f} um)"
+             for region, (x1, y1, x2, y2) in regions if x2 <= x1 or y2 <= y1]
+    if empty:
+        raise Failure(f"{EMPTY_REGIONS}: {', '.join(empty)}")
+    regions = [(region, area, COLUMN_GRIDS[region]) for region, area in regions]
+
+    # Grid points at the centre of each grid cell, snapped as the spare script snaps them
+    points = []
+    for region, (x1, y1, x2, y2), (count_x, count_y) in regions:
+        index = 0
+        for row in range(count_y):
+            for column in range(count_x):
+                x = x1 + (x2 - x1) * (column + 0.5) / count_x
+                y = y1 + (y2 - y1) * (row + 0.5) / count_y
+                x = row_left + tcl_round((x - row_left) / site_width) * site_width
+                points.append((region, index, x, tcl_round(y)))
+                index += 1
+    names = [f"{region}_{index}" for region, count in REGIONS.items() for index in range(count)]
+    if len(points) != len(names):
+        raise Failure(f"{len(points)} grid points in {len(regions)} regions for {len(names)} clusters")
+    return scale, regions, dict(zip(names, points))
+
+
+def check_column(def_path, components, sizes, sites):
+    """Every spare cell near its cluster's grid point, and each region holding its grid's count"""
+    scale, regions, points = column_points(def_path, components, sizes, sites)
+    faults = []
+    farthest = {region: 0.0 for region, _, _ in regions}
+    held = defaultdict(int)
+    boxes = {region: box for region, box, _ in regions}
+    for cluster, (region, index, x0, y0) in points.items():
+        centres = []
+        for slot, master in list(GATES.items()) + list(TIES.items()):
+            name = f"spare_{cluster}_{slot}"
+            component = components.get(name)
+            if component is None or component["x"] is None or master not in sizes:
+                faults.append(f"{name} has no position to measure")
+                continue
+            width, height = (value * scale for value in sizes[master])
+            x = component["x"] + width / 2
+            y = component["y"] + height / 2
+            distance = (abs(x - x0) + abs(y - y0)) / scale
+            farthest[region] = max(farthest[region], distance)
+            centres.append((x, y))
+            if distance > SPARE_REACH_UM + 1e-6:
+                faults.append(f"{name} is {distance:.1f} um from its grid point "
+                              f"({x0 / scale:.2f}, {y0 / scale:.2f}), {region} point {index}")
+        if centres:
+            x = sum(c[0] for c in centres) / len(centres)
+            y = sum(c[1] for c in centres) / len(centres)
+            x1, y1, x2, y2 = boxes[region]
+            if x1 <= x <= x2 and y1 <= y <= y2:
+                held[region] += 1
+            else:
+                faults.append(f"spare_{cluster} centres at ({x / scale:.2f}, {y / scale:.2f}) um, outside {region}")
+    say("column regions and their clusters")
+    for region, (x1, y1, x2, y2), (count_x, count_y) in regions:
+        say(f"{region:<11} {x1 / scale:9.2f} {y1 / scale:9.2f} {x2 / scale:9.2f} {y2 / scale:9.2f} um, "
+            f"grid {count_x}x{count_y}, {held[region]:>2} clusters, farthest cell {farthest[region]:5.1f} um")
+        if held[region] != count_x * count_y:
+            faults.append(f"region {region} holds {held[region]} clusters, its grid {count_x * count_y}")
+    say(f"{len(points)} clusters on the column's grid, farthest cell {max(farthest.values()):.1f} um "
+        f"from its grid point (limit {SPARE_REACH_UM:.0f} um)")
+    return faults
 
 
 def read_patch(path):
@@ -142,7 +291,7 @@ def read_patch(path):
     return patch
 
 
-def check(def_path, lef_path, patch_path=None, start_path=None):
+def check(def_path, lef_path, patch_path=None, start_path=None, regions="base", sram_lefs=()):
     """Return the list of faults; print the table of spares"""
     cells = read_lef(lef_path)
     patch = read_patch(patch_path) if patch_path else {"spares": {}, "nets": {}, "connects": []}
@@ -339,6 +488,11 @@ def check(def_path, lef_path, patch_path=None, start_path=None):
     clusters = {SPARE.match(name).group(1, 2) for name in found if SPARE.match(name)}
     say(f"{gates} spare cells and {len(found) - gates} tie cells in {len(clusters)} clusters")
 
+    # Positions on the column's own grid
+    if regions == "column":
+        sizes, sites = read_sizes([lef_path] + list(sram_lefs))
+        faults += check_column(def_path, components, sizes, sites)
+
     # Spares that the patch uses
     if used:
         say(f"spares used by the patch ({len(used)} in {len(used_clusters)} clusters)")
@@ -350,9 +504,9 @@ def check(def_path, lef_path, patch_path=None, start_path=None):
     return faults
 
 
-def run(def_path, lef_path, patch_path=None, start_path=None):
+def run(def_path, lef_path, patch_path=None, start_path=None, regions="base", sram_lefs=()):
     try:
-        faults = check(def_path, lef_path, patch_path, start_path)
+        faults = check(def_path, lef_path, patch_path, start_path, regions, sram_lefs)
     except (Failure, OSError, ValueError, KeyError, IndexError) as error:
         say(f"FAIL could not check: {type(error).__name__}: {error}")
         return 1, [f"could not check: {error}"]
@@ -371,10 +525,17 @@ def connected_copy(text, victim, pin):
                    text, count=1, flags=re.M)
 
 
-def self_test(def_path, lef_path, patch_path=None, start_path=None):
+def moved_copy(text, victim, east, north, whole_name=False):
+    """DEF text with the components whose names begin with victim, or are victim, moved"""
+    name = re.escape(victim) + ("" if whole_name else r"\S*")
+    return re.subn(rf"^(\s*- {name} \S+ \+ \w+ \( )(-?\d+) (-?\d+)",
+                   lambda m: f"{m.group(1)}{int(m.group(2)) + east} {int(m.group(3)) + north}", text, flags=re.M)
+
+
+def self_test(def_path, lef_path, patch_path=None, start_path=None, regions="base", sram_lefs=()):
     """Require the real layout to pass and bad copies of the layout or the patch to fail"""
     say(f"self-test: real layout {def_path}")
-    status, _ = run(def_path, lef_path, patch_path, start_path)
+    status, _ = run(def_path, lef_path, patch_path, start_path, regions, sram_lefs)
     if status != 0:
         say("FAIL self-test: the real layout does not pass")
         return 1
@@ -397,11 +558,44 @@ def self_test(def_path, lef_path, patch_path=None, start_path=None):
         with open(bad_path, "w") as output:
             output.write(bad_text)
         say(f"self-test: copy with {victim}/Y on a net, {bad_path}")
-        status, faults = run(bad_path, lef_path, patch_path, start_path)
+        status, faults = run(bad_path, lef_path, patch_path, start_path, regions, sram_lefs)
     if status != 1 or expected not in faults:
         say(f"FAIL self-test: the bad copy gave exit {status} and not '{expected}'")
         return 1
     say(f"self-test: the bad layout failed with '{expected}'")
+
+    # Move one spare 200 um north, a whole cluster 1,000 um east, LB2 400 um west and REC 600 um west,
+    # in copies of the column's layout
+    if regions == "column":
+        units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+        scale = int(units.group(1)) if units else 0
+        cluster = "spare_west_1_"
+        count_x, count_y = COLUMN_GRIDS["west_strip"]
+        for moved, east, north, count, expected in (
+                (victim, 0, 200, 1, f"{victim} is "),
+                (cluster, 1000, 0, len(GATES) + len(TIES), f"region west_strip holds {count_x * count_y - 1} clusters"),
+                (COLUMN_MACROS["lb2"], -400, 0, 1, f"could not check: {EMPTY_REGIONS}: channel_a"),
+                (COLUMN_MACROS["rec"], -600, 0, 1, f"could not check: {EMPTY_REGIONS}: labeler_area")):
+            whole_name = moved.endswith("_macro")
+            shown = moved if whole_name else f"{moved}*"
+            moved_text, found = moved_copy(text, moved, east * scale, north * scale, whole_name)
+            if found != count or not scale:
+                say(f"FAIL self-test: {found} components {shown} moved in {def_path}, {count} expected")
+                return 1
+            with tempfile.TemporaryDirectory() as folder:
+                bad_path = os.path.join(folder, "spare_moved.def")
+                with open(bad_path, "w") as output:
+                    output.write(moved_text)
+                say(f"self-test: copy with {shown} moved {east} um east and {north} um north, {bad_path}")
+                status, faults = run(bad_path, lef_path, patch_path, start_path, regions, sram_lefs)
+            seen = [fault for fault in faults if fault.startswith(expected)]
+            if status != 1 or not seen:
+                say(f"FAIL self-test: the moved copy gave exit {status} and not '{expected}'")
+                return 1
+            say(f"self-test: the moved layout failed with '{seen[0]}'")
+    if not patch_path and regions == "column":
+        say("PASS self-test: the bad copies failed, the real layout passed")
+        return 0
     if not patch_path:
         say("PASS self-test: the bad copy failed, the real layout passed")
         return 0
@@ -430,7 +624,7 @@ def self_test(def_path, lef_path, patch_path=None, start_path=None):
         with open(bad_patch, "w") as output:
             output.writelines(kept)
         say(f"self-test: copy of the patch without {dropped} ({len(lines) - len(kept)} lines left out), {bad_patch}")
-        status, faults = run(def_path, lef_path, bad_patch, start_path)
+        status, faults = run(def_path, lef_path, bad_patch, start_path, regions, sram_lefs)
     if status != 1 or expected not in faults:
         say(f"FAIL self-test: the bad patch gave exit {status} and not '{expected}'")
         return 1
@@ -454,19 +648,30 @@ def main():
     parser.add_argument("--lef", default=default_lef, help="LEF of the standard cells")
     parser.add_argument("--patch", help="metal patch whose spares are used in the DEF (eco/*.patch)")
     parser.add_argument("--start-def", help="unpatched DEF, which resolves the patch's '@CELL/PIN' nets")
+    parser.add_argument("--regions", choices=("base", "column"), default="base",
+                        help="regions of the clusters: the base's (names only) or the column's grid, "
+                             "derived from the DEF's macros, with every spare within 80 um of its grid point")
+    default_sram = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref/sg13g2_sram/lef")
+    parser.add_argument("--sram-lef", action="append", default=[],
+                        help="LEF of the SRAMs, for the column's regions (default: the kit's 256-word SRAMs)")
     parser.add_argument("--self-test", action="store_true",
                         help="also require a copy with one spare output connected to fail and, with --patch, "
                              "a copy of the patch without one used spare")
     arguments = parser.parse_args()
     if arguments.start_def and not arguments.patch:
         parser.error("--start-def needs --patch")
+    sram_lefs = arguments.sram_lef or sorted(glob.glob(os.path.join(default_sram, "RM_IHPSG13_1P_256x*_c2_bm_bist.lef")))
+    if arguments.regions == "column" and not sram_lefs:
+        say(f"FAIL could not check: no SRAM LEF in {default_sram}")
+        return 1
     if arguments.self_test:
         try:
-            return self_test(arguments.def_file, arguments.lef, arguments.patch, arguments.start_def)
+            return self_test(arguments.def_file, arguments.lef, arguments.patch, arguments.start_def,
+                             arguments.regions, sram_lefs)
         except (Failure, OSError) as error:
             say(f"FAIL self-test could not run: {error}")
             return 1
-    return run(arguments.def_file, arguments.lef, arguments.patch, arguments.start_def)[0]
+    return run(arguments.def_file, arguments.lef, arguments.patch, arguments.start_def, arguments.regions, sram_lefs)[0]
 
 
 if __name__ == "__main__":

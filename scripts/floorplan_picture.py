@@ -484,6 +484,10 @@ def write_picture(args):
         area[unit, row, column] += width * height
         counts[unit] += 1
 
+    # Report each unit's cell area, which sizes the channels of an outline
+    for index, (_, label, _, _) in enumerate(UNITS):
+        progress(f"unit area: {label:24s} {counts[index]:6d} cells {area[index].sum():10.0f} um2")
+
     # Take the macro overlap off each bin's area
     edges_x = core[0] + bin_size * np.arange(columns + 1)
     edges_y = core[1] + bin_size * np.arange(rows + 1)
@@ -622,14 +626,43 @@ def write_picture(args):
     south = [name for name in tall if macros[name]["outline"][3] < middle + 1]
     north = [name for name in tall if macros[name]["outline"][1] > middle - 1]
     corridor = (max(macros[name]["outline"][3] for name in south),
-                min(macros[name]["outline"][1] for name in north))
-    regions = [
-        ("west strip", span([], columns_of_plan[0])),
-        ("channel A", span(columns_of_plan[0], columns_of_plan[1])),
-        ("channel B", span(columns_of_plan[2], columns_of_plan[3])),
-        ("channel C", span(columns_of_plan[4], columns_of_plan[5])),
-        ("east strip", span(columns_of_plan[5], [])),
-    ]
+                min(macros[name]["outline"][1] for name in north)) if south and north else (0, 0)
+    base_plan = all(abs(macros[a]["outline"][0] - macros[b]["outline"][0]) < 1 for a, b in columns_of_plan)
+    tier_names = []
+    if base_plan:
+        regions = [
+            ("west strip", span([], columns_of_plan[0])),
+            ("channel A", span(columns_of_plan[0], columns_of_plan[1])),
+            ("channel B", span(columns_of_plan[2], columns_of_plan[3])),
+            ("channel C", span(columns_of_plan[4], columns_of_plan[5])),
+            ("east strip", span(columns_of_plan[5], [])),
+        ]
+    else:
+
+        # Name the north tier's regions above the die and the line-buffer tier's inside it
+        corridor = (0, 0)
+        tier = sorted(("ACC0", "ACC1", "ACC2", "REC"), key=lambda name: macros[name]["outline"][0])
+        edges = [(None, core[0])] + [(name, macros[name]["outline"][0]) for name in tier]
+        regions = []
+        for (west_name, _), (east_name, east) in zip(edges, edges[1:] + [(None, core[2])]):
+            west = macros[west_name]["outline"][2] if west_name else core[0]
+            east = macros[east_name]["outline"][0] if east_name else core[2]
+            if east - west < 40:
+                continue
+            bounds = {west_name, east_name}
+            label = ("labeler area" if "REC" in bounds else "C1" if bounds == {"ACC0", "ACC1"}
+                     else "C2" if "ACC2" in bounds else None)
+            if label:
+                regions.append((label, (west, east)))
+        tier_names = [
+            ("west strip", span([], ["LB0"])),
+            ("A", span(["LB0"], ["LB2"])),
+            ("B", span(["LB4"], ["LB6"])),
+        ]
+        lb_top = max(macros[name]["outline"][3] for name in ("LB1", "LB3", "LB5", "LB7"))
+        for label, (west, east) in tier_names:
+            svg.append(svg_text(px((west + east) / 2), py(lb_top) + 16, label, 12, "bold", halo=True,
+                                style="italic"))
 
     # Mark each region's width above the die, since channels A and B are too narrow to hold a name
     bracket = top_margin - 7
@@ -644,7 +677,9 @@ def write_picture(args):
         if x + len(label) * 3.5 > px(die[2]):
             anchor, x = "end", x1
         svg.append(svg_text(x, bracket - 4, label, 12, "bold", anchor, style="italic"))
-    if corridor[1] > corridor[0]:
+    if not base_plan:
+        pass
+    elif corridor[1] > corridor[0]:
         west, east = span(columns_of_plan[0], columns_of_plan[3])
         svg.append(svg_text(px((west + east) / 2), py(sum(corridor) / 2) + 4, "corridor", 12,
                             "bold", halo=True, style="italic"))

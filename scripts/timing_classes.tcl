@@ -14,17 +14,25 @@
 # last), CLASS_SDC, CLASS_OUT, CLASS_PATHS, CLASS_MARGIN_NS,
 # CLASS_HOLD_MARGIN_NS. Run by scripts/timing_classes.py.
 
-foreach name {CLASS_ODB CLASS_SPEF CLASS_LIBS CLASS_SDC CLASS_OUT CLASS_PATHS CLASS_MARGIN_NS CLASS_HOLD_MARGIN_NS} {
+# A stage of the flow is read by flow/stage_classes.tcl in the flow's own
+# session, with wires estimated from placement, before this file is sourced
+set names {CLASS_SDC CLASS_OUT CLASS_PATHS CLASS_MARGIN_NS CLASS_HOLD_MARGIN_NS}
+if {![info exists ::env(CLASS_STAGE)]} {
+  lappend names CLASS_ODB CLASS_SPEF CLASS_LIBS
+}
+foreach name $names {
   if {![info exists ::env($name)]} {
     puts "timing_classes: $name is not set"
     exit 1
   }
 }
-foreach lib $::env(CLASS_LIBS) {
-  read_liberty $lib
+if {![info exists ::env(CLASS_STAGE)]} {
+  foreach lib $::env(CLASS_LIBS) {
+    read_liberty $lib
+  }
+  read_db $::env(CLASS_ODB)
+  read_spef $::env(CLASS_SPEF)
 }
-read_db $::env(CLASS_ODB)
-read_spef $::env(CLASS_SPEF)
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $::env(CLASS_SDC)
