@@ -18,6 +18,25 @@ segmenter,setup_slack_ns,0.579214
 segmenter,synth_cells,33588
 segmenter,timed_endpoints,48466
 segmenter,wire_length_um,3.3272e+06
+segmenter_column,bench_copy_pclk_cycles,6
+segmenter_column,bench_cycles,141029
+segmenter_column,bench_decision_cycles,8
+segmenter_column,bench_pixels_per_cycle,4
+segmenter_column,bench_stream_end_ns,827194
+segmenter_column,bench_stream_start_ns,1600
+segmenter_column,cell_area_um2,875256
+segmenter_column,core_area_um2,2.81859e+06
+segmenter_column,die_area_um2,2.89397e+06
+segmenter_column,excepted_endpoints,16978
+segmenter_column,exceptions,20
+segmenter_column,hold_slack_ns,0.08434
+segmenter_column,max_delays_ns,26.25
+segmenter_column,period_ns,6.25
+segmenter_column,power_mw,66.7198
+segmenter_column,setup_slack_ns,0.147832
+segmenter_column,synth_cells,33588
+segmenter_column,timed_endpoints,48466
+segmenter_column,wire_length_um,4.06426e+06
 segmenter_narrow,bench_copy_pclk_cycles,6
 segmenter_narrow,bench_cycles,141029
 segmenter_narrow,bench_decision_cycles,8
