@@ -187,3 +187,66 @@ scan scripts, and recomputed the narrowed outline.
        reads.
      - every own check run with ``REVISION=narrow`` on its own inputs
        (``runs/narrow_signoff.rst``)
+
+Column revision
+---------------
+
+Faults C1 to C5 were found in the first draft of the column revision
+(``doc/plan.rst``, Column revision, release 1.5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - fault
+     - severity
+     - fix
+     - covering check or run
+   * - C1
+     - Nothing crosses a macro from south to north. Eight line buffers side by
+       side leave four channels of 53.80 um, whose Metal4 reaches about 1.0 to
+       1.2 of supply; three tiers of upright macros leave no logic band, and
+       the draft had wide buses cross the tiers.
+     - high
+     - Tier rule: the line buffers stand two high in four columns and the
+       accumulators side by side in a north tier, each wide bus runs east to
+       west inside its tier; each horizontal cut's tracks are set against the
+       nets crossing it, at most 0.8 on Metal4.
+     - Cut table of the routed column (``doc/plan.rst``; at most 0.56 routed
+       on Metal4); routing model and global-route overflow of each candidate
+       (``runs/column_trials.rst``)
+   * - C2
+     - The spare script built its clusters from the base's regions, which
+       are empty in the column; clusters rebuilt for new regions change the
+       frozen logic.
+     - medium
+     - The 62 clusters keep the base's names and contents on a grid of the
+       column's regions; the spare script and spare check take the regions
+       as a parameter.
+     - Sign-off ``frozen`` (logic, ports) against the routed base;
+       ``scripts/check_spares.py --regions column`` on the routed column, its
+       self-test failing on a moved spare and an emptied region
+   * - C3
+     - The routing model knew only the base's six macro columns and stopped
+       on any other arrangement.
+     - medium
+     - The model derives strips, channels, bands and the Metal5 over each
+       macro from any stack or tiers of macros, with the base's factors.
+     - Prediction against the global route of each candidate
+       (``runs/column_trials.rst``, ``runs/routing_model.rst``)
+   * - C4
+     - The draft's power bound left too little over the base, and the
+       column's clock wire is longer.
+     - medium
+     - The bound is 68.39 mW; power is predicted at the tree from the base's
+       breakdown by cell class, and a prediction over it changes the plan
+       before a route.
+     - ``scripts/power_predict.py`` for each candidate (68.84 mW over the
+       bound changed the placement plan); sign-off ``power_mw`` 66.72 mW
+   * - C5
+     - The height follows the die-area limit, not 52%: 633 rows exceed it.
+     - low
+     - 632 rows, and the utilization that follows (52.1% at freeze).
+     - ``scripts/check_layout.py --revision column`` at 52% +- 2 (52.3%);
+       sign-off ``die_area_um2`` and the die-width goal

@@ -42,6 +42,36 @@ and pin order with no exception, and a die of 2,775,814 um2 against a goal of
 at most 2,775,815 um2. Every signal pin of each revision is release 1.2's, to
 the nanometre (``pins/``, the pin check of ``make signoff``).
 
+Column revision (release 1.5)
+-----------------------------
+
+The column revision (``segmenter_column``) is the same netlist in a die of
+1,200.00 x 2,411.64 um for a column between the camera interface and the
+defect detector. Take its views from ``build/segmenter_column/views`` and its
+pins from ``pins/segmenter_column.csv``.
+
+==================  =============================================================
+edge                pins, in order
+==================  =============================================================
+south, Metal2       ``rst_n``, ``clk``, ``pix_tvalid``, ``pix_tuser``,
+                    ``pix_tlast``, ``pix_tdata[0]`` to ``[31]``, west to east,
+                    centred at x 400.32 um, 1.92 um pitch
+north, Metal2       ``rec_tready``, ``rec_tvalid``, ``rec_tdata[0]`` to ``[63]``,
+                    west to east, centred at x 800.16 um, 1.92 um pitch
+west, Metal3        ``presetn``, ``pclk``, APB and scan in the base's south-edge
+                    order, south to north from y 60.06 um, 2.52 um pitch
+east                none
+==================  =============================================================
+
+Feed the block from the chip's TopMetal2 straps at the base's pitch: the 251
+VDD and 250 VSS crossings inside the outline are the IR sources of
+``signoff/segmenter_column.toml``, and the static drop is 0.25%. The clock
+enters at the south; registers are clocked 2.20 to 2.99 ns after ``clk`` at
+the slow corner (mean 2.53 ns), and port delays count from the mean. Port
+budgets are those of the base. Workload power is 66.72 mW at the typical
+corner. Weaknesses and the trials are in ``runs/release_1_5.rst`` and
+``runs/column_trials.rst``.
+
 Release 1.4
 -----------
 

@@ -1021,3 +1021,184 @@ Below about 5.4 ns the find hop needs a second cycle. The closing pass runs
 the same hop, two cycles a label, and its 256 hops fill one line of 512
 cycles, so a longer hop would also move the closing pass over more lines: a
 change of the architecture, not of this grade.
+
+Column revision, release 1.5
+----------------------------
+
+A chip floorplan that stacks the segmenter between the camera interface and
+its defect detector needs the block in a column 1,200.00 um wide, with
+pixels entering at the south edge and records leaving at the north. The
+column revision (``segmenter_column``) lays out the base's frozen netlist
+again in that outline. RTL, function, modes, clocks, port budgets and limits
+stay those of release 1.4, and the core clock stays at 6.25 ns.
+
+Outline
+~~~~~~~
+
+With the base's margins of 10.08 um and 11.34 um the core is 1,179.84 um
+wide (2,458 sites). The height is the most rows that the die-area limit of
+2,896,000 um2 allows: 632 rows (2,388.96 um) give a die of
+1,200.00 x 2,411.64 um (2,893,968 um2), and 633 rows would give
+2,898,504 um2. The core is 2.8186 mm2 and its free part 1.6723 mm2 after the
+1.1463 mm2 of macros, so the base's 0.872 mm2 of cells at freeze fill 52.1%
+of it. The utilization target is therefore 52% with the base's tolerance of
+2 points. The routed column holds 52.3% (51.6% without spare and tie cells).
+
+Tier rule
+~~~~~~~~~
+
+The macros block Metal1 to Metal4, and only Metal5 crosses them, east to
+west. Nothing crosses a macro from south to north: every vertical net takes
+Metal2 or Metal4 in a channel or strip beside the macros. The macros stand
+in two tiers, and each wide bus stays inside its tier:
+
+* the line-buffer tier holds the eight line buffers upright, two high in
+  four columns, as the base's columns 1 to 4. The write word and address run
+  east to west on Metal5 over each row and between the rows in channels A and
+  B, as in the base, and each site sits in the channel its line buffer
+  faces;
+* the north tier holds ACC0, ACC1 and ACC2 upright side by side, so that a
+  192-bit accumulator word runs east to west over them, and REC.
+
+The per-site sums, the pixel stream, settings, control and the record path
+cross between the tiers. The partial sums of the horizontal lags and the
+texture unit also reach the accumulator across the tier boundary: the
+accumulator's logic settles at the top of the west strip, directly under its
+macros, and the sums run north in the strip (the cut table counts them).
+
+Arrangement
+~~~~~~~~~~~
+
+==================================  =========================================================
+region, west to east                contents
+==================================  =========================================================
+line-buffer tier, y 11.34 to 1,585.10 um
+---------------------------------------------------------------------------------------------
+west strip, 519.44 um               pixel input at the south pins, horizontal lags, texture
+                                    unit, APB registers and settings; accumulator logic and
+                                    classifier at its north end
+column 1 (LB0, LB1), pins east      sites of LB0 and LB1 in channel A
+channel A, 80.16 um                 sites of LB0 to LB3
+column 2 (LB2, LB3), pins west;     back to back, 4.80 um apart
+column 3 (LB4, LB5), pins east
+channel B, 80.16 um                 sites of LB4 to LB7
+column 4 (LB6, LB7), pins west
+east strip, 20.16 um                spare room for repair buffers
+north tier, y 1,615.82 to 2,400.30 um
+---------------------------------------------------------------------------------------------
+ACC0, pins east, on the west edge
+channel C1, 130.08 um               adders of ACC0 and ACC1
+ACC1, pins west; ACC2, pins east    back to back, 4.80 um apart
+channel C2, 100.32 um, and the      ACC2's adders, region labeler, PAR lying (pins south) at
+labeler's area, 469.52 um           mid-height, record FIFO under the record pins
+REC, pins west, on the east edge    facing the labeler
+==================================  =========================================================
+
+The line buffers stand nearest the pixel pins, the record FIFO at the north
+edge, and PAR and REC beside the labeler. The band between the tiers is
+30.72 um. Four other arrangements were laid out to global route first
+(``runs/column_trials.rst``): the lying stack and the single line-buffer
+tier overflowed in their narrow channels and strips, and two other
+two-high arrangements left the accumulator's logic far from its macros.
+
+Channel widths
+~~~~~~~~~~~~~~
+
+The unit cell areas measured on the base's placed design
+(``scripts/floorplan_picture.py`` on ``build/segmenter/placed.def``) set the
+channels at the base's placement density of 0.60:
+
+=====================  ===========  ========================================================
+unit                   area (um2)   region and its free area
+=====================  ===========  ========================================================
+line-buffer sites      105,146      channels A and B: four sites (52,600 um2) in
+                                    125,800 um2 each, 0.42, the base's width kept for the
+                                    vertical nets
+accumulator            98,353       two thirds in C1 (102,000 um2), a third beside ACC2
+region labeler,        190,260 and  labeler's area and C2 (447,000 um2 less PAR), 0.60;
+record output          79,888       the rest spills into the west strip
+input, lags, texture,  15,439 to    west strip (817,000 um2) with the classifier
+APB, settings          60,670       (55,738 um2), 0.47
+=====================  ===========  ========================================================
+
+Cut table
+~~~~~~~~~
+
+Each horizontal cut is set against the Metal2 and Metal4 tracks free along
+it, and the nets whose pins lie on both sides of it (``scripts/routing_model.py cuts``,
+from the routed column of release 1.5):
+
+================================  =============  ======  ===========  ==========
+cut                               free tracks,   nets    guide on     routed on
+                                  each layer             Metal4       Metal4
+================================  =============  ======  ===========  ==========
+through the south line-buffer     1,462          800     0.47         0.40
+row (402.57 um)
+between the rows (799.47 um)      2,458          817     0.27         0.24
+through the north line-buffer     1,462          1,126   0.61         0.56
+row (1,192.59 um)
+between the tiers (1,600.83 um)   2,458          1,323   0.49         0.37
+through the north tier            969            556     0.49         0.46
+(2,009.07 um)
+================================  =============  ======  ===========  ==========
+
+Metal2 and Metal4 have the same free tracks along each cut (0.48 um pitch,
+less the macros and the supply straps). Every cut stays under 0.8 of its Metal4 supply. The base's routed channels
+read 0.69 to 0.78.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps the base's Metal1 rails, TopMetal1 straps at a pitch of
+75.60 um and the macro grids of Metal5 over each SRAM. The chip's TopMetal2
+straps cross the column at the base's pitch of 151.2 um for each net, and
+the 251 VDD and 250 VSS crossings inside the outline are the feed points in
+``signoff/segmenter_column.toml``. Static drop at sign-off is 0.25%
+(2.98 mV), against 3%.
+
+Clock plan
+~~~~~~~~~~
+
+``clk`` enters at the south edge under the west strip, and the farthest
+register is about 3.2 mm of wire away. The tree keeps the base's settings.
+At the slow corner its registers are clocked 2.20 to 2.99 ns after the port
+(mean 2.53 ns, the base 1.76 to 2.12 ns at the tree), with 252 mm of tree
+wire (the base 224 mm). The SRAM taps give leads of 1.01 to 1.30 ns, inside
+the window of 0.6 to 1.5 ns. The clock network reads 12.02 mW at sign-off,
+against the base's 11.58 mW.
+
+Timing budgets at 6.25 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every budget of the base holds. Port delays count from the mean register
+arrival, so the longer insertion delay moves the ports' reference with the
+registers.
+
+=====================================  =====================================================
+wire                                   budget
+=====================================  =====================================================
+pixel pins to the line-buffer writes   the input registers stand at the pins (3.3 ns input
+                                       budget); the write word then has a full cycle to the
+                                       SRAM inputs, less the SRAM lead of about 1.0 ns, for
+                                       up to 1.6 mm of Metal5 and channel wire
+record FIFO to the north pins          the output registers stand at the pins (2.55 ns
+                                       output budget); ``rec_tready`` selects the FIFO's next
+                                       values after its port buffer, as in release 1.4
+APB pins to the APB registers          10 ns of 20 ns on ``pclk``, in the west strip's
+                                       south end
+per-site sums across the tiers         registered at the site and at the accumulator: a
+                                       full cycle for up to 1.5 mm of wire
+=====================================  =====================================================
+
+Power
+~~~~~
+
+The workload power is predicted at the clock tree from the base's breakdown
+by cell class (``scripts/power_predict.py``): each class of the base's
+sign-off figure is scaled by the flow's estimate of the layout over its
+estimate of the base at the same stage. The first two-high layout predicted
+68.84 mW, over the bound of 68.39 mW, and read 70.36 mW at sign-off; the
+base's scan order, stitched after placement, had left 1.75 m of chain wire.
+Stitching that order before global placement and the accumulators over the
+west strip brought the prediction to 66.11 mW, and the signed-off column
+reads 66.72 mW.

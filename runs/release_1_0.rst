@@ -1,11 +1,31 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ``200347f``, tagged ``v1.0``. Its runs were made in a
-fresh clone of that commit, with ``build/`` a link to an empty folder, no
-``HOME`` of the user's and ``NUM_CORES`` = 4. Commits after it change only
+Release 1.0 is commit ``200347f``, tagged ``v1.0``. The tag exists only in
+the repository where it was made, so the release is named by its commit. Its
+runs were made in a fresh clone of that commit, with ``build/`` a link to an
+empty folder, no ``HOME`` of the user's and ``NUM_CORES`` = 4. Commits after it change only
 records and documents (``git diff --stat v1.0``), none of the files that a
 build reads.
+
+What was handed over
+--------------------
+
+Both routed revisions went to chip integration with the RTL, the bench and
+the reference model, the flow that builds the base and the narrowed revision
+to GDS, both sign-off configurations and the project's own checks. ``make
+views`` writes each revision's hand-off views, and ``doc/integration.rst`` is
+the integration guide.
+
+The RTL was frozen at commit ``dce5d76``. The outline was set from the routed
+design of the frozen RTL, with 0.872 mm2 of standard cells. A core of
+1,720.80 x 1,640.52 um in a die of 1,740.96 x 1,663.20 um (2.896 mm2) gives
+52% (``doc/plan.rst``, Outline at RTL freeze). The narrowed core is
+1,648.80 x 1,640.52 um in a die of 1,668.96 x 1,663.20 um (2.776 mm2), which
+is 7% of the base's free core less (``doc/plan.rst``, Narrowed revision). The
+narrowed revision reads the base's synthesized netlist unchanged and keeps
+its scan chains flop for flop. Timing repair keeps the netlist's logic since
+commit ``7d64a66``.
 
 ``make signoff``
 ----------------

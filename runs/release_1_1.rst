@@ -8,6 +8,30 @@ but ``PATH``, ``PDK_ROOT`` and ``FLOW_HOME``, a ``HOME`` of its own and
 pictures, none of the files that a build reads. Release 1.0 is commit
 ``200347f`` (``runs/release_1_0.rst``).
 
+What changed
+------------
+
+Release 1.1 rebuilds both revisions from release 1.0's synthesized netlist,
+with no change of RTL, so that the narrowed revision can take a later
+functional change in the metal and via layers alone:
+
+* 744 spare cells (1.49% of the placed cells) in 62 clusters, fixed on a
+  grid in every standard-cell region at the same places relative to the
+  region in both revisions (``doc/plan.rst``, Spare cells). Each cluster
+  holds inverters, NAND2, NOR2, AND2, OR2, XNOR2, MUX2, A21OI, O21AI, a buf_4
+  and a scan flop with reset. Their inputs are tied by the cluster's four tie
+  cells and their outputs are left open. ``scripts/check_spares.py`` lists
+  them and fails on an untied input or a connected output.
+* Decoupling cells in the free rows, placed before detailed routing, with
+  DRC still clean (``runs/decap_fill.rst``).
+* The flow's extraction made sign-off's, with wire estimates fitted per layer
+  and corner to the routed base and the ECO stage's setup guard cut from 0.6
+  to 0.05 ns. The flow's worst slacks then lie within 22 ps of sign-off's
+  (``runs/correlation.rst``).
+* A clock tree of buffers alone, with each SRAM clock pin on the tap whose
+  lead lies nearest 1.0 ns.
+* The scan shift simulation also on each routed netlist, in ``make signoff``.
+
 ``make signoff``
 ----------------
 

@@ -10,6 +10,14 @@ commit, with ``build/`` a link to an empty folder, an empty environment but
 Release 1.1 is commit ``c1141d0`` (``runs/release_1_1.rst``) and still
 builds from that commit; release 1.2's build rebuilds it.
 
+The RTL took CR1 at commit ``2e70dc2``, after the specification, the model,
+the vectors and the bench (``doc/plan.rst``, Change requests;
+``tb/README.rst``). Each of the bench's new checks was seen to fail on
+release 1.1's RTL. One patch serves both revisions, ``eco/cr1.patch``. In it
+15 spare gates decode record bit 0 after the output register, and two more
+make ``ID`` bit 0. The changed nets are routed in a scratch layout and spliced
+into release 1.1's DEF (``runs/eco_cr1.rst``).
+
 A first candidate, ``01d4215``, failed its clean-checkout ``make signoff``:
 the base's ``size``, ``equiv``, ``gatesim`` and ``record`` checks found no
 synthesized netlist, because since the metal change no layout stage asks

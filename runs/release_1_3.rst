@@ -12,6 +12,34 @@ change only records and documents. Release 1.2 is commit ``984d6b4``
 layouts and the metal patch ``eco/cr1.patch`` with it; release 1.1 is commit
 ``c1141d0``.
 
+What changed
+------------
+
+Every layer is laid out again from the RTL with the function, outlines, pins
+and limits of release 1.2:
+
+* Synthesis turns every register enable of eight bits or more into a clock
+  gate of the kit's cell with a test enable, 398 of them (``tools/``), and
+  layout joins each test enable to ``scan_en``.
+* The RTL changes at commit ``7860e5a`` with no change of function at the
+  ports. It clocks the 704 registers at the SRAM outputs only in the cycle
+  after a read, and disables the accumulator's macros in the spare word's
+  read and write cycles (a third of their accesses). It decodes
+  ``rec_tdata[0]`` ahead of the output register, so that the port comes from
+  a register and ``make views`` passes.
+* The clock tree is built without a buffer distance and without size-16
+  buffers.
+* The flow reads the constraints again after extraction and scales the
+  router's extraction to sign-off's (``runs/correlation.rst``).
+* ``make power-estimate`` reads a stage's power on the workload run of its
+  own netlist, and ``scripts/power_breakdown.py`` splits a power table by
+  group, unit, cell class, repair cause and clock gate.
+* Every signal pin equals release 1.2's (``pins/``, below).
+
+The capture gates and the spare accesses serve power alone. A mutant that
+holds one of these enables on changes no port, so sign-off's draw would not
+catch it if it fell there.
+
 Release 1.2 rebuilt
 -------------------
 

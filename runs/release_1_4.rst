@@ -15,6 +15,36 @@ it change only records and documents.
 Release 1.3 is commit ``a56aade`` (``runs/release_1_3.rst``), the signed-off
 137 MHz release, and builds from its commit.
 
+What changed
+------------
+
+Both revisions are laid out again from the RTL with the outlines, pins,
+function and every other limit of release 1.3:
+
+* The core period is stated once, in ``constraints/func.sdc``. The reset and
+  crossing bounds of both modes, the flow's power estimate and
+  ``design.json`` follow it.
+* The record FIFO's count, full flag, read pointer and ``rec_tvalid`` take
+  their next values for either ``rec_tready`` from registers, kept as nets
+  through synthesis, and ``rec_tready`` only selects (commits ``a0fd524``
+  and ``6ee2426``). Release 1.3's layouts missed there by 0.301 ns at
+  6.25 ns. ``make unit-equivalence`` proves the unit equal to release 1.3's
+  (``tools/unit_equivalence.sh``, below).
+* Each reset synchronizer's net is a buffered tree of clusters of at most 8,
+  built after global placement and kept from repair
+  (``flow/reset_tree.tcl``), in place of chains of up to 25 slew buffers.
+* SRAM clock taps keep the fanout limit, and facing line-buffer macros share
+  a clock buffer (``flow/cts.tcl``).
+* A line-buffer site is read only where its word belongs to the frame
+  (commit ``e58615d``), which brings the power under release 1.3's energy per
+  cycle. The condition serves power alone, so a mutant of it changes no port,
+  and sign-off's draw sets it aside as an unused read.
+* ``scripts/timing_classes.py`` sorts a sign-off run's endpoints into the
+  classes of the speed-grade analysis.
+
+None of these changes the function at the ports, and ``ID`` stays
+0x53470101.
+
 ``make signoff``
 ----------------
 
@@ -64,6 +94,10 @@ mutants, coverage                     26/30, 19/20; 100%,     26/30, 19/20; 100%
                                       98.95%                  98.97%                  98.95%                  98.97%
 ====================================  ======================  ======================  ======================  ======================
 
+Without the spare cells the layout check reads 50.4% (base) and 55.0%
+(narrowed). The 744 spare cells are 1.66% and 1.64% of the placed cells. The
+decoupling cells number 57,255 (0.686 mm2) in the base and 47,079
+(0.559 mm2) in the narrowed revision.
 Release 1.3's hold buffer counts are of its layouts read at 6.25 ns
 (``runs/speed_grade.rst``). The flow's reading is ``make correlation``'s
 (``runs/correlation.rst``).

@@ -45,3 +45,10 @@ release_1_4_base,2026-12-24,signoff,0.579,0,0.084,60,0,858284,51.2
 release_1_4_narrow,2026-12-24,signoff,0.637,0,0.079,1507,0,869317,55.8
 r14_at_730_base,2026-12-24,signoff,1.629,0,0.084,,,,
 r14_at_730_narrow,2026-12-24,signoff,1.687,0,0.079,,,,
+column_trial_ladder,2026-12-24,grt,-0.11,,,39715,,,
+column_trial_tiers,2026-12-24,grt,-0.00,,,14246,,,
+column_trial_columns_north,2026-12-24,grt,-0.05,,,17524,,,
+column_trial_columns_north_m2,2026-12-24,signoff,0.215,0,0.095,1443,2,878982,52.6
+column_trial_chains_first,2026-12-24,signoff,0.098,,0.050,946,,,
+column_trial_columns_flip,2026-12-24,signoff,0.063,,0.077,1336,,,
+release_1_5_column,2026-12-24,signoff,0.148,0,0.084,1414,0,875256,52.3
