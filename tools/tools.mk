@@ -101,3 +101,7 @@ define cr1_check
 	$(call run_script_at,$(CR1_WORK),tools/eco_check.tcl,6_0_cr1_check,ECO_DEF=$(abspath $(1)) \
 	  ECO_ODB_OUT=$(abspath $(2)).odb ECO_VERILOG_OUT=$(abspath $(2)).v ECO_DRC_REPORT=$(abspath $(2)).drc.rpt)
 endef
+
+# The solver that proves the functional ECO's cones equal (scripts/eco_cones.py):
+# it reads a CNF file and writes a proof, and exits 10 with a solution or 20 with none
+SAT_SOLVER := $(EQUIVALENCE_EXE) sat
