@@ -327,7 +327,7 @@ ECO_SCRIPT := flow/eco.tcl
 ECO_SCRIPTS := $(ECO_SCRIPT) flow/extract.tcl flow/decap.tcl flow/clock_lead.tcl
 FLOORPLAN_SCRIPTS += flow/well_keepout.tcl
 
-.PHONY: cts grt route eco gds final signoff revision-signoff
+.PHONY: cts grt route eco gds final signoff signoff-1.5 revision-signoff
 
 # Clock tree, SRAM clock lead and timing repair against the built tree
 $(STAMPS)/cts: FORCE | $(PLACE_DB)
@@ -460,23 +460,34 @@ include mk/checks.mk
 endif
 
 # The base is built first, since the others read its netlist, chain order
-# and routed DEF. The three revisions' layouts, sign-off runs and own checks
-# then go side by side, each with its own log, printed when all have ended.
+# and routed DEF, and the changed copy is synthesized once. Each revision's
+# release 1.5 layout, its CR2 ECO, sign-off and own checks then go side by
+# side, each with its own log, printed when all have ended. signoff-1.5 signs
+# off release 1.5's layouts themselves.
 SIGNOFF_REVISIONS := base narrow column
 
 signoff:
+	$(MAKE) --no-print-directory REVISION=base final global-place cr2-synth
+	$(call side_by_side,cr2-revision-signoff,signoff_cr2)
+
+signoff-1.5:
 	$(MAKE) --no-print-directory REVISION=base final global-place
+	$(call side_by_side,revision-signoff,signoff)
+
+# Run a target for every revision at once: $(1) target, $(2) log name
+define side_by_side
 	mkdir -p build/logs
 	status=0; jobs=""; \
 	for revision in $(SIGNOFF_REVISIONS); do \
-	  $(MAKE) --no-print-directory REVISION=$$revision revision-signoff > build/logs/signoff_$$revision.log 2>&1 & \
+	  $(MAKE) --no-print-directory REVISION=$$revision $(1) > build/logs/$(2)_$$revision.log 2>&1 & \
 	  jobs="$$jobs $$!"; \
 	done; \
 	for job in $$jobs; do wait $$job || status=1; done; \
 	for revision in $(SIGNOFF_REVISIONS); do \
-	  echo "==== $$revision"; cat build/logs/signoff_$$revision.log; \
+	  echo "==== $$revision"; cat build/logs/$(2)_$$revision.log; \
 	done; \
 	exit $$status
+endef
 
 # One revision's sign-off and own checks
 revision-signoff: $(FINAL_DEF) $(FINAL_GDS) $(GLOBAL_PLACE_DEF) $(REFERENCE_DEF) $(FLOW_TIMING)
@@ -567,3 +578,6 @@ record-bit0:
 
 record-bit0-selftest:
 	scripts/record_bit0_proof.sh build/formal/record_bit0_bad --bad bmc
+
+# CR2 tile window: the functional ECO of release 1.5's routed revisions
+include mk/eco_cr2.mk
