@@ -105,3 +105,7 @@ endef
 # The solver that proves the functional ECO's cones equal (scripts/eco_cones.py):
 # it reads a CNF file and writes a proof, and exits 10 with a solution or 20 with none
 SAT_SOLVER := $(EQUIVALENCE_EXE) sat
+
+# Setup repair of the functional ECO may rebuild the new cells' logic cones
+# (flow/eco_function.tcl); every starting cell is held from repair
+export ECO_FUNCTION_SETUP_ARGS := -remap
