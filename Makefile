@@ -304,9 +304,13 @@ model-test:
 	python3 -m pytest -q model/test_model.py
 
 # What continuous integration runs: the base through placement with the
-# bench, equivalence and early sign-off, then the narrowed revision through
-# placement with its checks and early sign-off
-test: model-test bench unit-equivalence unit-equivalence-selftest ci-flow equivalence early check-layout-selftest check-layout check-spares-selftest
+# bench, equivalence and early sign-off, the changed copy's checks (cr2-test),
+# then the narrowed and column revisions through placement with their checks
+# and early sign-off. Release 1.5's bench runs without mutants and coverage,
+# which its RTL and bench, both frozen, passed at release 1.5; the changed
+# copy's bench runs with them.
+test: BENCH_CHECKS = lock,design,bench
+test: model-test bench unit-equivalence unit-equivalence-selftest ci-flow equivalence early check-layout-selftest check-layout check-spares-selftest cr2-test
 	$(MAKE) --no-print-directory REVISION=narrow ci-flow early check-layout check-spares
 	$(MAKE) --no-print-directory REVISION=column ci-flow early check-layout check-spares check-spares-selftest
 

@@ -5,8 +5,8 @@
 # scan flops on their clock's chain, new leaf buffers of the clock, reset and
 # scan-enable trees, incremental routing, extraction and timing repair of the
 # new cells. Inputs: ECO_PATCH, ECO_CHAINS (the revision's chain order),
-# ECO_CHAINS_OUT, ECO_REPORT, ECO_REMOVED, ECO_SETUP_MARGIN and
-# ECO_HOLD_MARGIN.
+# ECO_CHAINS_OUT, ECO_REPORT, ECO_REMOVED, ECO_SETUP_MARGIN, ECO_HOLD_MARGIN
+# and ECO_ROUNDS.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_start.odb 6_0_start.sdc
@@ -73,7 +73,7 @@ proc load_count {net} {
 }
 
 proc center {iterm} {
-  set box [[$iterm getInst] getBBox]
+  set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
@@ -148,48 +148,89 @@ foreach name $::eco_swept {
 }
 note "cells made [llength $::eco_cells], endpoints moved [llength $::eco_disconnect], cells swept [llength $::eco_swept]"
 
-# Place each new cell at the mean of its placed neighbours
-# Cells whose neighbours are all new take their places in later passes.
+# Place each new cell at the mean of its nets' reference points
+# An input pin's point is its net's driver, an output pin's the middle of its
+# loads, so that a net with many far loads does not pull a cell away from
+# its driver. A register takes only its output's point, its clock gate and
+# its unit's middle. Cells whose nets are all new take their places in later
+# passes, and every pass moves each new cell to the mean of the last.
+proc pin_point {iterm positions} {
+  set inst [$iterm getInst]
+  if {[dict exists $positions $inst]} {
+    return [dict get $positions $inst]
+  }
+  if {[$inst isPlaced]} {
+    return [center $iterm]
+  }
+  return {}
+}
+
 proc place_at_neighbours {insts} {
-  for {set pass 0} {$pass < 8} {incr pass} {
-    set moved 0
+  set positions [dict create]
+  for {set pass 0} {$pass < 10} {incr pass} {
+    set next [dict create]
     foreach inst $insts {
       set xs {}
       set ys {}
+      set register [string match *dfrbp* [[$inst getMaster] getName]]
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} {
           continue
         }
+
+        # A register stands by what its output drives: a wire into it from
+        # far off is one stage, the logic behind it the next
+        if {$register && [$iterm isInputSignal]} {
+          continue
+        }
+        set points {}
         foreach other [$net getITerms] {
-          set neighbour [$other getInst]
-          if {$neighbour eq $inst || ![$neighbour isPlaced]} {
+          if {[$other getInst] eq $inst} {
             continue
           }
-          lassign [center $other] x y
-          lappend xs $x
-          lappend ys $y
+          if {[$iterm isInputSignal] && ![$other isOutputSignal]} {
+            continue
+          }
+          set point [pin_point $other $positions]
+          if {$point ne {}} {
+            lappend points $point
+          }
+        }
+        if {[llength $points] == 0} {
+          continue
+        }
+        set px 0
+        set py 0
+        foreach point $points {
+          set px [expr {$px + [lindex $point 0]}]
+          set py [expr {$py + [lindex $point 1]}]
+        }
+        lappend xs [expr {$px / [llength $points]}]
+        lappend ys [expr {$py / [llength $points]}]
+      }
+      if {[dict exists $::attractors $inst]} {
+        foreach point [dict get $::attractors $inst] {
+          lassign $point ax ay
+          lappend xs $ax $ax
+          lappend ys $ay $ay
         }
       }
-      if {[llength $xs] == 0} {
-        continue
+      if {[llength $xs]} {
+        dict set next $inst [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+          [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+      } elseif {[dict exists $positions $inst]} {
+        dict set next $inst [dict get $positions $inst]
       }
-      set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
-      set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-      if {![$inst isPlaced]} {
-        incr moved
-      }
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
     }
-    if {$moved == 0 && $pass > 0} {
-      break
-    }
+    set positions $next
   }
   foreach inst $insts {
-    if {![$inst isPlaced]} {
+    if {![dict exists $positions $inst]} {
       error "eco_function: [$inst getName] has no placed neighbour"
     }
+    $inst setLocation {*}[dict get $positions $inst]
+    $inst setPlacementStatus PLACED
   }
 }
 
@@ -208,7 +249,59 @@ proc legalize {start} {
   }
 }
 
+# A new register is drawn to its clock gate and to the middle of its unit's
+# registers, so that a unit's new logic stays together
+set unit_points [dict create]
+foreach inst [$::block getInsts] {
+  set name [$inst getName]
+  if {[string first . $name] < 0 || ![string match *dfrbp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  dict lappend unit_points [lindex [split $name .] 0] [$inst getLocation]
+}
+set unit_centres [dict create]
+dict for {unit points} $unit_points {
+  set sx 0
+  set sy 0
+  foreach point $points {
+    incr sx [lindex $point 0]
+    incr sy [lindex $point 1]
+  }
+  dict set unit_centres $unit [list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]]
+}
+set ::attractors [dict create]
+foreach name $::eco_new_registers {
+  set unit [lindex [split $name .] 0]
+  if {[dict exists $unit_centres $unit]} {
+    dict lappend ::attractors [find_inst $name] [dict get $unit_centres $unit]
+  }
+}
+foreach item $::eco_sinks {
+  lassign $item inst_name pin kind source
+  if {$kind eq "clock" && [string match gate:* $source]} {
+    set gate [find_inst [string range $source 5 end]]
+    dict lappend ::attractors [find_inst $inst_name] [center [$gate findITerm GCLK]]
+  }
+}
 place_at_neighbours $new_insts
+
+# Spread the new cells by the placer, every starting cell held
+# The mean of neighbours puts a unit's new cells on one spot, which the
+# legalizer alone would scatter without regard to their nets.
+proc place_new {start} {
+  set held {}
+  foreach inst [$::block getInsts] {
+    if {[dict exists $start [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  global_placement -skip_initial_place -skip_io -density $::env(PLACE_DENSITY)
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+place_new $start
 legalize $start
 
 # Trees
@@ -252,6 +345,15 @@ proc drives_leaf_buffer {net} {
       if {[$load isInputSignal] && ![string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} {
         return 1
       }
+    }
+  }
+  return 0
+}
+
+proc drives_sink {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
     }
   }
   return 0
@@ -313,20 +415,194 @@ proc split_groups {sinks} {
   return [concat [split_groups $first] [split_groups $second]]
 }
 
+# Connect a pin to a net that is held from repair, as the reset tree's are
+proc connect_held {iterm net} {
+  set held [$net isDoNotTouch]
+  if {$held} {
+    $net setDoNotTouch 0
+  }
+  $iterm connect $net
+  if {$held} {
+    $net setDoNotTouch 1
+  }
+}
+
+# The net with a free load whose driver lies nearest to a point
+proc nearest_free {nets x y limit} {
+  set best ""
+  set best_distance 0
+  foreach net $nets {
+    if {[load_count $net] >= $limit} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      set distance 0
+    } else {
+      lassign [center $driver] dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    }
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
+# Clock arrival at a pin, in ns, on the placement's wire estimate
+proc pin_arrival {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set value [get_property [get_pins $name] arrival_max_rise]
+  if {![string is double -strict $value]} {
+    return ""
+  }
+  return $value
+}
+
+proc pin_arrival_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [pin_arrival $iterm]
+    }
+  }
+  return ""
+}
+
+# Mean clock arrival at the registers of the clock that drives a net
+# The tree was built to one arrival across the clock's registers, gated or
+# not, and new registers talk to registers behind other gates, so every new
+# leaf aims at the clock's mean.
+proc domain_arrival {net} {
+  set port [net_clock_port $net]
+  if {$port eq ""} {
+    return ""
+  }
+  if {![info exists ::domain_means]} {
+    set sums [dict create]
+    foreach inst [$::block getInsts] {
+      if {![string match *dfrbp* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set clock_pin [$inst findITerm CLK]
+      if {[$clock_pin getNet] eq "NULL"} {
+        continue
+      }
+      set value [pin_arrival $clock_pin]
+      set name [net_clock_port [$clock_pin getNet]]
+      if {$value eq "" || $name eq ""} {
+        continue
+      }
+      dict lappend sums $name $value
+    }
+    set ::domain_means [dict create]
+    dict for {name values} $sums {
+      dict set ::domain_means $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      note [format "clock %s: mean arrival %.3f ns at %d registers, placement estimate" $name \
+        [dict get $::domain_means $name] [llength $values]]
+    }
+  }
+  return [expr {[dict exists $::domain_means $port] ? [dict get $::domain_means $port] : ""}]
+}
+
+# The clock port that a clock net comes from, through buffers and gates
+proc net_clock_port {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match *slgcp* $master] || [string match *lgcp* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      return ""
+    }
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# The net with a free load that brings a new leaf's sinks nearest an arrival:
+# its driver's arrival, the leaf buffer's delay and the wire to the group
+set ::leaf_stage_ns 0.2
+set ::gate_stage_ns 0.45
+set ::wire_ns_per_dbu 0.0000005
+
+# A far net is taken only for a better arrival: each millimetre of clock wire
+# weighs as 1 ns of arrival missed
+set ::distance_ns_per_dbu 0.000001
+proc timed_free {nets x y limit aim} {
+  set best ""
+  set best_cost 0
+  set best_distance 0
+  foreach net $nets {
+    if {[load_count $net] >= $limit} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set arrival [pin_arrival $driver]
+    if {$arrival eq ""} {
+      continue
+    }
+    lassign [center $driver] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    set cost [expr {abs($arrival + $::leaf_stage_ns + $distance * $::wire_ns_per_dbu - $aim) + $distance * $::distance_ns_per_dbu}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
 set ::buffer_count 0
-proc hang {kind root sinks} {
+set ::clock_leaves {}
+proc hang {kind root sinks {limit 8}} {
   set nets [tree_nets $root]
   set master_name [leaf_master $nets sg13g2_buf_4]
   set master [$::db findMaster $master_name]
-  set parents {}
-  foreach net $nets {
-    if {$kind eq "clock" && [llength $nets] > 1 && ![drives_leaf_buffer $net]} {
-      continue
+  # On a clock tree only the nets at the leaves' depth are taken: those that
+  # drive leaf buffers and, one level later, those that drive registers
+  set all_nets $nets
+  set target [expr {$kind eq "clock" ? [domain_arrival $root] : ""}]
+  set leaf_parents {}
+  if {$kind eq "clock" && [llength $nets] > 1} {
+    set leaf_nets {}
+    foreach net $nets {
+      if {[drives_leaf_buffer $net]} {
+        lappend leaf_parents $net
+      } elseif {[drives_sink $net]} {
+        lappend leaf_nets $net
+      }
     }
-    lappend parents $net
-  }
-  if {[llength $parents] == 0} {
-    set parents $nets
+    set nets [concat $leaf_parents $leaf_nets]
   }
   set made {}
   foreach group [split_groups $sinks] {
@@ -340,28 +616,25 @@ proc hang {kind root sinks} {
     set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
     set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
 
-    # Take the nearest parent with a free load
-    set best ""
-    set best_distance 0
-    foreach net $parents {
-      if {[load_count $net] >= $::tree_fanout} {
-        continue
+    # Take the nearest net with a free load; on a clock tree the net whose
+    # clock arrival, with the new leaf buffer and its wire, comes nearest the
+    # mean arrival at the tree's registers
+    lassign [nearest_free $nets $x $y $limit] best best_distance
+    if {$kind eq "clock" && $target ne ""} {
+      set aim $target
+      if {[string match *slgcp* [[[lindex $group 0] getInst] getMaster]]} {
+        set aim [expr {$target - $::gate_stage_ns}]
       }
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver $iterm
-        }
+      lassign [timed_free $all_nets $x $y $limit $aim] timed timed_distance
+      if {$timed ne ""} {
+        set best $timed
+        set best_distance $timed_distance
       }
-      if {$driver eq ""} {
-        lassign [list $x $y] dx dy
-      } else {
-        lassign [center $driver] dx dy
-      }
-      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
+    } elseif {[llength $leaf_parents]} {
+      lassign [nearest_free $leaf_parents $x $y $limit] leaf_best leaf_distance
+      if {$leaf_best ne "" && $leaf_distance <= 1.5 * $best_distance + 30000} {
+        set best $leaf_best
+        set best_distance $leaf_distance
       }
     }
     if {$best eq ""} {
@@ -374,7 +647,7 @@ proc hang {kind root sinks} {
     if {$kind eq "clock"} {
       $output setSigType CLOCK
     }
-    [$buffer findITerm A] connect $best
+    connect_held [$buffer findITerm A] $best
     [$buffer findITerm X] connect $output
     foreach sink $group {
       $sink connect $output
@@ -384,12 +657,33 @@ proc hang {kind root sinks} {
     touch $best
     touch $output
     lappend made $buffer
-    note "$kind leaf $name: [llength $group] loads, from [$best getName] ([format %.1f [expr {$best_distance / 1000.0}]] um)"
+    if {$kind eq "clock" && $target ne ""} {
+      lappend ::clock_leaves [list $buffer $all_nets $limit $aim $target]
+    }
+    set arrival [expr {$kind eq "clock" && $target ne "" ? [format ", aim %.3f ns, parent at %s ns" $aim [pin_arrival_of $best]] : ""}]
+    note "$kind leaf $name: [llength $group] loads, from [$best getName] ([format %.1f [expr {$best_distance / 1000.0}]] um$arrival)"
   }
   return $made
 }
 
+# The scan-enable tree's nets near the new registers are full, so its new
+# leaf buffers hang from new buffers of their own, at most 8 each, and only
+# those reach the tree
+proc hang_scan_enable {root sinks} {
+  set leaves [hang scan_enable_leaf [odb::dbNet_create $::block eco_scan_enable_root] $sinks 1000000]
+  set inputs {}
+  foreach leaf $leaves {
+    set input [$leaf findITerm A]
+    $input disconnect
+    lappend inputs $input
+  }
+  odb::dbNet_destroy [$::block findNet eco_scan_enable_root]
+  return [concat $leaves [hang scan_en $root $inputs]]
+}
+
 # Sinks by tree and source
+# Clock arrivals for the hook-up are read on the placement's wire estimate.
+estimate_parasitics -placement
 set groups [dict create]
 foreach item $::eco_sinks {
   lassign $item inst_name pin kind source
@@ -417,7 +711,11 @@ dict for {key sinks} $groups {
       }
     }
   }
-  set tree_buffers [concat $tree_buffers [hang $kind $root $sinks]]
+  if {$kind eq "scan_en"} {
+    set tree_buffers [concat $tree_buffers [hang_scan_enable $root $sinks]]
+  } else {
+    set tree_buffers [concat $tree_buffers [hang $kind $root $sinks]]
+  }
 }
 foreach buffer $tree_buffers {
   if {[string match eco_reset_* [$buffer getName]]} {
@@ -575,8 +873,80 @@ foreach inst $new_insts {
   }
 }
 
-# Legalize the tree buffers, then put the decoupling cells back
+# Legalize the tree buffers, then correct the clock hook-up once
+# The arrival at each new leaf's registers, and at the registers behind each
+# new clock gate, is measured on the placement's wire estimate; a leaf that
+# misses the tree's mean arrival by more than 0.1 ns is hung again from the
+# net that makes up the miss.
 legalize $start
+
+proc leaf_registers {buffer} {
+  set found {}
+  set nets [list [[$buffer findITerm X] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getInst] eq $buffer} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match *dfrbp* $master]} {
+        lappend found $iterm
+      } elseif {[string match *slgcp* $master] || [string match sg13g2_buf_* $master]} {
+        set output [expr {[string match *slgcp* $master] ? [$inst findITerm GCLK] : [$inst findITerm X]}]
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc correct_leaves {} {
+  estimate_parasitics -placement
+  set moved 0
+  foreach leaf $::clock_leaves {
+    lassign $leaf buffer nets limit aim target
+    set registers [leaf_registers $buffer]
+    set sum 0.0
+    set count 0
+    foreach iterm $registers {
+      set value [pin_arrival $iterm]
+      if {$value ne ""} {
+        set sum [expr {$sum + $value}]
+        incr count
+      }
+    }
+    if {$count == 0} {
+      continue
+    }
+    set miss [expr {$sum / $count - $target}]
+    if {abs($miss) <= 0.1} {
+      continue
+    }
+    set input [$buffer findITerm A]
+    set old_parent [$input getNet]
+    $input disconnect
+    lassign [$buffer getLocation] x y
+    lassign [timed_free $nets $x $y $limit [expr {$aim - $miss}]] parent distance
+    if {$parent eq ""} {
+      set parent $old_parent
+    }
+    connect_held $input $parent
+    touch $parent
+    incr moved
+    note [format "clock leaf %s missed the mean arrival by %.3f ns: now from %s" [$buffer getName] $miss [$parent getName]]
+  }
+  return $moved
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+  if {[correct_leaves] == 0} {
+    break
+  }
+}
 set restored [restore_decaps $::block $decaps]
 set lost [expr {[llength $decaps] - $restored}]
 foreach decap $decaps {
@@ -638,22 +1008,34 @@ proc finish {} {
 }
 finish
 
-# Timing of the patched layout on extracted wires
-extract_for_signoff $::env(RESULTS_DIR)/6_0_function
-source $::env(CLOCK_TREE_SDC)
-set_propagated_clock [all_clocks]
-set setup_slack [worst_slack -max]
-set hold_slack [worst_slack -min]
-note [format "routed: setup slack %.3f ns, hold slack %.3f ns" $setup_slack $hold_slack]
+# Timing of the patched layout on extracted wires, and repair
+# Each round extracts the routed layout as sign-off does, and repairs with
+# every starting cell held (dont-touch), so that only the new cells are sized
+# and buffered; the repaired cells are legalized, the decoupling cells put
+# back where their sites stayed free, and the changed nets routed again.
+proc measure {label} {
+  extract_for_signoff $::env(RESULTS_DIR)/6_0_function
+  source $::env(CLOCK_TREE_SDC)
+  set_propagated_clock [all_clocks]
+  set setup_slack [worst_slack -max]
+  set hold_slack [worst_slack -min]
+  note [format "%s: setup slack %.3f ns, hold slack %.3f ns" $label $setup_slack $hold_slack]
+  set stem $::env(REPORTS_DIR)/6_eco_function_$label
+  report_checks -path_delay max -group_path_count 10 -format end > ${stem}_setup.rpt
+  report_checks -path_delay max -group_path_count 3 -digits 3 -fields {slew cap fanout} >> ${stem}_setup.rpt
+  report_checks -path_delay min -group_path_count 10 -format end > ${stem}_hold.rpt
+  return [list $setup_slack $hold_slack]
+}
 
-# Repair with every starting cell held
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
-if {$setup_slack < $setup_margin || $hold_slack < $hold_margin} {
-  foreach inst [$::block getInsts] {
-    if {[dict exists $start [$inst getName]]} {
-      set_dont_touch [$inst getName]
-    }
+set setup_args [expr {[info exists ::env(ECO_FUNCTION_SETUP_ARGS)] ? $::env(ECO_FUNCTION_SETUP_ARGS) : {-skip_pin_swap}}]
+set hold_args [expr {[info exists ::env(ECO_HOLD_ARGS)] ? $::env(ECO_HOLD_ARGS) : {}}]
+set rounds $::env(ECO_ROUNDS)
+lassign [measure routed] setup_slack hold_slack
+for {set round 1} {$round <= $rounds} {incr round} {
+  if {$round > 1 && $setup_slack >= $setup_margin && $hold_slack >= $hold_margin} {
+    break
   }
   set decaps {}
   foreach inst [$::block getInsts] {
@@ -665,26 +1047,43 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin} {
       odb::dbInst_destroy $inst
     }
   }
+  set held {}
+  foreach inst [$::block getInsts] {
+    if {[dict exists $start [$inst getName]]} {
+      lappend held [$inst getName]
+    }
+  }
+  set_dont_touch $held
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[dict exists $start [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   global_route -start_incremental
   set before [dict create]
   foreach inst [$::block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
+  repair_design
   if {$setup_slack < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$setup_args
   }
-  if {$hold_slack < $hold_margin} {
-    set hold_args [expr {[info exists ::env(ECO_HOLD_ARGS)] ? $::env(ECO_HOLD_ARGS) : {}}]
-    repair_timing -hold -hold_margin $hold_margin -skip_pin_swap {*}$hold_args
+  repair_timing -hold -hold_margin $hold_margin -skip_pin_swap {*}$hold_args
+  unset_dont_touch $held
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-  legalize $before
+  legalize $start
+  set added [expr {[llength [$::block getInsts]] - [dict size $before]}]
   set restored [restore_decaps $::block $decaps]
   foreach decap $decaps {
     if {[$::block findInst [lindex $decap 0]] eq "NULL"} {
       lappend ::removed [list [lindex $decap 0] "decoupling cell in the sites of a repair buffer"]
     }
   }
-  note "repair: [expr {[llength [$::block getInsts]] - [dict size $before]}] cells added, $restored decoupling cells put back of [llength $decaps]"
+  note "repair round $round: $added cells added, [llength $decaps] decoupling cells taken out, $restored put back"
   set ::touched [dict create]
   foreach inst [$::block getInsts] {
     set name [$inst getName]
@@ -699,6 +1098,7 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin} {
   route_touched
   set ::rerouted [lsort -unique [concat $::rerouted [dict keys $::touched]]]
   finish
+  lassign [measure "round_$round"] setup_slack hold_slack
 }
 note "removed [llength $::removed] starting cells; nets routed again [llength $::rerouted]"
 close $::report

@@ -35,6 +35,7 @@ CR2_START_CHAINS := $(REPORTS)/scan_chains.txt
 CR2_SCRIPTS := flow/eco_function.tcl flow/extract.tcl flow/decap.tcl scripts/eco_cones.py scripts/eco_netlist.py
 CR2_SETUP_MARGIN ?= 0.15
 CR2_HOLD_MARGIN ?= 0.02
+CR2_ROUNDS ?= 3
 CR2_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(foreach m,$(SRAM_MACROS),$(KIT_SRAM)/lef/$(m).lef)
 CR2_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
@@ -76,7 +77,7 @@ cr2-start-check: $(FINAL_DEF)
 # The ECO of one revision
 $(CR2_BUILD)/cr2_stamps/eco: FORCE | $(FINAL_DEF) $(CR2_NETLIST)
 	@mkdir -p $(CR2_BUILD)/cr2_stamps
-	$(call stamp,cr2 eco,$(FINAL_DEF) $(CR2_NETLIST) $(CR2_SCRIPTS) $(FLOW_CONFIG) tools/tools.mk,$(CR2_SETUP_MARGIN) $(CR2_HOLD_MARGIN))
+	$(call stamp,cr2 eco,$(FINAL_DEF) $(CR2_NETLIST) $(CR2_SCRIPTS) $(FLOW_CONFIG) tools/tools.mk,$(CR2_SETUP_MARGIN) $(CR2_HOLD_MARGIN) $(CR2_ROUNDS))
 
 $(CR2_DB): $(CR2_BUILD)/cr2_stamps/eco
 	$(MAKE) --no-print-directory cr2-start-check
@@ -84,12 +85,12 @@ $(CR2_DB): $(CR2_BUILD)/cr2_stamps/eco
 	cp $(RESULTS)/6_final.odb $(CR2_RESULTS)/6_0_start.odb
 	cp $(RESULTS)/6_1_fill.sdc $(CR2_RESULTS)/6_0_start.sdc
 	python3 scripts/eco_cones.py --old $(SYNTH_NETLIST) --new $(CR2_NETLIST) --routed $(RESULTS)/6_final.v \
-	  --lef $(CR2_LEFS) --liberty $(CR2_LIBERTY) --macros $(SRAM_MACROS) --sat "$(SAT_SOLVER)" \
+	  --lef $(CR2_LEFS) --liberty $(CR2_LIBERTY) --macros $(SRAM_MACROS) --sat "$(SAT_SOLVER)" --inserted-ports $(SCAN_OUTPUTS) \
 	  --out $(CR2_PATCH_DIR) --prefix eco_cr2
 	$(call run_script_at,$(CR2_FLOW),flow/eco_function.tcl,6_0_function,ECO_PATCH=$(abspath $(CR2_PATCH_DIR))/patch.tcl \
 	  ECO_CHAINS=$(abspath $(CR2_START_CHAINS)) ECO_CHAINS_OUT=$(abspath $(CR2_CHAINS)) \
 	  ECO_REPORT=$(abspath $(CR2_BUILD))/eco_function.txt ECO_REMOVED=$(abspath $(CR2_BUILD))/removed.tsv \
-	  ECO_SETUP_MARGIN=$(CR2_SETUP_MARGIN) ECO_HOLD_MARGIN=$(CR2_HOLD_MARGIN))
+	  ECO_SETUP_MARGIN=$(CR2_SETUP_MARGIN) ECO_HOLD_MARGIN=$(CR2_HOLD_MARGIN) ECO_ROUNDS=$(CR2_ROUNDS))
 
 cr2-eco: $(CR2_DB)
 
@@ -145,3 +146,29 @@ cr2-revision-signoff: $(CR2_FINAL_DEF) $(CR2_FINAL_GDS) $(CR2_FLOW_TIMING)
 	$(MAKE) --no-print-directory cr2-correlation || status=1; \
 	$(MAKE) --no-print-directory cr2-checks || status=1; \
 	exit $$status
+
+# Checks of the changed copy in every landing: the model's tests, the bench
+# with mutants and coverage in the CR2 configuration, and the classifier
+# proved equal to release 1.5's with the reset window, with a self-test that
+# holds D at 1 and must fail
+RELEASE_1_5 := 5a0dd40
+CR2_BENCH_CHECKS ?= lock,design,bench,mutants,coverage
+
+.PHONY: cr2-model-test cr2-bench cr2-unit-equivalence cr2-unit-equivalence-selftest cr2-test
+
+cr2-model-test: $(CR2_DESIGN)
+	cd $(CR2_SRC) && python3 -m pytest -q model/test_model.py
+
+cr2-bench: $(CR2_DESIGN)
+	signoff run signoff/$(DESIGN)_cr2.toml --only $(CR2_BENCH_CHECKS) --out $(CR2_ROOT)/signoff_bench -j $(NUM_CORES)
+
+cr2-unit-equivalence: $(CR2_DESIGN)
+	tools/unit_equivalence.sh classifier $(RELEASE_1_5) build/unit_equivalence/cr2_classifier --new-root $(CR2_SRC) \
+	  --tie window_slope=0 --tie window_offset=0
+
+cr2-unit-equivalence-selftest: $(CR2_DESIGN)
+	status=0; tools/unit_equivalence.sh classifier $(RELEASE_1_5) build/unit_equivalence/cr2_classifier_bad \
+	  --new-root $(CR2_SRC) --tie window_slope=0 --tie window_offset=1 || status=$$?; \
+	echo "self-test exit $$status, 1 passes"; test $$status -eq 1
+
+cr2-test: cr2-model-test cr2-bench cr2-unit-equivalence cr2-unit-equivalence-selftest

@@ -620,6 +620,8 @@ def main():
     parser.add_argument("--routed", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", required=True)
+    parser.add_argument("--inserted-ports", nargs="*", default=[],
+                        help="output ports that the layout adds a driver to (scan outputs), not compared")
     parser.add_argument("--sat", required=True, help="a SAT solver's command: CNF and proof paths follow, exit 10 or 20")
     parser.add_argument("--macros", nargs="+", required=True)
     parser.add_argument("--out", required=True)
@@ -633,10 +635,12 @@ def main():
     new = Netlist(arguments.new).index(directions)
     routed = Netlist(arguments.routed).index(directions)
     functions = read_functions(arguments.liberty)
-    old_cones = Cones(old, macros, functions)
+    # The routed layout is what the new netlist is compared with: its gates
+    # differ from synthesis (sizes, buffers, inverter pairs), its functions not
+    old_cones = Cones(routed, macros, functions)
     new_cones = Cones(new, macros, functions)
     table = {}
-    old_structure = Structure(old, macros, table)
+    old_structure = Structure(routed, macros, table)
     new_structure = Structure(new, macros, table)
     os.makedirs(arguments.out, exist_ok=True)
     proof = Proof(arguments.sat.split(), arguments.out)
@@ -655,7 +659,15 @@ def main():
         old_by_key[old_cones.gate_key(gate)].append(gate)
     gate_pair = {}
     taken = set()
-    for gate in sorted(new_gates):
+
+    # A gate of the same name that clocks mostly the same registers is the same gate
+    for gate in sorted(new_gates & old_gates):
+        sinks = gate_sinks(new, macros, gate)
+        old_gate_sinks = gate_sinks(old, macros, gate)
+        if sinks and 2 * len(sinks & old_gate_sinks) > min(len(sinks), len(old_gate_sinks)):
+            gate_pair[gate] = gate
+            taken.add(gate)
+    for gate in sorted(new_gates - set(gate_pair)):
         candidates = [g for g in old_by_key.get(new_cones.gate_key(gate), []) if g not in taken]
         if candidates:
             gate_pair[gate] = candidates[0]
@@ -692,15 +704,16 @@ def main():
     changed = []
     rows = []
     pending = []
+    skipped = set(arguments.inserted_ports)
     for instance, pin, role in sorted(endpoints(new, macros)):
-        if instance in added:
+        if instance in added or (not instance and pin.split("[")[0] in skipped):
             continue
         if role == "clock":
-            if not clock_same(new, old, macros, instance, pin, gate_pair, new_cones, old_cones):
+            if not clock_same(new, routed, macros, instance, pin, gate_pair, new_cones, old_cones):
                 changed.append((instance, pin, role))
             continue
         new_net = new.canonical(pin) if not instance else new.pins[instance].get(pin)
-        old_net = old.canonical(pin) if not instance else old.pins.get(instance, {}).get(pin)
+        old_net = routed_output(routed, macros, pin) if not instance else routed.pins.get(instance, {}).get(pin)
         if new_net is None or old_net is None or not same_values(new_net, old_net):
             changed.append((instance, pin, role))
         elif not same_gates(new_net, old_net):
@@ -710,7 +723,7 @@ def main():
         if paired is None:
             continue
         new_net = new.pins[gate]["GATE"]
-        old_net = old.pins[paired]["GATE"]
+        old_net = routed.pins[paired]["GATE"]
         if not same_values(new_net, old_net):
             changed.append((gate, "GATE", "enable"))
         elif not same_gates(new_net, old_net):
@@ -721,7 +734,7 @@ def main():
     changed.extend(disproved)
     changed_set = set(changed)
     for instance, pin, role in sorted(endpoints(new, macros)):
-        if instance not in added:
+        if instance not in added and not (not instance and pin.split("[")[0] in skipped):
             rows.append((instance or "port", pin, role, "changed" if (instance, pin, role) in changed_set else "same"))
     clock_changes = [c for c in changed if c[2] == "clock"]
     reset_changes = [c for c in changed if c[1] == "RESET_B"]
@@ -736,8 +749,8 @@ def main():
     # Old logic nets by value, to take unchanged logic from the layout
     # A net is taken only with the same gates or a proof.
     old_index = collections.defaultdict(list)
-    for net, driver in old.driver.items():
-        if not driver[0] or kind(old.cells[driver[0]], macros) != "logic":
+    for net, driver in routed.driver.items():
+        if not driver[0] or kind(routed.cells[driver[0]], macros) != "logic":
             continue
         value = old_cones.net(net)
         if value in (0, old_cones.mask):
@@ -809,6 +822,17 @@ def main():
     for name in new_gate_cells:
         if new.pins[name]["GCLK"] not in patch.nets:
             patch.nets[new.pins[name]["GCLK"]] = patch.fresh("net")
+    reset_sources = {}
+
+    def layout_net(net):
+        """The layout's net for a logic net of the new netlist, by gates or by proof"""
+        value = new_cones.net(net)
+        for candidate in old_index.get(hash_value(value), []):
+            if candidate in routed.driver and (same_gates(net, candidate)
+                                               or proof.equal_pairs(new_cones, old_cones, [(net, candidate)])):
+                return candidate
+        return None
+
     sinks = []
     for name in sorted(new_sequential):
         cell = new.cells[name]
@@ -825,12 +849,23 @@ def main():
             else:
                 patch.nets[pins["Q"]] = patch.fresh("net")
                 patch.connections.append((routed_name, "Q", patch.nets[pins["Q"]]))
-            reset_source = source_register(new, macros, pins["RESET_B"])
+            reset_source = reset_sources.get(pins["RESET_B"])
+            if reset_source is None:
+                reset_source = source_register(new, macros, pins["RESET_B"], layout_net)
+                reset_sources[pins["RESET_B"]] = reset_source
             sinks.append((routed_name, "CLK", "clock", clock_source(new, macros, pins["CLK"], gate_pair, patch)))
-            sinks.append((routed_name, "RESET_B", "reset", reset_source))
+            if reset_source.startswith("tie:"):
+
+                # A register without a reset has its reset pin tied, as in the layout
+                patch.connections.append((routed_name, "RESET_B", patch.tie(int(reset_source[4:]))))
+            else:
+                sinks.append((routed_name, "RESET_B", "reset", reset_source))
             sinks.append((routed_name, "SCE", "scan_en", "scan_en"))
         else:
-            routed_name = patch.fresh("clockgate")
+
+            # A gate keeps the new netlist's name unless the layout has it already,
+            # as synthesis numbers the gates it makes afresh
+            routed_name = name if name not in routed.cells else patch.fresh("clockgate")
             patch.cells[routed_name] = (cell, name)
             patch.connections.append((routed_name, "GATE", patch.map_net(pins["GATE"], new_sequential)))
             patch.connections.append((routed_name, "GCLK", patch.nets[pins["GCLK"]]))
@@ -871,6 +906,16 @@ def unit(instance):
     return instance.split(".")[0] if "." in instance else (instance or "port")
 
 
+def routed_output(routed, macros, port):
+    """An output port's net in the layout, ahead of the buffer at the port"""
+    net = routed.canonical(port)
+    driver = routed.driver.get(net)
+    while driver and driver[0] and kind(routed.cells[driver[0]], macros) == "buffer":
+        net = routed.pins[driver[0]]["A"]
+        driver = routed.driver.get(net)
+    return net
+
+
 def clock_same(new, old, macros, instance, pin, gate_pair, new_cones, old_cones):
     new_gate = driving_gate(new, macros, new.pins[instance][pin])
     old_gate = driving_gate(old, macros, old.pins[instance][pin])
@@ -907,8 +952,9 @@ def clock_source(new, macros, net, gate_pair, patch):
     return "net:" + patch.nets[new.pins[gate]["GCLK"]]
 
 
-def source_register(new, macros, net):
-    """The register or port that a reset net comes from, through buffers"""
+def source_register(new, macros, net, layout_net):
+    """Where a reset net comes from, through buffers: a register, a port, or
+    the layout's net of the gate that drives the reset tree"""
     while True:
         driver = new.driver.get(net)
         if driver is None:
@@ -922,7 +968,12 @@ def source_register(new, macros, net):
             continue
         if sort == "flop":
             return "register:" + instance
-        raise SystemExit(f"eco_cones: reset net {net} comes from {instance} ({new.cells[instance]})")
+        if sort == "tie":
+            return f"tie:{TIE[new.cells[instance]]}"
+        mapped = layout_net(net)
+        if mapped is None:
+            raise SystemExit(f"eco_cones: the reset net {net} from {instance} ({new.cells[instance]}) is not in the layout")
+        return "net:" + mapped
 
 
 PROTECTED = re.compile(r"sg13g2_(tielo|tiehi|antennanp|decap_\d+|fill_\d+)$")
