@@ -725,9 +725,9 @@ foreach buffer $tree_buffers {
 }
 
 # Scan chains
-# New pclk registers join chain 7, new clk registers the shortest clk chain,
-# each in order of distance from the chain's last register; the last new
-# register then feeds the chain's scan-out gate.
+# New pclk registers join chain 7 and new clk registers the clk chains, each
+# chain's in order of distance from its last register; the last new register
+# then feeds the chain's scan-out gate.
 proc read_chains {path} {
   set chains [dict create]
   set handle [open $path]
@@ -748,14 +748,6 @@ proc read_chains {path} {
 }
 
 set chains [read_chains $::env(ECO_CHAINS)]
-set core_chain ""
-dict for {number chain} $chains {
-  if {[dict get $chain clock] eq "clk"} {
-    if {$core_chain eq "" || [llength [dict get $chain flops]] < [llength [dict get $chains $core_chain flops]]} {
-      set core_chain $number
-    }
-  }
-}
 set pclk_chain ""
 dict for {number chain} $chains {
   if {[dict get $chain clock] eq "pclk"} {
@@ -789,11 +781,56 @@ proc clock_port {iterm} {
 }
 
 set appended [dict create]
+set core_registers {}
 foreach name $::eco_new_registers {
   set inst [find_inst $name]
-  set port [clock_port [$inst findITerm CLK]]
-  set chain [expr {$port eq "pclk" ? $pclk_chain : $core_chain}]
-  dict lappend appended $chain $inst
+  if {[clock_port [$inst findITerm CLK]] eq "pclk"} {
+    dict lappend appended $pclk_chain $inst
+  } else {
+    lappend core_registers $inst
+  }
+}
+
+# The clk chains share the new registers so that they stay even: each chain
+# below the mean length that the new registers give takes its share, the
+# registers nearest its last register first
+set core_chains {}
+set core_total [llength $core_registers]
+dict for {number chain} $chains {
+  if {[dict get $chain clock] eq "clk"} {
+    lappend core_chains [list $number [llength [dict get $chain flops]]]
+    incr core_total [llength [dict get $chain flops]]
+  }
+}
+set core_chains [lsort -integer -index 1 $core_chains]
+set even [expr {int(ceil(double($core_total) / [llength $core_chains]))}]
+foreach item $core_chains {
+  lassign $item number length
+  set share [expr {min($even - $length, [llength $core_registers])}]
+  if {$share <= 0} {
+    continue
+  }
+  lassign [center [[find_inst [lindex [dict get $chains $number flops] end]] findITerm Q]] px py
+  set keyed {}
+  foreach inst $core_registers {
+    lassign [center [$inst findITerm Q]] x y
+    lappend keyed [list [expr {abs($x - $px) + abs($y - $py)}] $inst]
+  }
+  set taken {}
+  foreach item [lrange [lsort -integer -index 0 $keyed] 0 [expr {$share - 1}]] {
+    lappend taken [lindex $item 1]
+  }
+  dict set appended $number $taken
+  set rest {}
+  foreach inst $core_registers {
+    if {[lsearch -exact $taken $inst] < 0} {
+      lappend rest $inst
+    }
+  }
+  set core_registers $rest
+}
+if {[llength $core_registers]} {
+  error "eco_function: [llength $core_registers] new clk registers found no chain"
 }
 dict for {chain insts} $appended {
   set flops [dict get $chains $chain flops]
