@@ -127,11 +127,12 @@ include tools/tools.mk
 all: place
 
 # Write a stamp of input hashes: $(1) stage, $(2) files, $(3) settings
+# The new stamp is written under the shell's process number, since
+# revisions built side by side check the changed copy's stamps at once.
 define stamp
 	@mkdir -p $(STAMPS)
-	@sha256sum $(2) > $@.new
-	@echo '$(strip $(3))' >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(1): inputs changed"; fi
+	@new=$@.$$$$.new; sha256sum $(2) > $$new && echo '$(strip $(3))' >> $$new && \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(1): inputs changed"; fi
 endef
 
 # Synthesis, in the base's build folder only

@@ -584,13 +584,16 @@ proc timed_free {nets x y limit aim} {
 
 set ::buffer_count 0
 set ::clock_leaves {}
-proc hang {kind root sinks {limit 8}} {
+proc hang {kind root sinks {limit 8} {master_name ""}} {
   set nets [tree_nets $root]
-  set master_name [leaf_master $nets sg13g2_buf_4]
+  if {$master_name eq ""} {
+    set master_name [leaf_master $nets sg13g2_buf_4]
+  }
   set master [$::db findMaster $master_name]
   # On a clock tree only the nets at the leaves' depth are taken: those that
-  # drive leaf buffers and, one level later, those that drive registers
-  set all_nets $nets
+  # drive leaf buffers and, one level later, those that drive registers. A
+  # net nearer the root carries much of the tree, and a new wire on it would
+  # move the arrival at every register below.
   set target [expr {$kind eq "clock" ? [domain_arrival $root] : ""}]
   set leaf_parents {}
   if {$kind eq "clock" && [llength $nets] > 1} {
@@ -625,7 +628,7 @@ proc hang {kind root sinks {limit 8}} {
       if {[string match *slgcp* [[[lindex $group 0] getInst] getMaster]]} {
         set aim [expr {$target - $::gate_stage_ns}]
       }
-      lassign [timed_free $all_nets $x $y $limit $aim] timed timed_distance
+      lassign [timed_free $nets $x $y $limit $aim] timed timed_distance
       if {$timed ne ""} {
         set best $timed
         set best_distance $timed_distance
@@ -658,7 +661,7 @@ proc hang {kind root sinks {limit 8}} {
     touch $output
     lappend made $buffer
     if {$kind eq "clock" && $target ne ""} {
-      lappend ::clock_leaves [list $buffer $all_nets $limit $aim $target]
+      lappend ::clock_leaves [list $buffer $nets $limit $aim $target]
     }
     set arrival [expr {$kind eq "clock" && $target ne "" ? [format ", aim %.3f ns, parent at %s ns" $aim [pin_arrival_of $best]] : ""}]
     note "$kind leaf $name: [llength $group] loads, from [$best getName] ([format %.1f [expr {$best_distance / 1000.0}]] um$arrival)"
@@ -668,9 +671,10 @@ proc hang {kind root sinks {limit 8}} {
 
 # The scan-enable tree's nets near the new registers are full, so its new
 # leaf buffers hang from new buffers of their own, at most 8 each, and only
-# those reach the tree
+# those reach the tree. Scan enable is timed at the shift clock, so the
+# leaves are the smallest buffer.
 proc hang_scan_enable {root sinks} {
-  set leaves [hang scan_enable_leaf [odb::dbNet_create $::block eco_scan_enable_root] $sinks 1000000]
+  set leaves [hang scan_enable_leaf [odb::dbNet_create $::block eco_scan_enable_root] $sinks 1000000 sg13g2_buf_1]
   set inputs {}
   foreach leaf $leaves {
     set input [$leaf findITerm A]
@@ -780,6 +784,28 @@ proc clock_port {iterm} {
   }
 }
 
+proc safe_end {inst} {
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
+      return 0
+    }
+    if {[string match *dfrbp* $master]} {
+      return [expr {[clock_port [$driver findITerm CLK]] eq [clock_port [$inst findITerm CLK]]}]
+    }
+    return 1
+  }
+  return 0
+}
+
 set appended [dict create]
 set core_registers {}
 foreach name $::eco_new_registers {
@@ -850,12 +876,29 @@ dict for {chain insts} $appended {
         set best_distance $distance
       }
     }
-    set scan_in [$best findITerm SCD]
-    $scan_in connect [[$previous findITerm Q] getNet]
-    touch [[$previous findITerm Q] getNet]
     lappend order $best
     set previous $best
     set left [lsearch -all -inline -not -exact $left $best]
+  }
+
+  # End the chain on a register whose data come from its own clock's logic,
+  # never from a port, a tie or a register of the other clock
+  set safe {}
+  foreach inst $order {
+    if {[safe_end $inst]} {
+      lappend safe $inst
+    }
+  }
+  if {[llength $safe] == 0} {
+    error "eco_function: no new register of chain $chain can end it"
+  }
+  set last [lindex $safe end]
+  set order [concat [lsearch -all -inline -not -exact $order $last] [list $last]]
+  set previous $tail
+  foreach inst $order {
+    [$inst findITerm SCD] connect [[$previous findITerm Q] getNet]
+    touch [[$previous findITerm Q] getNet]
+    set previous $inst
   }
 
   # Feed the scan-out gate from the new end of the chain
@@ -947,6 +990,10 @@ proc correct_leaves {} {
   set moved 0
   foreach leaf $::clock_leaves {
     lassign $leaf buffer nets limit aim target
+    set target [domain_arrival [lindex $nets 0]]
+    if {$target eq ""} {
+      continue
+    }
     set registers [leaf_registers $buffer]
     set sum 0.0
     set count 0
@@ -974,6 +1021,7 @@ proc correct_leaves {} {
     }
     connect_held $input $parent
     touch $parent
+    touch $old_parent
     incr moved
     note [format "clock leaf %s missed the mean arrival by %.3f ns: now from %s" [$buffer getName] $miss [$parent getName]]
   }

@@ -44,8 +44,8 @@ CR2_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25
 # Copy, patch and describe the changed design
 $(CR2_STAMPS)/source: FORCE
 	@mkdir -p $(CR2_STAMPS)
-	@sha256sum $(CR2_PATCH) $(CR2_COPIED) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "cr2 source: inputs changed"; fi
+	@new=$@.$$$$.new; sha256sum $(CR2_PATCH) $(CR2_COPIED) > $$new && \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "cr2 source: inputs changed"; fi
 
 $(CR2_DESIGN): $(CR2_STAMPS)/source
 	rm -rf $(CR2_SRC)

@@ -50,6 +50,10 @@ NET_FANOUT_LIMIT = 40
 DENSITY_LEVELS = [0.25, 0.50, 0.75]
 DENSITY_OPACITY = [0.30, 0.50, 0.70, 0.90]
 
+# Cells that a functional ECO adds, fill and decoupling cells aside
+ECO_LOGIC = re.compile(r"sg13g2_(?!fill|decap)\w+")
+ECO_COLOUR = "#d7191c"
+
 # Spare cell clusters and the spares that a metal patch uses
 SPARE = re.compile(r"spare_(west|chan_a|chan_b|chan_c|east|corridor)_(\d+)_\w+")
 CLUSTER_COLOUR = "#7f7f7f"
@@ -395,6 +399,7 @@ def main():
     parser.add_argument("--bin", type=float, default=16.0, help="density bin in um (default 16)")
     parser.add_argument("--width", type=int, default=640, help="width of the die drawing in px")
     parser.add_argument("--patch", help="metal patch (eco/*.patch): mark the spare clusters and the spares it uses")
+    parser.add_argument("--eco-start", help="the DEF that a functional ECO started from: mark the cells it added")
     args = parser.parse_args()
 
     try:
@@ -613,6 +618,25 @@ def write_picture(args):
                  f"in {len(used_at)} clusters: " + ", ".join(
                      f"{cluster} ({len(points)})" for cluster, points in sorted(used_at.items())))
 
+    # Mark the cells that a functional ECO added: logic, registers and tree buffers
+    eco_marks = []
+    eco_count = 0
+    if args.eco_start:
+        start_names = {name for name, *_ in read_def(args.eco_start)["components"]}
+        for name, master, x, y, orient in layout["components"]:
+            if name in start_names or x is None or master not in cells:
+                continue
+            if not ECO_LOGIC.match(master):
+                continue
+            width, height = cells[master]["size"]
+            eco_count += 1
+            eco_marks.append(f'<circle cx="{px(x / scale + width / 2):.1f}" cy="{py(y / scale + height / 2):.1f}" '
+                             f'r="1.6" fill="{ECO_COLOUR}"/>')
+        if not eco_count:
+            raise Failure(f"{args.def_path} has no cell that {args.eco_start} lacks")
+        progress(f"{eco_count} cells added since {args.eco_start}")
+    svg.extend(eco_marks)
+
     # Name the regions between the macro columns
     def span(west_names, east_names):
         west = max(macros[name]["outline"][2] for name in west_names) if west_names else core[0]
@@ -740,6 +764,12 @@ def write_picture(args):
                             11, anchor="start"))
         y += 15
         svg.append(svg_text(legend_x + 20, y, "cluster (spares used)", 10, anchor="start", colour="#444"))
+    if args.eco_start:
+        y += 30
+        svg.append(svg_text(legend_x, y, "functional ECO", 12, "bold", "start"))
+        y += 19
+        svg.append(f'<circle cx="{legend_x + 7}" cy="{y - 4}" r="3" fill="{ECO_COLOUR}"/>')
+        svg.append(svg_text(legend_x + 20, y, f"cell added ({grouped(eco_count)})", 11, anchor="start"))
     y += 26
     for note in ("Synthesized cells without a", "unit in their name take the",
                  "unit of their nearest named", "neighbours in the netlist."):
