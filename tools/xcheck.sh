@@ -2,14 +2,15 @@
 # Four-state reset check in poppy
 #
 # Usage: tools/xcheck.sh rtl | netlist FILE.v | selftest
-# XCHECK_BUILD names the work folder (default build/segmenter/checks/xcheck), XCHECK_PHASES the pclk phases in ns.
+# XCHECK_BUILD names the work folder (default build/segmenter/checks/xcheck), XCHECK_PHASES the pclk phases in ns,
+# XCHECK_BENCH the bench (default tb/reset_xcheck_tb.sv; the CR2 copy's for an ECO'd layout).
 set -eu
 cd "$(dirname "$0")/.."
 
 mode=${1:-}
 work=${XCHECK_BUILD:-build/segmenter/checks/xcheck}
 phases=${XCHECK_PHASES:-3.1 13.7}
-bench=tb/reset_xcheck_tb.sv
+bench=${XCHECK_BENCH:-tb/reset_xcheck_tb.sv}
 bad_patch=tests/cases/xcheck_bad.patch
 
 fail() {
