@@ -514,12 +514,19 @@ picture: $(FINAL_DEF)
 	python3 scripts/floorplan_picture.py --def $(FINAL_DEF) --out runs/layout_$(REVISION).svg \
 	  --title "segmenter, $(REVISION_TITLE) (routed, release $(LAYOUT_RELEASE))"
 
-# Hand-off views of every routed revision, each into its build folder's
-# views/ (mk/views.mk). They read sign-off's extraction, so each revision's
-# sign-off must have run first.
-.PHONY: views
+# Hand-off views of every routed revision's CR2 ECO, each into its build
+# folder's views/ (mk/views.mk); views-1.5 writes release 1.5's. They read
+# sign-off's extraction, so each revision's sign-off must have run first.
+.PHONY: views views-1.5
 
 views:
+	status=0; \
+	for revision in $(SIGNOFF_REVISIONS); do \
+	  $(MAKE) --no-print-directory REVISION=$$revision cr2-views || status=1; \
+	done; \
+	exit $$status
+
+views-1.5:
 	status=0; \
 	for revision in $(SIGNOFF_REVISIONS); do \
 	  $(MAKE) --no-print-directory REVISION=$$revision revision-views || status=1; \

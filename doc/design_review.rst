@@ -250,3 +250,77 @@ Faults C1 to C5 were found in the first draft of the column revision
      - 632 rows, and the utilization that follows (52.1% at freeze).
      - ``scripts/check_layout.py --revision column`` at 52% +- 2 (52.3%);
        sign-off ``die_area_um2`` and the die-width goal
+
+CR2: tile window
+----------------
+
+Faults W1 to W5 were found in the first draft of CR2 (``doc/plan.rst``,
+Change requests, CR2), read against the specification's classifier,
+labeler, record and register sections and the RTL of release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - fault
+     - severity
+     - fix
+     - covering check or run
+   * - W1
+     - The draft's window was a rectangle of tile columns and rows. Where the
+       rim crosses a frame at an angle, which is most frames on the rim, a
+       rectangle keeps wedges of bevel, which join along the rim as logic
+       regions, or drops wafer tiles. A disc would need a centre beyond 16
+       bits of tile coordinates.
+     - high
+     - A half-plane A*c + B*r >= D, A and B signed 8-bit, D signed 16-bit
+       (0x018, 0x01C); the reset values put every tile inside.
+     - Bench: windows along the rows, along the columns and at an angle,
+       checked tile by tile against the model; a tile on the line; extreme A
+       and B at tile column 63 and the last tile row of a 4,095-line frame
+       (``tb/README.rst``)
+   * - W2
+     - A frame's swap waits for the previous frame's end pass, up to line 30
+       of its first tile row, so a commit made after the frame has started
+       can still reach it. With a window per frame this is the common case,
+       and no register told software when the swap had happened.
+     - high
+     - ``STATUS`` bit 5 (waiting), set by a commit and cleared once the swap
+       has made that set active; software commits the next frame's set after
+       it falls. Parameter records carry the frame number.
+     - Bench: commits before, during and after a late swap with the FIFO
+       held full, checking bit 5 and each frame's window record; the
+       interface's requests-that-meet table (``doc/interface.rst``)
+   * - W3
+     - Flops copied from the synthesized netlist into a routed database are
+       plain flops on no chain, and their clock and reset pins land on nets
+       built to 8 loads; the reset tree is held from repair.
+     - high
+     - The ECO makes each new flop a scan flop on a chain of its own clock,
+       writes the chain order again, and hangs new flops and clock gates
+       from new leaf buffers of the clock, reset and scan-enable trees, at
+       most 8 loads each.
+     - Scan shift through every chain of each ECO'd routed netlist; sign-off
+       electrical and clocks; reset recovery at the slow corner
+       (``runs/eco_cr2.rst``)
+   * - W4
+     - A sweep of every cell without a load after the cone copy also deletes
+       the spare, tie, antenna and decoupling cells, none of which drives a
+       load, and the reserve for later metal changes is lost.
+     - medium
+     - The sweep starts only from the nets that the changed endpoints left
+       and removes only gates and buffers left without a load; spare, tie,
+       antenna, decoupling and filler cells are never swept.
+     - Spare check on each ECO'd layout; the frozen check's removed cells,
+       which the configuration names one by one
+       (``signoff/NAME_cr2.frozen.toml``)
+   * - W5
+     - The draft gave excluded tiles label 0, which is the first label
+       allocated after reset and often a live region, so a receiver that
+       looks the label up before the class joins the tile to that region.
+     - medium
+     - Excluded tiles carry label field 0x80 (bit 46 set), which no label
+       uses.
+     - Bench: an excluded tile while label 0 is live; the interface's tile
+       record table

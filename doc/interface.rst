@@ -83,8 +83,8 @@ bits     field
 63:62    0
 61:56    tile column ``c``
 55:49    tile row ``r`` in the frame
-48:47    class (0 blank, 1 logic, 2 array)
-46:39    label (bit 46 is 0)
+48:47    class (0 blank, 1 logic, 2 array, 3 excluded)
+46:39    label (bit 46 is 0); 0x80 for an excluded tile
 38:33    period (bit 38: 0 horizontal, 1 vertical; 37:33 lag; 0 none)
 32:17    contrast
 16:1     edge energy
@@ -99,6 +99,14 @@ record types keep their bit 0 as their tables give it. ``rec_tdata[0]`` is
 decoded from the output register in every cycle, so while ``rec_tvalid`` is
 low it follows the last record that left, and reads 1 after ``rst_n``; a
 receiver takes no meaning from it then (:doc:`plan`, Change requests, CR1).
+
+A tile outside the frame's tile window (Tile window, below) is excluded: its
+record has class 3, label field 0x80, period 0, and its measured contrast,
+edge energy and bit 0. No label is allocated for it, it joins no region and
+gives no merge record, and no region is joined through it. Region records
+never carry class 3. Label field 0x80 has bit 46 set, which no label has, so a
+receiver that looks up the label before the class never finds a live region
+under it.
 
 Region record, type 1:
 
@@ -136,11 +144,49 @@ Parameter record, type 3:
 bits     field
 =======  =====================================================
 63:62    3
-61:60    class
+61:60    class (0 to 2)
 59:56    frame number
 55:48    0
 47:0     the class's threshold set: ``SETk_HIGH`` in 47:32, ``SETk_LOW`` in 31:0
 =======  =====================================================
+
+Window record, type 3 with class field 3:
+
+=======  =====================================================
+bits     field
+=======  =====================================================
+63:62    3
+61:60    3
+59:56    frame number
+55:32    0
+31:16    D (``WINDOW_OFFSET`` 15:0)
+15:8     B (``WINDOW_SLOPE`` 15:8)
+7:0      A (``WINDOW_SLOPE`` 7:0)
+=======  =====================================================
+
+Each frame gives four parameter records, in the order class 0, 1, 2, then the
+window record, each from the set made active at the frame's swap. The frame
+number is the same in all four: 0 for the first frame after ``rst_n``, one up
+at each swap, modulo 16, so a receiver matches each frame's records to the
+set it ran with. All four wait
+for FIFO space and are dropped after line 30 of the tile row (Requests that
+meet). With the reset window the ports show release 1.5's records with the
+window record added after the third parameter record of each frame.
+
+Tile window
+~~~~~~~~~~~
+
+The window is a half-plane in the frame's tile coordinates. Tile (c, r), with
+c the tile column and r the tile row in the frame as the tile record gives
+them, is inside when::
+
+    A*c + B*r >= D
+
+with A and B signed 8-bit and D signed 16-bit. A tile on the line (the sum
+equal to D) is inside. A*c + B*r lies within +-24,320, so no sum wraps. The
+reset values A = B = D = 0 put every tile inside, as does any D at or below
+the least sum. The window is part of the threshold set, so it holds for a
+whole frame.
 
 Registers
 ---------
@@ -155,12 +201,14 @@ Writes take effect at the end of the setup cycle.
 =======  ================  ====  ============  ==============================================
 addr     name              type  reset         function
 =======  ================  ====  ============  ==============================================
-0x000    ``ID``            RO    0x53470101    block identity; 7:0 count the metal revisions
+0x000    ``ID``            RO    0x53470200    block identity: 15:8 function version, 7:0 metal revision
 0x004    ``FRAME_LINES``   RW    0x400         11:0, lines in a frame (32 to 4095)
 0x008    ``CONTRAST_MIN``  RW    64            15:0, blank below this contrast ...
 0x00C    ``EDGE_MIN``      RW    64            15:0, ... and below this edge energy
 0x010    ``PERIOD_MATCH``  RW    1024          15:0, most difference at a period
 0x014    ``PERIOD_RISE``   RW    2048          15:0, least rise ahead of a period
+0x018    ``WINDOW_SLOPE``  RW    0             7:0 A, 15:8 B, both signed (Tile window)
+0x01C    ``WINDOW_OFFSET`` RW    0             15:0 D, signed
 0x020    ``SET0_LOW``      RW    0             31:0, blank class threshold set, low part
 0x024    ``SET0_HIGH``     RW    0             15:0, blank class threshold set, high part
 0x028    ``SET1_LOW``      RW    0             logic class, low part
@@ -182,8 +230,9 @@ registers from 0x004 to 0x034 form the threshold set.
 
 ``STATUS`` bits: 0, a copy to the core is in progress (busy); 1, the core
 holds a copy since its last reset; 2, a record has been dropped; 3, a line
-error has been seen; 4, a frame error has been seen. Bits 2 to 4 are the core's
-sticky bits, cleared only by ``rst_n``.
+error has been seen; 4, a frame error has been seen; 5, a committed set is
+waiting for its swap (waiting). Bits 2 to 4 are the core's sticky bits,
+cleared only by ``rst_n``.
 
 The counters count in the core from its last reset and saturate at 0xFFFF. The core sends them,
 with the status bits 1 to 4, to the APB side continuously; a value read is at
@@ -199,6 +248,25 @@ and starts a four-phase copy to the core's shadow set. The core makes its
 shadow set the active set at the next frame start (:doc:`plan`, Shadow swap
 and parameter records). Registers written after a commit take effect only at
 the next commit.
+
+A frame's swap waits for the previous frame's end pass, which with the record
+FIFO full runs up to line 30 of the new frame's first tile row. A commit made
+after a frame has started can therefore still reach that frame. ``STATUS``
+bit 5 tells you which frame a commit reaches:
+
+* an accepted commit sets bit 5; an access right after the ``COMMIT`` write
+  reads it as 1;
+* bit 5 falls once a swap has made that set, or a later committed one, the
+  active set, never before that swap and at most 40 ``pclk`` cycles after it;
+* a commit refused with ``apb_pslverr`` leaves bit 5 as it was; ``presetn``
+  clears it; ``rst_n`` alone leaves it, and the first swap after the core's
+  fetch of the holding registers clears it.
+
+To give each frame its own set, commit at most once per frame: write the set
+for frame F+1 and commit it only after bit 5 has fallen from the commit for
+frame F. The set then becomes active at the next swap, and the window record
+and the other parameter records of each frame name the frame number that ran
+with it.
 
 Resets
 ------
@@ -265,6 +333,13 @@ FIFO full, tile or merge record        dropped at once, counted in ``TILE_DROPS`
 FIFO full, region or parameter record  waits until line 30 of the tile row, then dropped and
                                        counted in ``REGION_DROPS``
 end pass against the new frame's swap  the swap waits for the end pass
+commit against a late swap             a copy that reaches the core before the swap, up to line
+                                       30 of the first tile row, is the frame's set; bit 5 falls
+                                       at that swap; a later copy waits for the next frame
+commit while bit 5 is high             accepted unless a copy is in progress; the new set replaces
+                                       the shadow set, the earlier one never becomes active, and
+                                       bit 5 stays high until a swap activates the new set
+excluded tile against a neighbour      never joined: the excluded tile's row entry is invalid
 =====================================  ===========================================================
 
 Scan

@@ -265,8 +265,9 @@ hold:
 * the new frame's start has been seen (``pix_tuser``).
 
 At the swap the frame number (4 bits; the first frame after a core reset is
-0, and the count goes up after each swap) is taken, and three parameter records (class 0, 1, 2) with the new
-active set are queued. They wait for FIFO space like region records, until
+0, and the count goes up after each swap) is taken, and the parameter records
+with the new active set are queued: class 0, 1 and 2, and from CR2 the
+window record (Change requests, CR2). They wait for FIFO space like region records, until
 line 30 of the frame's first tile row, and then are dropped and counted. The
 first tile decision of a frame comes at line 31, so every parameter record
 precedes the frame's tile records.
@@ -670,13 +671,14 @@ through.
 Change requests
 ---------------
 
-Changes to this plan after release 1.1, whose layouts fixed the base layers
-(cells, places and fill) of both revisions. Each change is written here with
+Changes to this plan after release 1.1. Each change is written here with
 its reason and its outcome at the ports, then in the reference model, the
-bench and the RTL, and is made in both routed revisions with the spare cells
-(Spare cells) in metal and vias alone. Sign-off proves each patched layout
-against the changed RTL and holds its base layers and unchanged masks against
-release 1.1 (``runs/eco_cr1.rst``).
+bench and the RTL, and is made as an ECO of the routed revisions. CR1 was
+made in release 1.1's layouts with the spare cells (Spare cells) in metal and
+vias alone, and sign-off held their base layers and unchanged masks
+(``runs/eco_cr1.rst``). CR2 needs more cells than the spares hold and is
+made on every layer of release 1.5's three routed revisions, with every cell
+that it does not change held in place (``runs/eco_cr2.rst``).
 
 CR1: period search incomplete, and the metal revision in ``ID``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -748,6 +750,180 @@ The patch of release 1.2 is ``eco/cr1.patch``: the spare cells used, the
 function of each, and every pin that it joins or frees. It applies to release
 1.1's layouts, and commit ``984d6b4`` (release 1.2) builds it. No other RTL
 change goes with CR1.
+
+CR2: tile window
+~~~~~~~~~~~~~~~~
+
+Reason. Where a frame reaches the wafer's rim, the camera images the bevel
+and the chuck beside the wafer. Those tiles read as logic (strong edges, no
+period), join into long logic regions along the rim, and the defect detector
+applies logic thresholds to them and flags the bevel. The host knows where
+the rim crosses each frame and which side of it holds wafer.
+
+Outcome at the ports (:doc:`interface`, Record stream, Tile window,
+Registers and Requests that meet):
+
+* ``WINDOW_SLOPE`` (0x018: A in 7:0, B in 15:8, signed) and ``WINDOW_OFFSET``
+  (0x01C: D in 15:0, signed) join the threshold set and reset to 0. Tile
+  (c, r) of a frame is inside the window when A*c + B*r >= D.
+* A tile outside is excluded: class 3, label field 0x80, period 0, its
+  measured contrast and edge energy, and bit 0 as CR1 gives it. It takes no
+  label, joins no region and gives no merge record.
+* Each frame gives a fourth parameter record, the window record, with class
+  field 3, A, B and D, and the frame number.
+* ``STATUS`` bit 5 (waiting) is set by a commit and falls when a swap has
+  made that set active.
+* ``ID`` reads ``0x53470200``: function version 2, metal revision 0.
+
+With the reset window every tile is inside, and the ports show release 1.5's
+records with the window record after the third parameter record of each
+frame.
+
+Why a half-plane. At pixel pitches of a few micrometres or less, a frame of
+at most 4,095 lines spans a few millimetres of a 300 mm wafer, and the rim
+departs from a straight line by less than one tile within it. One straight
+line in tile coordinates therefore follows the rim in any direction: across
+the rows where a swath enters or leaves the wafer, along the columns at its
+sides, and at any angle between. A rectangle of tile columns and rows would
+keep wedges of bevel, which join along the rim as logic regions, or drop
+wafer tiles wherever the rim crosses a frame at an angle, which is most
+frames on the rim. A disc would fit the rim exactly, but its centre lies
+beyond 16 bits of tile coordinates. A frame that does not reach the rim
+takes A = B = D = 0.
+
+Commit rule. A frame's swap waits for the previous frame's end pass, which
+can run to line 30 of the new frame's first tile row when the record FIFO is
+full. A commit made once a frame has started can therefore still reach that
+frame, and with a window for nearly every frame on the rim, software must
+know which frame a commit reaches. Software commits the set for the next
+frame only after ``STATUS`` bit 5 has fallen from the previous commit, at most
+once per frame. The window record and the other parameter records carry the
+frame number, so the detector matches each frame to the set it ran with.
+
+Design. The change enters where a tile's result is taken, and leaves every
+existing register of the classifier, the record output and the pipeline
+ahead of them as it was:
+
+* Registers. ``WINDOW_SLOPE`` and ``WINDOW_OFFSET`` are fields 11 and 12 of
+  the APB register file, with clock gates of their own. The threshold set
+  grows from 220 to 252 bits at its top end in the APB registers, the holding
+  registers and the core's shadow and active sets, so the bits of release 1.5
+  keep their places; the copy keeps its four-phase handshake.
+* Classifier. Tiles reach the classifier in column order from 0 to 63, and
+  rows follow one another from row 0 of each frame, so the window is kept as
+  one running sum S = A*c + B*r - D, loaded when a tile is captured: -D at
+  the frame's first tile, plus A at each later tile of a row, and plus
+  B - 63*A from a row's last tile to the next row's first. The tile is
+  excluded when S is negative, so the test is S's sign bit, registered as
+  ``class_excluded`` at the last search step, and no compare follows the
+  add. A*c + B*r lies within +-24,320 and D within +-32,768, so S never wraps
+  in 17 bits. The classifier keeps copies of A, B and D one cycle after the
+  active set, and B - 63*A (as B + A - 64*A) is built from them into a
+  register of its own: the active set stands about 500 um from the
+  classifier in every revision, and the copies keep that wire and the step's
+  adds out of the sum's adder. The
+  window changes only at a swap, thousands of cycles ahead of a frame's first
+  tile, so the copies give the same sums. No register of the sum has an
+  enable of its own, so synthesis puts no clock gate behind the capture gate,
+  whose delay the ECO could not balance against the tree.
+* Labeler. Where the labeler takes a tile, class 3 and period 0 replace the
+  classifier's class and period when ``class_excluded`` is set, and a
+  register beside them keeps the flag for the slot. The slot runs its steps
+  as for any tile, so that records and the closing pass keep their cycles.
+  Class 3 matches no row entry, so the slot decides a new label, but no label
+  is taken from the free list, the current row's entry is not written and
+  stays invalid, and the tile record's label field is 0x80. The slot's
+  parameter-table read and record-table write fall on the free list's head,
+  which holds no region. The find hop is unchanged: the class-3 test comes
+  from a register.
+* Window record. The threshold-set vector that the parameter records read
+  grows to four 48-bit entries, the fourth ``{16'd0, D, B, A}``, and the
+  parameter pass stops after class 3 instead of class 2. The window record so
+  shares the other three's wait for FIFO space and their drop after line 30.
+* ``STATUS`` bit 5. The core keeps a flag, set by each load of the shadow set
+  and by ``rst_n`` and cleared by a swap, and sends it as bit 84 of its
+  status word. The APB side sets bit 5 on an accepted commit and clears it on
+  a status word that shows the flag low and that the core took after the
+  copy: the copy's acknowledge falls after the load, and the core takes a new
+  status word only after it has seen the previous exchange's acknowledge
+  fall, so every word after the first exchange that follows the copy is newer
+  than the load. With three cycles for each synchronizer, bit 5 falls at
+  most 20 ``pclk`` and 16 ``clk`` cycles (about 25 ``pclk`` cycles) after the
+  later of the load and the swap. Both new crossing bits travel in the words
+  that the existing qualified crossings carry.
+
+The window terms assume that a frame keeps one window from its first tile.
+A swap comes after a frame's first decision line only when the first copy
+after ``rst_n`` is late, which needs ``presetn`` held low just after
+``rst_n``; the frame then mixes two windows, as it mixes two threshold sets
+in release 1.5.
+
+Cost, from the changed copy's synthesis (``build/cr2/synth``): 219 more
+registers (APB 68, core settings 66, classifier 84, labeler 1), the clock
+gates of the two new register fields and 491 more cells; synthesis's area
+grows by 14,776 um2 (0.8%, SRAMs included), and its worst slack at 6.25 ns is
+release 1.5's, +0.37 ns on an SRAM read. The ECO copies 937 cells into each
+layout (the 219 registers among them) and sweeps about 300.
+
+
+Method of the ECO. The chips that take the narrowed and the column revision
+are past their floorplan freeze, so CR2 is an ECO of release 1.5's three
+routed databases, and ``rtl/``, ``tb/`` and the layout scripts stay as
+release 1.5 has them, so that make rebuilds those databases byte for byte
+(``eco/release_1_5.sha256`` holds their final DEFs' hashes, and the ECO
+refuses any other start). ``eco/cr2.patch`` holds CR2's RTL, model, vector
+and bench changes, and make applies it to a copy (``build/cr2/src``). The
+changed copy is synthesized as release 1.5 was, and one ECO stage, with the
+revision as a parameter, takes each revision's routed database:
+
+1. ``scripts/eco_cones.py`` compares the new netlist with release 1.5's,
+   endpoint by endpoint: each register's data, clock and reset pin, each
+   clock gate's enable, each macro input and each output port. Registers and
+   macros are paired by name, and clock gates, which synthesis numbers
+   afresh, by their enable and clock. Every net of both netlists is
+   simulated on the same 8,192 random patterns, drawn for each register
+   output and port from its name with biased bits so that wide decodes and
+   compares meet their rare cases. An endpoint whose values differ, and
+   every endpoint of a new register, takes its fan-in cone from the new
+   netlist. A net of that cone whose values equal a logic net of release
+   1.5's netlist is taken from the routed layout, so only new logic is
+   copied. Simulation only selects the cones; sign-off's equivalence check
+   proves the patched layout against the new netlist as a whole.
+2. The ECO stage (``flow/eco_function.tcl``) makes the new cells, moves the
+   changed endpoints onto them and removes only the cells of the replaced
+   cones that lost their last load. Spare, tie, antenna, decoupling and
+   filler cells are never swept.
+3. The decoupling cells that fill the free rows are taken out, and the
+   filler cells. New cells start at the mean of their neighbours (a new
+   register at its clock gate and its unit's middle), and the placer then
+   spreads them with every starting cell locked; the legalizer follows. The
+   decoupling cells go back wherever no new cell took their sites, and the
+   filler cells are placed again after routing.
+4. Each new register becomes a scan flop. New ``pclk`` registers join chain
+   7. New ``clk`` registers are shared among the ``clk`` chains so that each
+   reaches the mean length, which keeps chains 0 to 6 within the 10% that
+   the scan check allows; each chain takes the registers nearest its last
+   one, and its scan-out gate then takes the new last register. The chain
+   order is written again. New
+   registers and clock gates hang from new leaf buffers of their clock tree,
+   of the reset tree of their reset synchronizer and of the scan-enable
+   tree, at most 8 loads each. A clock leaf hangs from the net with a free
+   load whose arrival, with the leaf buffer and its wire, comes nearest the
+   clock's mean arrival at its registers, each millimetre of wire weighed as
+   1 ns; once the leaves stand, the arrival at their registers (and at the
+   registers behind each new clock gate) is measured, and a leaf more than
+   0.1 ns off is hung again. The reset tree's new buffers are held from
+   repair as the tree is.
+5. Only the changed nets are routed again, globally and in detail. The
+   routed layout is extracted as sign-off extracts it, and timing is repaired
+   with every starting cell held (dont-touch), so repair only sizes the new
+   cells and adds buffers, which are placed in free sites.
+
+The [frozen] table of each revision's CR2 configuration keeps ports, pins,
+pin order, outline and placement against release 1.5's DEF, except the
+cells that the ECO removed, which ``scripts/cr2_frozen.py`` writes from the
+ECO's own list with the reason (``signoff/NAME_cr2.frozen.toml``). The ECO's
+size is taken from the frozen check's figures.
 
 Power recovery, release 1.3
 ---------------------------

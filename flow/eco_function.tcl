@@ -688,10 +688,14 @@ proc hang_scan_enable {root sinks} {
 # Sinks by tree and source
 # Clock arrivals for the hook-up are read on the placement's wire estimate.
 estimate_parasitics -placement
+# New clock gates take leaves of their own, apart from new registers of the
+# same clock: a gate's registers come a gate and a leaf later, so the two
+# aim at different arrivals.
 set groups [dict create]
 foreach item $::eco_sinks {
   lassign $item inst_name pin kind source
-  dict lappend groups [list $kind $source] [find_iterm $inst_name $pin]
+  set gate [expr {[string match *slgcp* [[[find_inst $inst_name] getMaster] getName]]}]
+  dict lappend groups [list $kind $source $gate] [find_iterm $inst_name $pin]
 }
 set tree_buffers {}
 dict for {key sinks} $groups {

@@ -7,6 +7,7 @@
 CHECK_OUT ?= $(or $(BUILD),build/segmenter)
 XCHECK_NETLIST ?= $(or $(SYNTH_NETLIST),build/segmenter/synth/segmenter.v)
 XCHECK_PREREQUISITE ?= $(SYNTH_NETLIST)
+XCHECK_BENCH ?= tb/reset_xcheck_tb.sv
 SCAN_NETLIST ?= $(or $(GLOBAL_PLACE_DEF:.def=.v),build/segmenter/global_place.v)
 SCAN_PREREQUISITE ?= $(GLOBAL_PLACE_DEF)
 SCAN_CHAINS ?= $(or $(FLOW_WORK),build/segmenter/flow)/reports/ihp-sg13g2/segmenter/$(or $(FLOW_VARIANT),base)/scan_chains.txt
@@ -18,7 +19,7 @@ xcheck-rtl:
 	XCHECK_BUILD=$(CHECK_OUT)/checks/xcheck tools/xcheck.sh rtl
 
 xcheck-netlist: $(XCHECK_PREREQUISITE)
-	XCHECK_BUILD=$(CHECK_OUT)/checks/xcheck tools/xcheck.sh netlist $(XCHECK_NETLIST)
+	XCHECK_BUILD=$(CHECK_OUT)/checks/xcheck XCHECK_BENCH=$(XCHECK_BENCH) tools/xcheck.sh netlist $(XCHECK_NETLIST)
 
 xcheck: xcheck-rtl xcheck-netlist
 

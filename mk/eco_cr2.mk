@@ -112,7 +112,7 @@ CR2_FLOW_TIMING_DIR := $(CR2_BUILD)/flow_timing
 CR2_FLOW_TIMING := $(CR2_FLOW_TIMING_DIR)/slow_setup.txt
 CR2_CHECKS := $(MAKE) --no-print-directory -f mk/checks.mk CHECK_OUT=$(CR2_BUILD) SIGNOFF_NAME=$(CR2_NAME)
 
-.PHONY: cr2-frozen-table cr2-frozen-check cr2-correlation cr2-checks cr2-revision-signoff
+.PHONY: cr2-frozen-table cr2-frozen-check cr2-correlation cr2-checks cr2-revision-signoff cr2-views
 
 # The frozen table names what the ECO removed (scripts/cr2_frozen.py)
 cr2-frozen-table: $(CR2_DB)
@@ -130,7 +130,8 @@ cr2-correlation: $(CR2_FLOW_TIMING)
 
 cr2-checks: $(CR2_FINAL_DEF)
 	status=0; \
-	$(CR2_CHECKS) xcheck-netlist XCHECK_NETLIST=$(CR2_RESULTS)/6_final.v XCHECK_PREREQUISITE= || status=1; \
+	$(CR2_CHECKS) xcheck-netlist XCHECK_NETLIST=$(CR2_RESULTS)/6_final.v XCHECK_PREREQUISITE= \
+	  XCHECK_BENCH=$(CR2_SRC)/tb/reset_xcheck_tb.sv || status=1; \
 	$(CR2_CHECKS) scan-shift-final SCAN_FINAL_NETLIST=$(CR2_RESULTS)/6_final.v SCAN_CHAINS=$(CR2_CHAINS) \
 	  SCAN_FINAL_PREREQUISITE= || status=1; \
 	$(CR2_CHECKS) clock-check CLOCK_DEF=$(CR2_FINAL_DEF) CLOCK_PARASITICS=$(CR2_SIGNOFF_BUILD)/parasitics || status=1; \
@@ -172,3 +173,8 @@ cr2-unit-equivalence-selftest: $(CR2_DESIGN)
 	echo "self-test exit $$status, 1 passes"; test $$status -eq 1
 
 cr2-test: cr2-model-test cr2-bench cr2-unit-equivalence cr2-unit-equivalence-selftest
+
+# Hand-off views of one revision's ECO'd layout, from its sign-off's extraction
+cr2-views:
+	$(MAKE) --no-print-directory -f mk/views.mk revision-views BUILD=$(CR2_BUILD) RESULTS=$(CR2_RESULTS) \
+	  FINAL_DEF=$(CR2_FINAL_DEF) FINAL_GDS=$(CR2_FINAL_GDS) SIGNOFF_NAME=$(CR2_NAME)
