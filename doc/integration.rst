@@ -72,6 +72,83 @@ budgets are those of the base. Workload power is 66.72 mW at the typical
 corner. Weaknesses and the trials are in ``runs/release_1_5.rst`` and
 ``runs/column_trials.rst``.
 
+CR2: tile window (release 1.6)
+------------------------------
+
+Release 1.6 adds the tile window of CR2 to all three revisions as an ECO of
+release 1.5's routed layouts (``doc/plan.rst``, Change requests, CR2). Every
+cell of release 1.5 that CR2 does not change stands where it stood, and the
+outline, pins, pin order and supply feed points are release 1.5's. Take the
+ECO'd views:
+
+==========  ====================================  ========================================
+revision    views                                 sign-off configuration
+==========  ====================================  ========================================
+base        ``build/segmenter_cr2/views``         ``signoff/segmenter_cr2.toml``
+narrowed    ``build/segmenter_narrow_cr2/views``  ``signoff/segmenter_narrow_cr2.toml``
+column      ``build/segmenter_column_cr2/views``  ``signoff/segmenter_column_cr2.toml``
+==========  ====================================  ========================================
+
+The netlist of each ECO'd layout is its own, so take the netlist, SPEF,
+Liberty and LEF from the same folder. ``ID`` reads ``0x53470200``. The scan
+chains hold the new registers at the end of chain 0 (``clk``) and chain 7
+(``pclk``); their order is in the revision's ``scan_chains.txt``
+(``build/NAME_cr2/flow/reports/.../scan_chains.txt``), which your test
+program must take instead of release 1.5's.
+
+Setting the window. Choose two points on the rim in the frame's tile
+coordinates, (c1, r1) and (c2, r2), with c the tile column (0 to 63) and r
+the tile row counted from the frame's start. Then::
+
+    A = r2 - r1
+    B = c1 - c2
+    D = A*c1 + B*r1
+
+puts both points on the line, and tiles on one side satisfy A*c + B*r >= D.
+Take any tile (cw, rw) that you know holds wafer: if A*cw + B*rw < D, use -A,
+-B and -D instead. A and B must fit in 8 signed bits, so take the two points
+at most 127 rows and 127 columns apart (any two points in one frame are).
+Tiles exactly on the line stay inside. To keep a margin of about k tiles on
+the bevel's side, raise D by k times the larger of ``|A|`` and ``|B|``.
+
+Example. The rim crosses a frame from tile (20, 0) to tile (50, 100), and the
+wafer lies to the east. A = 100, B = -30, D = 100*20 - 30*0 = 2000. The wafer
+tile (63, 0) gives 6300 >= 2000, so the signs stand. Write ``WINDOW_SLOPE`` =
+0x0000E264 (B = -30 is 0xE2 in 15:8, A = 100 is 0x64 in 7:0) and
+``WINDOW_OFFSET`` = 0x000007D0. Tile (0, 0) gives 0 < 2000 and is excluded;
+tile (35, 50) gives 3500 - 1500 = 2000 and lies on the line, inside. For a
+frame that does not reach the rim, write 0 to both: every tile is inside.
+
+Commit rule. The window is part of the threshold set, so it is written,
+committed and made active at a frame's swap with the rest. A swap can come as
+late as line 30 of a frame's first tile row, when the record FIFO holds the
+previous frame's end pass back. Commit at most once per frame, and only after
+``STATUS`` bit 5 has fallen: bit 5 rises with an accepted commit and falls,
+within 40 ``pclk`` cycles, once the swap has made that set active. Each
+frame's parameter records carry its frame number (bits 59:56), so you can
+check which set a frame ran with.
+
+Records. A tile outside the window gives a tile record with class 3, label
+field 0x80, period 0 and its measured contrast and edge energy
+(``doc/interface.rst``, Record stream). It is never part of a region: no
+region or merge record names it, and regions on either side of an excluded
+row close as separate regions. Each frame gives a fourth parameter record,
+the window record (class field 3, A in 7:0, B in 15:8, D in 31:16), after
+the class 0, 1 and 2 records. Read the class before the label: a receiver
+that keys on the label alone sees 0x80, which no region uses. With the reset
+window the record stream is release 1.5's with one window record more in
+each frame.
+
+Figures of the ECO'd layouts, from their sign-off in the clean checkout of
+release 1.6 (``runs/release_1_6.rst``): setup +0.157, +0.144 and +0.111 ns
+(base, narrowed, column) at the slow corner, hold +0.021, +0.024 and +0.027
+ns at the fast corner, workload power 66.03, 67.69 and 67.40 mW, static drop
+at most 0.253% (VDD) and 0.159% (VSS), SRAM clock lead 0.898 to 1.359 ns.
+Registers are clocked as in release 1.5; the ECO's new leaves aim at each
+clock's mean arrival, and ``pclk`` port registers lie within 0.31 ns of
+theirs. Hold margins are thinner than release 1.5's (21 to 27 ps against 79
+to 84 ps), so time the block with the ECO'd views.
+
 Release 1.4
 -----------
 

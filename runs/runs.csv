@@ -52,3 +52,12 @@ column_trial_columns_north_m2,2026-12-24,signoff,0.215,0,0.095,1443,2,878982,52.
 column_trial_chains_first,2026-12-24,signoff,0.098,,0.050,946,,,
 column_trial_columns_flip,2026-12-24,signoff,0.063,,0.077,1336,,,
 release_1_5_column,2026-12-24,signoff,0.148,0,0.084,1414,0,875256,52.3
+cr2_id_only_base,2026-12-24,eco,0.601,,0.069,,,,
+cr2_first_rtl_base,2026-12-24,signoff,,,,,0,,
+cr2_mean_placement_narrow,2026-12-24,eco,-1.903,,0.021,,,,
+cr2_compare_window_column,2026-12-24,eco,-0.381,,0.021,,,,
+cr2_extracted_correction_column,2026-12-24,eco,-0.349,,0.017,,,,
+cr2_shared_gate_leaf_column,2026-12-24,signoff,0.169,,,,0,,
+release_1_6_base,2026-12-24,signoff,0.157,0,0.021,,0,875932,52.2
+release_1_6_narrow,2026-12-24,signoff,0.144,0,0.024,,0,887213,56.9
+release_1_6_column,2026-12-24,signoff,0.111,0,0.027,,0,896201,53.6
