@@ -13,18 +13,15 @@ Clean checkout
 A fresh clone of ``6179cb8``, with an empty build folder and only ``PATH``,
 ``PDK_ROOT``, ``FLOW_HOME`` and an empty ``HOME`` in the environment, ran:
 
-==================================================  =======  ==============================
+==================================================  =======  ===================================================================================
 run                                                 time     result
-==================================================  =======  ==============================
-``make signoff NUM_CORES=4 SIGNOFF_ARGS=--record``  3,755 s  SIGNOFF PASS on
-                                                             ``segmenter_cr2``,
-                                                             ``segmenter_narrow_cr2`` and
-                                                             ``segmenter_column_cr2``; every
-                                                             own check passed; pending empty
-``signoff run NAME_cr2.toml --release`` (three)     --       running when this record was
-                                                             first written
-``make views NUM_CORES=4``                          --       after the release runs
-==================================================  =======  ==============================
+==================================================  =======  ===================================================================================
+``make signoff NUM_CORES=4 SIGNOFF_ARGS=--record``  3,755 s  SIGNOFF PASS on all three CR2 configurations; every own check passed; pending empty
+``signoff run ... --release``, base                 3,581 s  SIGNOFF PASS, 30 checks, record and goals passed
+``signoff run ... --release``, narrowed             3,305 s  SIGNOFF PASS, 30 checks, record and goals passed
+``signoff run ... --release``, column               3,538 s  SIGNOFF PASS, 30 checks, record and goals passed
+``make views NUM_CORES=4``                          465 s    passed on all three ECO'd layouts (SDC and model checks)
+==================================================  =======  ===================================================================================
 
 The clone rebuilt release 1.5's three final DEFs byte for byte
 (``build/segmenter/final.def: OK`` and likewise for the narrowed and the
@@ -36,7 +33,9 @@ The first clone run asked ``signoff run`` for ``--release`` and ``--record``
 at once, which the command refuses ("write it in a run of your own"); that
 run built every layout and passed the frozen-table, reset, scan, spare,
 layout and pin checks, and stopped at sign-off. The record and the release
-bars then ran apart, as the table gives.
+bars then ran apart in the same clone, as the table gives; the three release
+runs went side by side with ``-j 4`` each. ``lock`` is not applicable in the
+clone, which has no locked copy beside it; the working tree's runs passed it.
 
 The kit's extra DRC rules ran once on each ECO'd GDS of the working tree,
 equal to the clone's, with ``decks.extra_rules`` set in a copy of the common
@@ -74,4 +73,4 @@ workload run of the patched bench.
 What is open: the flow reads setup 56 and 58 ps above sign-off on the base
 and the column, beyond the 50 ps aim of ``runs/correlation.rst``, and the
 ECO keeps 21 to 27 ps of hold at the fast corner; both are listed in the
-README. CI ran on the landing.
+README. CI runs on each landing; its time is read from the landing.
