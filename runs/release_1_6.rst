@@ -38,10 +38,12 @@ runs went side by side with ``-j 4`` each. ``lock`` is not applicable in the
 clone, which has no locked copy beside it; the working tree's runs passed it.
 
 The kit's extra DRC rules ran once on each ECO'd GDS of the working tree,
-equal to the clone's, with ``decks.extra_rules`` set in a copy of the common
-configuration and ``--only drc``: on the base it passed (4,705 s, all three
-items); on the narrowed revision and the column they were running
-when this record was first written.
+with ``decks.extra_rules`` set in a copy of the common configuration and
+``--only drc``, one core each: passed on the base (4,705 s), the narrowed
+revision (4,542 s) and the column (4,674 s), all three items each, the SRAMs
+as black boxes. Those GDS files differ from the clone's in their bytes but
+not in their layout: KLayout's ``strmcmp`` found no difference for any of
+the three.
 
 ECO'd revisions at sign-off
 ---------------------------
