@@ -304,14 +304,12 @@ stage-classes: $(STAGE_CLASSES_DB)
 model-test:
 	python3 -m pytest -q model/test_model.py
 
-# What continuous integration runs: the base through placement with the
-# bench, equivalence and early sign-off, the changed copy's checks (cr2-test),
-# then the narrowed and column revisions through placement with their checks
-# and early sign-off. Release 1.5's bench runs without mutants and coverage,
-# which its RTL and bench, both frozen, passed at release 1.5; the changed
-# copy's bench runs with them.
-test: BENCH_CHECKS = lock,design,bench
-test: model-test bench unit-equivalence unit-equivalence-selftest ci-flow equivalence early check-layout-selftest check-layout check-spares-selftest cr2-test
+# What continuous integration runs: the model's tests, the bench with
+# mutants and coverage, the unit proofs and their self-tests, the base
+# through placement with equivalence and early sign-off, then the narrowed
+# and column revisions through placement with their checks and early
+# sign-off.
+test: model-test bench unit-equivalence unit-equivalence-selftest ci-flow equivalence early check-layout-selftest check-layout check-spares-selftest
 	$(MAKE) --no-print-directory REVISION=narrow ci-flow early check-layout check-spares
 	$(MAKE) --no-print-directory REVISION=column ci-flow early check-layout check-spares check-spares-selftest
 
@@ -332,7 +330,7 @@ ECO_SCRIPT := flow/eco.tcl
 ECO_SCRIPTS := $(ECO_SCRIPT) flow/extract.tcl flow/decap.tcl flow/clock_lead.tcl
 FLOORPLAN_SCRIPTS += flow/well_keepout.tcl
 
-.PHONY: cts grt route eco gds final signoff signoff-1.5 revision-signoff
+.PHONY: cts grt route eco gds final signoff revision-signoff
 
 # Clock tree, SRAM clock lead and timing repair against the built tree
 $(STAMPS)/cts: FORCE | $(PLACE_DB)
@@ -465,17 +463,11 @@ include mk/checks.mk
 endif
 
 # The base is built first, since the others read its netlist, chain order
-# and routed DEF, and the changed copy is synthesized once. Each revision's
-# release 1.5 layout, its CR2 ECO, sign-off and own checks then go side by
-# side, each with its own log, printed when all have ended. signoff-1.5 signs
-# off release 1.5's layouts themselves.
+# and routed DEF. Each revision's layout, sign-off and own checks then go
+# side by side, each with its own log, printed when all have ended.
 SIGNOFF_REVISIONS := base narrow column
 
 signoff:
-	$(MAKE) --no-print-directory REVISION=base final global-place cr2-synth
-	$(call side_by_side,cr2-revision-signoff,signoff_cr2)
-
-signoff-1.5:
 	$(MAKE) --no-print-directory REVISION=base final global-place
 	$(call side_by_side,revision-signoff,signoff)
 
@@ -507,26 +499,19 @@ revision-signoff: $(FINAL_DEF) $(FINAL_GDS) $(GLOBAL_PLACE_DEF) $(REFERENCE_DEF)
 
 # Floorplan picture of the revision's final layout, committed as
 # runs/layout_base.svg, runs/layout_narrow.svg and runs/layout_column.svg
-LAYOUT_RELEASE := $(if $(filter column,$(REVISION)),1.5,1.4)
+LAYOUT_RELEASE := 2.0
 REVISION_TITLE := $(if $(filter base,$(REVISION)),base revision,$(if $(filter narrow,$(REVISION)),narrowed revision,column revision))
 
 picture: $(FINAL_DEF)
 	python3 scripts/floorplan_picture.py --def $(FINAL_DEF) --out runs/layout_$(REVISION).svg \
 	  --title "segmenter, $(REVISION_TITLE) (routed, release $(LAYOUT_RELEASE))"
 
-# Hand-off views of every routed revision's CR2 ECO, each into its build
-# folder's views/ (mk/views.mk); views-1.5 writes release 1.5's. They read
-# sign-off's extraction, so each revision's sign-off must have run first.
-.PHONY: views views-1.5
+# Hand-off views of every routed revision, each into its build folder's
+# views/ (mk/views.mk). They read sign-off's extraction, so each revision's
+# sign-off must have run first.
+.PHONY: views
 
 views:
-	status=0; \
-	for revision in $(SIGNOFF_REVISIONS); do \
-	  $(MAKE) --no-print-directory REVISION=$$revision cr2-views || status=1; \
-	done; \
-	exit $$status
-
-views-1.5:
 	status=0; \
 	for revision in $(SIGNOFF_REVISIONS); do \
 	  $(MAKE) --no-print-directory REVISION=$$revision revision-views || status=1; \
@@ -565,10 +550,17 @@ power-estimate: $(POWER_STAGE_DB)
 	  --report $(POWER_DIR)/power.rpt > $(POWER_DIR)/breakdown.txt
 	cat $(POWER_DIR)/breakdown.txt
 
-# Units whose release 1.4 change keeps every register, each proved equal to
-# its release 1.3 RTL (commit a56aade) from reset (doc/plan.rst, Speed grade,
-# release 1.4); the self-test inverts one select of the new unit and must fail
+# Units proved equal, register by register from reset, to an earlier
+# release's RTL:
+# - the record output, whose release 1.4 change keeps every register, against
+#   release 1.3 (commit a56aade; doc/plan.rst, Speed grade, release 1.4); its
+#   self-test inverts one select of the new unit and must fail;
+# - the classifier with CR2's window registers at their reset values, which
+#   give the empty window, against release 1.5 (commit 5a0dd40; doc/plan.rst,
+#   Change requests, CR2); its self-test holds the window's offset at 1 and
+#   must fail.
 RELEASE_1_3 := a56aade
+RELEASE_1_5 := 5a0dd40
 UNITS_KEPT := record_output
 
 .PHONY: unit-equivalence unit-equivalence-selftest
@@ -577,9 +569,14 @@ unit-equivalence:
 	for unit in $(UNITS_KEPT); do \
 	  tools/unit_equivalence.sh $$unit $(RELEASE_1_3) build/unit_equivalence/$$unit || exit 1; \
 	done
+	tools/unit_equivalence.sh classifier $(RELEASE_1_5) build/unit_equivalence/classifier \
+	  --tie window_slope=0 --tie window_offset=0
 
 unit-equivalence-selftest:
 	status=0; tools/unit_equivalence.sh record_output $(RELEASE_1_3) build/unit_equivalence/selftest --bad || status=$$?; \
+	echo "self-test exit $$status, 1 passes"; test $$status -eq 1
+	status=0; tools/unit_equivalence.sh classifier $(RELEASE_1_5) build/unit_equivalence/classifier_bad \
+	  --tie window_slope=0 --tie window_offset=1 || status=$$?; \
 	echo "self-test exit $$status, 1 passes"; test $$status -eq 1
 
 # Record port against release 1.2's record output (doc/plan.rst, CR1), bounded
@@ -591,5 +588,5 @@ record-bit0:
 record-bit0-selftest:
 	scripts/record_bit0_proof.sh build/formal/record_bit0_bad --bad bmc
 
-# CR2 tile window: the functional ECO of release 1.5's routed revisions
-include mk/eco_cr2.mk
+# The functional ECO of routed revisions, for a late change of function
+include mk/eco_function.mk

@@ -55,14 +55,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +phase_ns=3.1",
-      "+test=traffic +seed=11 +phase_ns=7.7",
-      "+test=regions +seed=12 +phase_ns=13.9",
-      "+test=frames +seed=13 +phase_ns=1.3",
-      "+test=thresholds +seed=14 +phase_ns=17.2",
-      "+test=fifo_full +seed=15 +phase_ns=11.6",
-      "+test=registers +seed=16 +phase_ns=5.5",
-      "+test=core_reset +seed=17 +phase_ns=15.4",
-      "+test=apb_reset +seed=18 +phase_ns=11.1",
+      "+test=traffic,window_shapes +seed=11,22 +phase_ns=7.7,8.3",
+      "+test=regions,window_labels +seed=12,26 +phase_ns=13.9,16.7",
+      "+test=frames,window_line +seed=13,23 +phase_ns=1.3,2.9",
+      "+test=thresholds,window_swap +seed=14,28 +phase_ns=17.2,12.5",
+      "+test=fifo_full,window_fifo +seed=15,27 +phase_ns=11.6,3.8",
+      "+test=registers,window_empty +seed=16,25 +phase_ns=5.5,10.4",
+      "+test=core_reset,window_extreme_low +seed=17,24 +phase_ns=15.4,14.6",
+      "+test=apb_reset,window_extreme_high +seed=18,29 +phase_ns=11.1,6.9",
       "+test=reset_sweep +seed=19 +phase_ns=9.4 +verilator+rand+reset+2",
       "+test=labels +seed=20 +phase_ns=6.2 +verilator+rand+reset+2 +verilator+seed+20",
       "+test=search_edges +seed=21 +phase_ns=4.7"

@@ -19,6 +19,8 @@ REGISTERS = {
     0x00C: ("EDGE_MIN", 0xFFFF, 64),
     0x010: ("PERIOD_MATCH", 0xFFFF, 1024),
     0x014: ("PERIOD_RISE", 0xFFFF, 2048),
+    0x018: ("WINDOW_SLOPE", 0xFFFF, 0),
+    0x01C: ("WINDOW_OFFSET", 0xFFFF, 0),
     0x020: ("SET0_LOW", 0xFFFFFFFF, 0),
     0x024: ("SET0_HIGH", 0xFFFF, 0),
     0x028: ("SET1_LOW", 0xFFFFFFFF, 0),
@@ -28,9 +30,13 @@ REGISTERS = {
 }
 COMMIT = 0x040
 
-# ID register: the low byte counts the metal revisions
+# ID register: function version 2 (tile window), metal revision 0
 IDENTITY_ADDRESS = 0x000
-IDENTITY = 0x53470101
+IDENTITY = 0x53470200
+
+# Tiles outside the window
+EXCLUDED = 3
+EXCLUDED_LABEL = 0x80
 
 # Pseudo-addresses of bench actions
 READY_LOW = 0xF00
@@ -45,12 +51,33 @@ PASS_BEATS = 400
 RESUME_BEATS = 1024
 
 
+# Lines of a case's .counts file: the five counters, then STATUS bit 5
+COUNT_NAMES = ("TILE_DROPS", "REGION_DROPS", "LINE_ERRORS", "FRAME_ERRORS", "FRAMES", "WAITING")
+
+
 class ModelError(Exception):
     pass
 
 
 def reset_registers():
     return {name: reset for name, _mask, reset in REGISTERS.values()}
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def window_terms(settings):
+    """A, B and D of the window, signed."""
+    slope = settings["WINDOW_SLOPE"]
+    return signed(slope, 8), signed(slope >> 8, 8), signed(settings["WINDOW_OFFSET"], 16)
+
+
+def inside_window(settings, column, row):
+    """Tile (c, r) is inside when A*c + B*r >= D; a tile on the line is inside."""
+    a, b, d = window_terms(settings)
+    return a * column + b * row >= d
 
 
 def search_incomplete(column, row):
@@ -81,6 +108,17 @@ def parameter_record(klass, frame_number, settings):
     low = settings["SET%d_LOW" % klass]
     high = settings["SET%d_HIGH" % klass]
     return (3 << 62) | (klass << 60) | (frame_number << 56) | (high << 32) | low
+
+
+def window_record(frame_number, settings):
+    """Fourth parameter record of a frame: class field 3, D in 31:16, B in 15:8, A in 7:0."""
+    return (3 << 62) | (EXCLUDED << 60) | (frame_number << 56) | (settings["WINDOW_OFFSET"] << 16) | \
+        settings["WINDOW_SLOPE"]
+
+
+def parameter_records(frame_number, settings):
+    return [parameter_record(klass, frame_number, settings) for klass in range(3)] + \
+        [window_record(frame_number, settings)]
 
 
 def record_type(word):
@@ -148,6 +186,8 @@ def classify(settings, column, row, lag_h, lag_v, total, square, grad_h, grad_v)
         lag = period_search(lag_v, match, rise)
         if lag:
             period = 32 | lag
+    if not inside_window(settings, column, row):
+        return EXCLUDED, 0, contrast, edge
     if contrast < settings["CONTRAST_MIN"] and edge < settings["EDGE_MIN"]:
         klass = 0
     elif period:
@@ -189,6 +229,12 @@ class Labeler:
 
     def tile(self, column, row, klass, period, first_row):
         """Labels one tile; returns its records in order."""
+
+        # excluded tile: no label, no join, entry left invalid
+        if klass == EXCLUDED:
+            self.current[column] = None
+            return EXCLUDED_LABEL, []
+
         records = []
         west = None
         north = None
@@ -269,6 +315,7 @@ class Segmenter:
     def power_up(self):
         self.registers = reset_registers()
         self.holding = reset_registers()
+        self.waiting = False
         self.core_reset(0)
 
     def core_reset(self, index):
@@ -289,14 +336,17 @@ class Segmenter:
                 self.holding = dict(self.registers)
                 self.shadow = dict(self.holding)
                 self.commits.append(index)
+                self.waiting = True
         elif address == CORE_RESET:
             self.check_quiet(index, "core reset")
             self.core_reset(index)
         elif address == APB_RESET:
             self.registers = reset_registers()
+            self.waiting = False
         elif address == BOTH_RESETS:
             self.check_quiet(index, "reset")
             self.registers = reset_registers()
+            self.waiting = False
             self.holding = reset_registers()
             self.core_reset(index)
         elif address == READY_LOW:
@@ -354,14 +404,15 @@ class Segmenter:
             if start >= count:
                 break
 
-            # swap and parameter records
+            # swap and parameter records; the swap makes every commit so far active
             self.active = dict(self.shadow)
+            self.waiting = False
             self.frame_starts.append(start)
             swap_time = start + 0.2
             if self.last_end_pass is not None:
                 swap_time = max(swap_time, self.last_end_pass + 0.1)
-            for klass in range(3):
-                self.emit(swap_time, parameter_record(klass, self.frame_number, self.active))
+            for word in parameter_records(self.frame_number, self.active):
+                self.emit(swap_time, word)
             self.frame_number = (self.frame_number + 1) & 15
             self.last_end_pass = None
 
@@ -477,13 +528,6 @@ class Segmenter:
         stall = float("-inf")
         windows = sorted(self.windows)
 
-        # commits away from frame starts
-        for commit in self.commits:
-            for start in self.frame_starts:
-                if abs(commit - start) < QUIET_BEATS:
-                    raise ModelError("commit at beat %d within %d beats of the frame start at beat %d"
-                                     % (commit, QUIET_BEATS, start))
-
         # FIFO empty at each window start
         for window_start, _window_end in windows:
             for event in self.events:
@@ -492,8 +536,11 @@ class Segmenter:
                                      % (window_start, QUIET_BEATS))
 
         held = {}
+        swaps = []
         for event in self.events:
             time = max(event["time"], stall)
+            if event["word"] >> 60 == 0xC:
+                swaps.append(time)
             window = None
             for window_start, window_end in windows:
                 if window_start <= time < window_end:
@@ -527,6 +574,13 @@ class Segmenter:
                 raise ModelError("ready window end at beat %d too close to line 30 at beat %d"
                                  % (window_end, late_start))
 
+        # commits away from frame starts and from swaps that waited for a stalled end pass
+        for commit in self.commits:
+            for start, swap in zip(self.frame_starts, swaps):
+                if start - QUIET_BEATS < commit < swap + QUIET_BEATS:
+                    raise ModelError("commit at beat %d within %d beats of the frame start at beat %d or its swap "
+                                     "at beat %.1f" % (commit, QUIET_BEATS, start, swap))
+
         # counters since the last core reset
         def since(times):
             return min(0xFFFF, sum(1 for time in times if time >= self.reset_time))
@@ -538,6 +592,7 @@ class Segmenter:
             "LINE_ERRORS": since(self.line_errors),
             "FRAME_ERRORS": since(self.frame_errors),
             "FRAMES": since(self.frame_starts),
+            "WAITING": int(self.waiting),
         }
         return records, counters
 
@@ -567,7 +622,7 @@ def main():
     # compare with the stored results
     expected = [int(fields[0], 16) for fields in read_hex(arguments.case + ".records")]
     counts = [int(fields[0], 16) for fields in read_hex(arguments.case + ".counts")]
-    names = ("TILE_DROPS", "REGION_DROPS", "LINE_ERRORS", "FRAME_ERRORS", "FRAMES")
+    names = COUNT_NAMES
     same = records == expected and counts == [counters[name] for name in names]
     print("%s: %d beats, %d records, %s, %s" % (arguments.case, len(beats), len(records),
                                                  " ".join("%s=%d" % (name, counters[name]) for name in names),

@@ -164,10 +164,11 @@ def test_end_pass_and_parameter_records():
     records, counters = model.run_case(beats, actions)
     kinds = [word >> 62 for word in records]
 
-    # parameter records first, frame numbers 0 then 1
+    # parameter records first, the window record fourth, frame numbers 0 then 1
     assert records[1] == (3 << 62) | (1 << 60) | (0xABCD << 32) | 0x12345678
-    assert kinds[:3] == [3, 3, 3]
-    second = kinds.index(3, 3)
+    assert kinds[:4] == [3, 3, 3, 3]
+    assert records[3] == (3 << 62) | (3 << 60)
+    second = kinds.index(3, 4)
     assert (records[second] >> 56) & 15 == 1
 
     # the first frame's regions close before the second frame's parameter records
@@ -304,4 +305,163 @@ def test_search_incomplete_follows_frame_rows():
 
 
 def test_identity():
-    assert model.IDENTITY == 0x53470101
+    assert model.IDENTITY == 0x53470200
+
+
+def window(a, b, d):
+    return dict(model.reset_registers(), WINDOW_SLOPE=((b & 255) << 8) | (a & 255), WINDOW_OFFSET=d & 0xFFFF)
+
+
+def test_window_half_plane():
+    # reset window: every tile inside
+    settings = model.reset_registers()
+    assert all(model.inside_window(settings, column, row) for column in range(64) for row in range(127))
+
+    # on the line is inside, one below it is outside
+    settings = window(3, -2, 10)
+    assert model.window_terms(settings) == (3, -2, 10)
+    assert model.inside_window(settings, 4, 1)
+    assert not model.inside_window(settings, 3, 0)
+
+    # extremes at column 63 and row 126, the last tile row of a 4,095-line frame
+    settings = window(-128, -128, -24192)
+    assert model.inside_window(settings, 63, 126)
+    settings = window(-128, -128, -24191)
+    assert not model.inside_window(settings, 63, 126)
+    assert model.inside_window(settings, 62, 126) and model.inside_window(settings, 63, 125)
+    settings = window(127, 127, 24003)
+    assert model.inside_window(settings, 63, 126)
+    assert not model.inside_window(settings, 62, 126) and not model.inside_window(settings, 63, 125)
+    settings = window(127, -128, -16128)
+    assert model.inside_window(settings, 0, 126) and not model.inside_window(settings, 0, 127)
+
+
+def test_excluded_tile_record():
+    settings = dict(window(1, 0, 5), CONTRAST_MIN=0, EDGE_MIN=0)
+    periodic = [9600, 19200, 28800, 38400, 28800, 19200, 9600, 300]
+    args = (512 * 200, 512 * 200 * 200, 1 << 24, 1 << 24)
+
+    # class 3 with period 0 and the measured contrast and edge
+    inside = model.classify(settings, 5, 1, periodic + [300] * 8, periodic, *args)
+    outside = model.classify(settings, 4, 1, periodic + [300] * 8, periodic, *args)
+    assert inside[:2] == (2, 8)
+    assert outside == (3, 0) + inside[2:]
+
+    # label field 0x80, bit 0 as for any tile
+    word = model.tile_record(4, 1, 3, model.EXCLUDED_LABEL, 0, outside[2], outside[3])
+    assert decode_tile(word)["label"] == 0x80 and (word >> 46) & 1 == 1
+    assert word & 1 == 0
+    assert model.tile_record(0, 1, 3, model.EXCLUDED_LABEL, 0, 0, 0) & 1 == 1
+
+
+def test_labeler_skips_excluded_tiles():
+    labeler = model.Labeler()
+
+    # row 0: class 1, excluded, class 1; no join through the excluded tile, which takes no label
+    assert labeler.tile(0, 0, 1, 0, True) == (0, [])
+    assert labeler.tile(1, 0, 3, 0, True) == (0x80, [])
+    assert labeler.tile(2, 0, 1, 0, True) == (1, [])
+    assert labeler.current[1] is None and labeler.head == 2
+    for column in range(3, 64):
+        labeler.tile(column, 0, 3, 0, True)
+    assert labeler.row_done() == []
+
+    # row 1: tile 1 of class 1 joins neither, although both neighbours of the excluded tile are class 1
+    assert labeler.tile(0, 1, 3, 0, False) == (0x80, [])
+    assert labeler.tile(1, 1, 1, 0, False) == (2, [])
+
+    # excluded tiles below regions 0 and 1 close them, each on its own
+    for column in range(2, 64):
+        labeler.tile(column, 1, 3, 0, False)
+    closed = labeler.row_done()
+    assert [(word >> 54) & 255 for word in closed] == [0, 1]
+
+    # a row of excluded tiles closes the rest
+    for column in range(64):
+        assert labeler.tile(column, 2, 3, 0, False) == (0x80, [])
+    closed = labeler.row_done()
+    assert [(word >> 54) & 255 for word in closed] == [2]
+    assert all((word >> 52) & 3 == 1 for word in closed)
+    assert not any(labeler.allocated)
+
+
+def test_window_record_and_frames():
+    image = np.random.default_rng(4).integers(0, 256, (64, 2048)).astype(np.uint8)
+    idle = np.zeros(1024, dtype=np.uint64)
+    beats = np.concatenate([idle, frame_beats(image), idle, frame_beats(image)])
+    second = 2048 + 64 * LINE
+    actions = commit(FRAME_LINES=64, CONTRAST_MIN=0, EDGE_MIN=0, WINDOW_SLOPE=0x01FF, WINDOW_OFFSET=0xFFFE)
+    actions += [(second - 2000, 0x018, 0x0000), (second - 2000, 0x01C, 0x0001), (second - 2000, model.COMMIT, 1)]
+    records, counters = model.run_case(beats, actions)
+    kinds = [word >> 62 for word in records]
+
+    # four parameter records, the window record last, with the frame number
+    assert kinds[:4] == [3, 3, 3, 3]
+    assert records[3] == (3 << 62) | (3 << 60) | (0xFFFE << 16) | 0x01FF
+    second_start = kinds.index(3, 4)
+    assert kinds[second_start:second_start + 4] == [3, 3, 3, 3]
+    assert records[second_start + 3] == (3 << 62) | (3 << 60) | (1 << 56) | (1 << 16)
+
+    # first frame: A = -1, B = 1, D = -2, inside when r - c >= -2
+    tiles = [decode_tile(word) for word in records[:second_start] if word >> 62 == 0]
+    assert len(tiles) == 128
+    for tile in tiles:
+        outside = tile["row"] - tile["column"] < -2
+        assert (tile["class"] == 3) == outside
+        if outside:
+            assert tile["label"] == 0x80 and tile["period"] == 0
+    assert all((word >> 52) & 3 != 3 for word in records if word >> 62 == 1)
+
+    # second frame: every tile outside, so no region and no merge record
+    tiles = [decode_tile(word) for word in records[second_start:] if word >> 62 == 0]
+    assert len(tiles) == 128 and all(tile["class"] == 3 for tile in tiles)
+    assert set(kinds[second_start:]) == {0, 3}
+    assert counters["WAITING"] == 0
+
+
+def test_window_record_waits_and_drops():
+    # the end pass stalls to line 30 of the next frame, and the four parameter records then drop
+    image = np.random.default_rng(6).integers(0, 256, (96, 2048)).astype(np.uint8)
+    idle = np.zeros(1024, dtype=np.uint64)
+    beats = np.concatenate([idle, frame_beats(image[:64]), frame_beats(image[:64])])
+    second = 1024 + 64 * LINE
+    actions = commit(FRAME_LINES=64, WINDOW_SLOPE=0x0100, WINDOW_OFFSET=1)
+    actions += [(1024 + 40 * LINE, model.READY_LOW, 0), (second + 30 * LINE + 400, model.READY_NORMAL, 0)]
+    records, counters = model.run_case(beats, actions)
+    windows = [word for word in records if word >> 60 == 15]
+    assert len(windows) == 1
+    assert counters["REGION_DROPS"] >= 4
+
+
+def test_waiting_bit():
+    image = np.zeros((32, 2048), dtype=np.uint8)
+    idle = np.zeros(2048, dtype=np.uint64)
+    beats = np.concatenate([idle, frame_beats(image), idle])
+
+    # a commit before the frame's swap: cleared by it
+    assert model.run_case(beats, commit(FRAME_LINES=32))[1]["WAITING"] == 0
+
+    # a commit after the last frame start stays waiting, also across a core reset
+    late = len(beats) - 100
+    assert model.run_case(beats, commit(FRAME_LINES=32) + [(late, model.COMMIT, 1)])[1]["WAITING"] == 1
+    actions = commit(FRAME_LINES=32) + [(late - 50, model.COMMIT, 1), (late, model.CORE_RESET, 4)]
+    assert model.run_case(beats, actions)[1]["WAITING"] == 1
+
+    # presetn clears it, and a write of COMMIT with bit 0 low does not set it
+    actions = commit(FRAME_LINES=32) + [(late - 50, model.COMMIT, 1), (late, model.APB_RESET, 4)]
+    assert model.run_case(beats, actions)[1]["WAITING"] == 0
+    assert model.run_case(beats, commit(FRAME_LINES=32) + [(late, model.COMMIT, 0)])[1]["WAITING"] == 0
+
+
+def test_commit_before_a_late_swap_is_refused():
+    # the end pass stalls to line 30 of the second frame, so its swap comes late; a commit before it is refused
+    image = np.random.default_rng(6).integers(0, 256, (64, 2048)).astype(np.uint8)
+    idle = np.zeros(1024, dtype=np.uint64)
+    beats = np.concatenate([idle, frame_beats(image), frame_beats(image)])
+    second = 1024 + 64 * LINE
+    actions = commit(FRAME_LINES=64) + [(1024 + 40 * LINE, model.READY_LOW, 0),
+                                        (second + 30 * LINE + 400, model.READY_NORMAL, 0)]
+    model.run_case(beats, actions)
+    with pytest.raises(model.ModelError):
+        model.run_case(beats, actions + [(second + 20 * LINE, model.COMMIT, 1)])
+    model.run_case(beats, actions + [(second + 40 * LINE, model.COMMIT, 1)])

@@ -20,33 +20,33 @@ module apb_registers (
   output logic         apb_pslverr,
   output logic         settings_request,
   input  logic         settings_acknowledge,
-  output logic [219:0] holding_settings,
+  output logic [251:0] holding_settings,
   input  logic         fetch_request,
   input  logic         status_request,
   output logic         status_acknowledge,
-  input  logic [83:0]  status_word
+  input  logic [84:0]  status_word
 );
 
   // The low byte counts the metal revisions (doc/plan.rst, Change requests)
-  localparam logic [31:0] IDENTITY = 32'h5347_0101;
+  localparam logic [31:0] IDENTITY = 32'h5347_0200;
 
-  localparam int FIELDS = 11;
+  localparam int FIELDS = 13;
 
   // Field tables, field 0 in the lowest position
   localparam logic [12*FIELDS-1:0] FIELD_ADDRESS = {
-    12'h034, 12'h030, 12'h02C, 12'h028, 12'h024, 12'h020,
+    12'h01C, 12'h018, 12'h034, 12'h030, 12'h02C, 12'h028, 12'h024, 12'h020,
     12'h014, 12'h010, 12'h00C, 12'h008, 12'h004
   };
 
   localparam logic [8*FIELDS-1:0] FIELD_LSB = {
-    8'd204, 8'd172, 8'd156, 8'd124, 8'd108, 8'd76, 8'd60, 8'd44, 8'd28, 8'd12, 8'd0
+    8'd236, 8'd220, 8'd204, 8'd172, 8'd156, 8'd124, 8'd108, 8'd76, 8'd60, 8'd44, 8'd28, 8'd12, 8'd0
   };
 
   localparam logic [6*FIELDS-1:0] FIELD_WIDTH = {
-    6'd16, 6'd32, 6'd16, 6'd32, 6'd16, 6'd32, 6'd16, 6'd16, 6'd16, 6'd16, 6'd12
+    6'd16, 6'd16, 6'd16, 6'd32, 6'd16, 6'd32, 6'd16, 6'd32, 6'd16, 6'd16, 6'd16, 6'd16, 6'd12
   };
 
-  localparam logic [219:0] SETTINGS_RESET = {144'd0, 16'd2048, 16'd1024, 16'd64, 16'd64, 12'h400};
+  localparam logic [251:0] SETTINGS_RESET = {176'd0, 16'd2048, 16'd1024, 16'd64, 16'd64, 12'h400};
 
   logic               register_reset_synced;
   logic               register_reset_n;
@@ -63,10 +63,10 @@ module apb_registers (
   logic               read_clock;
   logic               holding_clock;
   logic               mirror_clock;
-  logic [219:0]       settings;
+  logic [251:0]       settings;
   logic [FIELDS-1:0]  field_hit;
   logic [32*FIELDS-1:0] field_read;
-  logic [83:0]        status_mirror;
+  logic [84:0]        status_mirror;
   logic [31:0]        read_value;
   logic               identity_hit;
   logic               commit_hit;
@@ -77,6 +77,9 @@ module apb_registers (
   logic               read_only_hit;
   logic               commit_refused;
   logic               slave_error;
+  logic               set_waiting;
+  logic               status_exchanged;
+  logic               status_fresh;
 
   // Reset the register file at a clock edge
   // The assertion of presetn waits for a clock edge here, so that a commit
@@ -199,7 +202,7 @@ module apb_registers (
     end
 
     if (status_hit) begin
-      read_value = {27'd0, status_mirror[3:0], copy_busy};
+      read_value = {26'd0, set_waiting, status_mirror[3:0], copy_busy};
     end
   end
 
@@ -300,6 +303,41 @@ module apb_registers (
       status_acknowledge <= 1'b0;
     end else begin
       status_acknowledge <= status_request_synced;
+    end
+  end
+
+  // Keep STATUS bit 5 until a swap makes the committed set active
+  // Bit 5 falls only on a status word that the core took after it loaded the set,
+  // with bit 84 low in it (the core sets that bit on each load and on rst_n, and
+  // clears it at a swap). The copy's acknowledge falls after the load. The next
+  // status exchange may still carry an older word, but the core takes the word after
+  // it only once it has seen that exchange's acknowledge fall, so that word and all
+  // later ones are newer than the load. Counting three cycles for each synchronizer,
+  // bit 5 falls at most 20 pclk and 16 clk cycles (25 pclk cycles) after the later
+  // of the load and the swap.
+  always_ff @(posedge pclk or negedge register_reset_n) begin
+    if (!register_reset_n) begin
+      set_waiting      <= 1'b0;
+      status_exchanged <= 1'b0;
+      status_fresh     <= 1'b0;
+    end else begin
+      if (holding_load) begin
+        set_waiting <= 1'b1;
+      end else if (status_fresh & ~status_mirror[84]) begin
+        set_waiting <= 1'b0;
+      end
+
+      if (holding_load | copy_busy) begin
+        status_exchanged <= 1'b0;
+        status_fresh     <= 1'b0;
+      end else begin
+        if (status_acknowledge) begin
+          status_exchanged <= 1'b1;
+        end
+        if (mirror_load & status_exchanged) begin
+          status_fresh <= 1'b1;
+        end
+      end
     end
   end
 

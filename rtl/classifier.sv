@@ -22,6 +22,8 @@ module classifier #(
   input  logic [15:0]        edge_min,
   input  logic [15:0]        period_match,
   input  logic [15:0]        period_rise,
+  input  logic [15:0]        window_slope,
+  input  logic [15:0]        window_offset,
   output logic               class_valid,
   output logic [5:0]         class_column,
   output logic [6:0]         class_row,
@@ -30,7 +32,8 @@ module classifier #(
   output logic [1:0]         class_code,
   output logic [5:0]         class_period,
   output logic [15:0]        class_contrast,
-  output logic [15:0]        class_edge
+  output logic [15:0]        class_edge,
+  output logic               class_excluded
 );
 
   localparam int HORIZONTAL = LAGS - 8;
@@ -83,6 +86,12 @@ module classifier #(
   logic               capture_clock;
   logic               search_clock;
 
+  // Window of the captured tile: the sum A*c + B*r - D and its step between rows
+  logic [15:0]        slope;
+  logic [15:0]        offset;
+  logic [16:0]        row_step;
+  logic [16:0]        window_sum;
+
   // Take in one lag
   function automatic axis_t scan_lag(axis_t state, int lag, logic [15:0] value);
     axis_t result;
@@ -131,6 +140,41 @@ module classifier #(
       row         <= tile_row;
       first_row   <= tile_first_row;
       last_row    <= tile_last_row;
+    end
+  end
+
+  // Copy the window beside the sum
+  // The active set stands far from the classifier, and the window changes only at a
+  // swap, thousands of cycles ahead of the frame's first tile, so copies one and two
+  // cycles late give the same sums and keep the long wire and the step's adds out of
+  // the sum's adder.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slope    <= '0;
+      offset   <= '0;
+      row_step <= '0;
+    end else begin
+      slope    <= window_slope;
+      offset   <= window_offset;
+      row_step <= {{9{slope[15]}}, slope[15:8]} + {{9{slope[7]}}, slope[7:0]}
+                  - {{3{slope[7]}}, slope[7:0], 6'd0};
+    end
+  end
+
+  // Step the sum with the tile
+  // Tiles reach the classifier in column order from 0 to 63, and rows follow one another
+  // from row 0 of each frame, so the sum starts at -D, grows by A along a row and by
+  // B - 63*A from a row's last tile to the next row's first. The tile is inside while
+  // the sum is not negative, so no compare follows the add.
+  always_ff @(posedge capture_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      window_sum <= '0;
+    end else if (tile_column == 6'd0 && tile_row == 7'd0) begin
+      window_sum <= -{offset[15], offset};
+    end else if (tile_column == 6'd0) begin
+      window_sum <= window_sum + row_step;
+    end else begin
+      window_sum <= window_sum + {{9{slope[7]}}, slope[7:0]};
     end
   end
 
@@ -235,6 +279,15 @@ module classifier #(
       class_last_row  <= last_row;
       class_contrast  <= contrast;
       class_edge      <= edge_energy;
+    end
+  end
+
+  // Test the window
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      class_excluded <= 1'b0;
+    end else if (busy && step == 3'd7) begin
+      class_excluded <= window_sum[16];
     end
   end
 

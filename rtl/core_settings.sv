@@ -6,11 +6,11 @@ module core_settings (
   input  logic         scan_en,
   input  logic         settings_request,
   output logic         settings_acknowledge,
-  input  logic [219:0] holding_settings,
+  input  logic [251:0] holding_settings,
   output logic         fetch_request,
   output logic         status_request,
   input  logic         status_acknowledge,
-  output logic [83:0]  status_word,
+  output logic [84:0]  status_word,
   input  logic         line_error,
   input  logic         frame_error,
   input  logic         frame_started,
@@ -23,10 +23,12 @@ module core_settings (
   output logic [15:0]  edge_min,
   output logic [15:0]  period_match,
   output logic [15:0]  period_rise,
-  output logic [143:0] threshold_sets
+  output logic [191:0] threshold_sets,
+  output logic [15:0]  window_slope,
+  output logic [15:0]  window_offset
 );
 
-  localparam logic [219:0] SETTINGS_RESET = {144'd0, 16'd2048, 16'd1024, 16'd64, 16'd64, 12'h400};
+  localparam logic [251:0] SETTINGS_RESET = {176'd0, 16'd2048, 16'd1024, 16'd64, 16'd64, 12'h400};
 
   localparam int COUNTERS = 5;
 
@@ -34,8 +36,8 @@ module core_settings (
   logic                   settings_load;
   logic                   shadow_clock;
   logic                   active_clock;
-  logic [219:0]           shadow;
-  logic [219:0]           active;
+  logic [251:0]           shadow;
+  logic [251:0]           active;
   logic [COUNTERS-1:0]    events;
   logic [16*COUNTERS-1:0] counts;
   logic                   record_dropped;
@@ -45,6 +47,7 @@ module core_settings (
   logic [2:0]             settle_count;
   logic                   status_load;
   logic                   status_clock;
+  logic                   shadow_waiting;
 
   // Synchronize the copy request
   synchronizer u_request_synchronizer (
@@ -108,7 +111,22 @@ module core_settings (
   assign edge_min = active[43:28];
   assign period_match = active[59:44];
   assign period_rise = active[75:60];
-  assign threshold_sets = active[219:76];
+  assign threshold_sets = {16'd0, active[251:76]};
+  assign window_slope = active[235:220];
+  assign window_offset = active[251:236];
+
+  // Flag a shadow set that no swap has made active
+  // The flag sets on rst_n as well, because the active set is then the reset set and
+  // not the committed one; the first swap after the fetch clears it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shadow_waiting <= 1'b1;
+    end else if (settings_load) begin
+      shadow_waiting <= 1'b1;
+    end else if (swap) begin
+      shadow_waiting <= 1'b0;
+    end
+  end
 
   // Count events up to saturation
   assign events = {frame_started, frame_error, line_error, region_drop, tile_drop};
@@ -191,7 +209,7 @@ module core_settings (
   );
 
   always_ff @(posedge status_clock) begin
-    status_word <= {counts, frame_error_seen, line_error_seen, record_dropped, copy_valid};
+    status_word <= {shadow_waiting, counts, frame_error_seen, line_error_seen, record_dropped, copy_valid};
   end
 
 endmodule

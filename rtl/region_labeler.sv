@@ -13,11 +13,12 @@ module region_labeler (
   input  logic [5:0]   class_period,
   input  logic [15:0]  class_contrast,
   input  logic [15:0]  class_edge,
+  input  logic         class_excluded,
   input  logic         frame_start,
   input  logic         frame_end_event,
   input  logic         late_in_row,
   input  logic         copy_valid,
-  input  logic [143:0] threshold_sets,
+  input  logic [191:0] threshold_sets,
   output logic         swap,
   output logic         record_write,
   output logic [63:0]  record_word,
@@ -46,6 +47,7 @@ module region_labeler (
   logic [5:0]  tile_period;
   logic [15:0] tile_contrast;
   logic [15:0] tile_edge;
+  logic        tile_excluded;
 
   // Label rows
   logic [63:0] north_row_valid;
@@ -200,10 +202,23 @@ module region_labeler (
       tile_row       <= class_row;
       tile_first_row <= class_first_row;
       tile_last_row  <= class_last_row;
-      tile_class     <= class_code;
-      tile_period    <= class_period;
+      tile_class     <= class_excluded ? 2'd3 : class_code;
+      tile_period    <= class_excluded ? 6'd0 : class_period;
       tile_contrast  <= class_contrast;
       tile_edge      <= class_edge;
+    end
+  end
+
+  // Mark an excluded tile
+  // An excluded tile still runs its slot, so that its record and the closing pass keep
+  // their cycles. Its class 3 matches no row entry, so the slot decides a new label, but
+  // the label is not taken from the free list and the row entry is not written. The
+  // slot's PAR read and REC write then fall on the free head, which holds no region.
+  always_ff @(posedge tile_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      tile_excluded <= 1'b0;
+    end else begin
+      tile_excluded <= class_excluded;
     end
   end
 
@@ -268,13 +283,13 @@ module region_labeler (
       slot_merge <= 1'b0;
     end else if (step_decide) begin
       slot_label <= decide_label;
-      slot_new   <= new_case;
+      slot_new   <= new_case && !tile_excluded;
       slot_merge <= merge_case;
     end
   end
 
   // Write the current row
-  assign current_row_write = step_decide || pass_start;
+  assign current_row_write = (step_decide && !tile_excluded) || pass_start;
   assign north_row_write   = (step_decide && merge_case) || pass_start;
 
   clock_gate u_current_gate (
@@ -680,7 +695,7 @@ module region_labeler (
       parameter_class   <= '0;
       parameter_frame   <= frame_count;
     end else if (wait_issue && parameter_due) begin
-      parameter_pending <= parameter_class != 2'd2;
+      parameter_pending <= parameter_class != 2'd3;
       parameter_class   <= parameter_class + 2'd1;
     end
   end
@@ -697,6 +712,9 @@ module region_labeler (
     if (step_tile) begin
       slot_record_word = {2'd0, tile_column, tile_row, tile_class, 1'b0, slot_label,
                           tile_period, tile_contrast, tile_edge, 1'b0};
+      if (tile_excluded) begin
+        slot_record_word[46:39] = 8'h80;
+      end
     end else begin
       slot_record_word = {2'd2, 1'b0, west_label, 1'b0, north_label, tile_column, tile_row, 33'd0};
     end

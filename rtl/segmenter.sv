@@ -45,14 +45,16 @@ module segmenter #(
   logic [15:0]  edge_min;
   logic [15:0]  period_match;
   logic [15:0]  period_rise;
-  logic [143:0] threshold_sets;
+  logic [191:0] threshold_sets;
+  logic [15:0]  window_slope;
+  logic [15:0]  window_offset;
   logic         settings_request;
   logic         settings_acknowledge;
-  logic [219:0] holding_settings;
+  logic [251:0] holding_settings;
   logic         fetch_request;
   logic         status_request;
   logic         status_acknowledge;
-  logic [83:0]  status_word;
+  logic [84:0]  status_word;
 
   // Input unit
   logic [7:0]  lb_enable;
@@ -113,6 +115,7 @@ module segmenter #(
   logic [5:0]  class_period;
   logic [15:0] class_contrast;
   logic [15:0] class_edge;
+  logic        class_excluded;
 
   // Records
   logic        swap;
@@ -419,6 +422,8 @@ module segmenter #(
     .edge_min        (edge_min),
     .period_match    (period_match),
     .period_rise     (period_rise),
+    .window_slope    (window_slope),
+    .window_offset   (window_offset),
     .class_valid     (class_valid),
     .class_column    (class_column),
     .class_row       (class_row),
@@ -427,7 +432,8 @@ module segmenter #(
     .class_code      (class_code),
     .class_period    (class_period),
     .class_contrast  (class_contrast),
-    .class_edge      (class_edge)
+    .class_edge      (class_edge),
+    .class_excluded  (class_excluded)
   );
 
   // Region labeler
@@ -444,6 +450,7 @@ module segmenter #(
     .class_period    (class_period),
     .class_contrast  (class_contrast),
     .class_edge      (class_edge),
+    .class_excluded  (class_excluded),
     .frame_start     (frame_start),
     .frame_end_event (frame_end_event),
     .late_in_row     (late_in_row),
@@ -494,7 +501,9 @@ module segmenter #(
     .edge_min             (edge_min),
     .period_match         (period_match),
     .period_rise          (period_rise),
-    .threshold_sets       (threshold_sets)
+    .threshold_sets       (threshold_sets),
+    .window_slope         (window_slope),
+    .window_offset        (window_offset)
   );
 
   // APB registers

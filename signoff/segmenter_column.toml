@@ -24,12 +24,12 @@ start = "build/segmenter/final.def"
 keep = ["logic", "ports"]
 reason = "the column revision keeps the base's netlist and ports; its pins move to other edges, so their order cannot be the base's"
 
-# Workload power: release 1.4's larger bound, the narrowed revision's, which
-# the chip's budget for one segmenter follows. A goal, not a limit of the
-# specification.
+# Workload power: no more than release 1.6's sign-off figure of this
+# revision, 67.3967 mW, taken to three decimals upward (doc/plan.rst, Second
+# spin). A goal, not a limit of the specification.
 [[goal]]
 figure = "power_mw"
-max = 68.39
+max = 67.397
 
 # Outline of the column: 1,200.00 um wide, fixed by the chip
 [[goal]]

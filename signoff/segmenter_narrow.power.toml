@@ -1,7 +1,6 @@
 # Segmenter supply feed points: narrowed revision
 #
-# Included by the revision's sign-off configuration and by its CR2
-# configuration, whose outline is the same.
+# Included by the revision's sign-off configuration.
 
 # Supply feed points
 # The chip's TopMetal2 straps feed the block where they cross its TopMetal1

@@ -3,8 +3,8 @@
 # The strip along the east edge goes to the neighbouring defect detector. The
 # netlist is the base's, frozen: the layout starts again from the base's
 # synthesized netlist in a core 72.00 um narrower, with the scan chains in the
-# base's order (doc/plan.rst, Narrowed revision). Release 1.3 lays out every
-# layer again from the RTL (doc/plan.rst, Power recovery, release 1.3).
+# base's order (doc/plan.rst, Narrowed revision). Release 2.0 lays out every
+# layer again from the RTL with CR2 in it (doc/plan.rst, Second spin).
 include = ["signoff/segmenter.limits.toml", "signoff/segmenter.common.toml", "signoff/segmenter_narrow.power.toml"]
 design = "design.json"
 
@@ -25,13 +25,12 @@ start = "build/segmenter/final.def"
 keep = ["logic", "ports", "pin_order"]
 reason = "the narrowed revision keeps the base's netlist, ports and pin order; its outline moves the east pins by 72.00 um"
 
-# Workload power at the 160 MHz grade: no more energy per cycle than release
-# 1.3's, whose 58.56 mW at 7.30 ns (runs/release_1_3.rst) is 68.39 mW at
-# 6.25 ns (58.56 x 7.30 / 6.25). A goal of release 1.4, not a limit of the
-# specification.
+# Workload power: no more than release 1.6's sign-off figure of this
+# revision, 67.6919 mW, taken to three decimals upward (doc/plan.rst, Second
+# spin). A goal, not a limit of the specification.
 [[goal]]
 figure = "power_mw"
-max = 68.39
+max = 67.692
 
 # Outline of the narrowed revision: die 1,668.96 x 1,663.20 um
 [[goal]]

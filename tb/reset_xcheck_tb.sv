@@ -10,7 +10,7 @@ module reset_xcheck_tb;
   localparam int RESET_CYCLES = 4;
   localparam int RUN_CYCLES = 600;
   localparam int REPORT_LIMIT = 10;
-  localparam logic [31:0] IDENTITY = 32'h5347_0101;
+  localparam logic [31:0] IDENTITY = 32'h5347_0200;
 
   logic        clk;
   logic        rst_n;

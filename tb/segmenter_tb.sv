@@ -11,6 +11,8 @@ module segmenter_tb;
   localparam logic [11:0] EDGE_MIN_ADDRESS     = 12'h00C;
   localparam logic [11:0] PERIOD_MATCH_ADDRESS = 12'h010;
   localparam logic [11:0] PERIOD_RISE_ADDRESS  = 12'h014;
+  localparam logic [11:0] WINDOW_SLOPE_ADDRESS = 12'h018;
+  localparam logic [11:0] WINDOW_OFFSET_ADDRESS = 12'h01C;
   localparam logic [11:0] SET0_LOW_ADDRESS     = 12'h020;
   localparam logic [11:0] SET0_HIGH_ADDRESS    = 12'h024;
   localparam logic [11:0] SET1_LOW_ADDRESS     = 12'h028;
@@ -24,7 +26,7 @@ module segmenter_tb;
   localparam logic [11:0] LINE_ERRORS_ADDRESS  = 12'h050;
   localparam logic [11:0] FRAME_ERRORS_ADDRESS = 12'h054;
   localparam logic [11:0] FRAMES_ADDRESS       = 12'h058;
-  localparam logic [31:0] ID_VALUE             = 32'h5347_0101;
+  localparam logic [31:0] ID_VALUE             = 32'h5347_0200;
 
   // Pseudo-addresses of the vector files
   localparam logic [11:0] READY_LOW_ADDRESS    = 12'hF00;
@@ -38,6 +40,10 @@ module segmenter_tb;
   localparam logic [1:0] REGION_RECORD    = 2'd1;
   localparam logic [1:0] MERGE_RECORD     = 2'd2;
   localparam logic [1:0] PARAMETER_RECORD = 2'd3;
+
+  // Tiles outside the window, and the window record's class field
+  localparam logic [1:0] EXCLUDED_CLASS = 2'd3;
+  localparam logic [7:0] EXCLUDED_LABEL = 8'h80;
 
   // Minimum reset lengths (Segmenter interface, Resets)
   localparam int CORE_RESET_CYCLES = 4;
@@ -144,22 +150,42 @@ module segmenter_tb;
   end
 
   // Clocks
+  // Each test starts both clocks again from low, pclk its phase after clk, as at the start of a run. A clock
+  // stops only after a falling edge, so that no pulse is cut short.
+  bit clocks_on = 1'b0;
+  bit core_clock_stopped = 1'b1;
+  bit apb_clock_stopped = 1'b1;
+
   initial begin : core_clock
-    wait (settings_ready);
     forever begin
-      #(clock_period / 2.0);
-      clk = ~clk;
+      wait (clocks_on);
+      core_clock_stopped = 1'b0;
+      while (clocks_on || clk) begin
+        #(clock_period / 2.0);
+        clk = ~clk;
+      end
+      core_clock_stopped = 1'b1;
     end
   end
 
   initial begin : apb_clock
-    wait (settings_ready);
-    #(apb_phase);
     forever begin
-      #(apb_period / 2.0);
-      pclk = ~pclk;
+      wait (clocks_on);
+      apb_clock_stopped = 1'b0;
+      #(apb_phase);
+      while (clocks_on || pclk) begin
+        #(apb_period / 2.0);
+        pclk = ~pclk;
+      end
+      apb_clock_stopped = 1'b1;
     end
   end
+
+  task automatic start_clocks();
+    clocks_on = 1'b0;
+    wait (core_clock_stopped && apb_clock_stopped);
+    clocks_on = 1'b1;
+  endtask
 
   // Record decoding
   function automatic string describe(logic [63:0] word);
@@ -176,7 +202,13 @@ module segmenter_tb;
         return $sformatf("%016h merge old %0d root %0d at c%0d r%0d", word, word[61:54], word[53:46], word[45:40],
                          word[39:33]);
       default:
-        return $sformatf("%016h parameter class %0d frame %0d set %012h", word, word[61:60], word[59:56], word[47:0]);
+        if (word[61:60] == EXCLUDED_CLASS) begin
+          return $sformatf("%016h window frame %0d A %0d B %0d D %0d", word, word[59:56], $signed(word[7:0]),
+                           $signed(word[15:8]), $signed(word[31:16]));
+        end else begin
+          return $sformatf("%016h parameter class %0d frame %0d set %012h", word, word[61:60], word[59:56],
+                           word[47:0]);
+        end
     endcase
   endfunction
 
@@ -197,9 +229,178 @@ module segmenter_tb;
   int          case_frame = -1;
   int          later_row_zero = 0;
 
+  // Check each frame's tile records against the window that its window record carries
+  bit          window_checking = 1'b0;
+  bit          window_known = 1'b0;
+  int          window_a = 0;
+  int          window_b = 0;
+  int          window_d = 0;
+  int          window_frame = -1;
+  int          parameter_frame = -1;
+  int          window_records = 0;
+  int          frame_tiles = 0;
+  int          frame_inside = 0;
+  int          frame_joins = 0;
+  int          empty_frames = 0;
+  int          on_line_tiles = 0;
+  int          below_line_tiles = 0;
+  int          excluded_tiles = 0;
+  int          inside_tiles = 0;
+  int          excluded_label_zero_live = 0;
+  int          frames_without_line = 0;
+  int          frames_not_cut = 0;
+  int          merge_records = 0;
+  int          parameter_frames = 0;
+  bit          live_labels [128];
+  int          frame_excluded_counts [$];
+  int          frame_tile_counts [$];
+  bit          observing_swaps = 1'b0;
+  longint      swap_seen_cycles [$];
+  logic [31:0] frame_windows [$];
+
+  function automatic void window_reset();
+    window_known = 1'b0;
+    window_frame = -1;
+    parameter_frame = -1;
+    window_records = 0;
+    frame_tiles = 0;
+    frame_inside = 0;
+    frame_joins = 0;
+    empty_frames = 0;
+    on_line_tiles = 0;
+    below_line_tiles = 0;
+    excluded_tiles = 0;
+    inside_tiles = 0;
+    excluded_label_zero_live = 0;
+    frames_without_line = 0;
+    frames_not_cut = 0;
+    merge_records = 0;
+    parameter_frames = 0;
+    frame_excluded_counts.delete();
+    frame_tile_counts.delete();
+    swap_seen_cycles.delete();
+    frame_windows.delete();
+    foreach (live_labels[index]) begin
+      live_labels[index] = 1'b0;
+    end
+  endfunction
+
+  // Close the window checks of one frame
+  int frame_on_line = 0;
+  int frame_below_line = 0;
+
+  function automatic void window_frame_done();
+    if (!window_known || frame_tiles == 0) begin
+      return;
+    end
+    window_known = 1'b0;
+    frame_excluded_counts.push_back(frame_tiles - frame_inside);
+    frame_tile_counts.push_back(frame_tiles);
+    if (frame_inside == 0) begin
+      empty_frames++;
+      if (frame_joins != 0) begin
+        fail($sformatf("frame %0d has every tile outside its window but %0d region or merge records", window_frame,
+                       frame_joins));
+      end
+    end
+    if (frame_on_line == 0 || frame_below_line == 0) begin
+      frames_without_line++;
+    end
+    if (frame_inside == 0 || frame_inside == frame_tiles) begin
+      frames_not_cut++;
+    end
+  endfunction
+
+  function automatic void window_record_check(logic [63:0] word);
+    int sum;
+    bit is_inside;
+    case (word[63:62])
+      PARAMETER_RECORD: begin
+        if (word[61:60] == 2'd0) begin
+          window_frame_done();
+          window_known = 1'b0;
+          parameter_frame = int'(word[59:56]);
+          parameter_frames++;
+          if (observing_swaps) begin
+            swap_seen_cycles.push_back(cycle + 1);
+          end
+          frame_tiles = 0;
+          frame_inside = 0;
+          frame_joins = 0;
+          frame_on_line = 0;
+          frame_below_line = 0;
+        end else if (word[61:60] == EXCLUDED_CLASS) begin
+          if (word[55:32] !== 24'h0) begin
+            fail($sformatf("window record with bits 55:32 not 0: %s", describe(word)));
+          end
+          if (parameter_frame >= 0 && int'(word[59:56]) != parameter_frame) begin
+            fail($sformatf("window record of frame %0d after the class 0 record of frame %0d", word[59:56],
+                           parameter_frame));
+          end
+          window_a = int'($signed(word[7:0]));
+          window_b = int'($signed(word[15:8]));
+          window_d = int'($signed(word[31:16]));
+          window_frame = int'(word[59:56]);
+          window_known = 1'b1;
+          window_records++;
+          frame_windows.push_back(word[31:0]);
+        end
+      end
+      TILE_RECORD: begin
+        if (word[48:47] == EXCLUDED_CLASS && (word[46:39] !== EXCLUDED_LABEL || word[38:33] !== 6'd0)) begin
+          fail($sformatf("excluded tile without label field 0x80 and period 0: %s", describe(word)));
+        end
+        if (word[48:47] != EXCLUDED_CLASS && word[46] !== 1'b0) begin
+          fail($sformatf("tile of class %0d with label bit 46 set: %s", word[48:47], describe(word)));
+        end
+        if (word[48:47] == EXCLUDED_CLASS && live_labels[0]) begin
+          excluded_label_zero_live++;
+        end
+        if (word[48:47] != EXCLUDED_CLASS) begin
+          live_labels[word[45:39]] = 1'b1;
+        end
+        if (window_known) begin
+          sum = window_a * int'(word[61:56]) + window_b * int'(word[55:49]);
+          is_inside = sum >= window_d;
+          if (is_inside == (word[48:47] == EXCLUDED_CLASS)) begin
+            fail($sformatf("tile c%0d r%0d: A*c + B*r = %0d against D = %0d is %s the window, but its class is %0d",
+                           word[61:56], word[55:49], sum, window_d, is_inside ? "inside" : "outside", word[48:47]));
+          end
+          frame_tiles++;
+          frame_inside += is_inside;
+          inside_tiles += is_inside;
+          excluded_tiles += !is_inside;
+          if (sum == window_d) begin
+            frame_on_line++;
+            on_line_tiles++;
+          end
+          if (sum == window_d - 1) begin
+            frame_below_line++;
+            below_line_tiles++;
+          end
+        end
+      end
+      REGION_RECORD: begin
+        if (word[53:52] == EXCLUDED_CLASS) begin
+          fail($sformatf("region record of class 3: %s", describe(word)));
+        end
+        live_labels[word[60:54]] = 1'b0;
+        frame_joins++;
+      end
+      default: begin
+        live_labels[word[60:54]] = 1'b0;
+        frame_joins++;
+        merge_records++;
+      end
+    endcase
+  endfunction
+
   // Check one record as it leaves
   function automatic void take_record(logic [63:0] word);
     record_count++;
+    if (window_checking) begin
+      window_record_check(word);
+    end
     if (trace) begin
       note($sformatf("record %0d: %s", record_count, describe(word)));
     end
@@ -336,7 +537,7 @@ module segmenter_tb;
   // Register table
   function automatic bit is_read_write(logic [11:0] address);
     return address inside {FRAME_LINES_ADDRESS, CONTRAST_MIN_ADDRESS, EDGE_MIN_ADDRESS, PERIOD_MATCH_ADDRESS,
-                           PERIOD_RISE_ADDRESS, SET0_LOW_ADDRESS, SET0_HIGH_ADDRESS, SET1_LOW_ADDRESS,
+                           PERIOD_RISE_ADDRESS, WINDOW_SLOPE_ADDRESS, WINDOW_OFFSET_ADDRESS, SET0_LOW_ADDRESS, SET0_HIGH_ADDRESS, SET1_LOW_ADDRESS,
                            SET1_HIGH_ADDRESS, SET2_LOW_ADDRESS, SET2_HIGH_ADDRESS};
   endfunction
 
@@ -366,9 +567,9 @@ module segmenter_tb;
     endcase
   endfunction
 
-  localparam logic [11:0] READ_WRITE_ADDRESSES [11] = '{
+  localparam logic [11:0] READ_WRITE_ADDRESSES [13] = '{
     FRAME_LINES_ADDRESS, CONTRAST_MIN_ADDRESS, EDGE_MIN_ADDRESS, PERIOD_MATCH_ADDRESS, PERIOD_RISE_ADDRESS,
-    SET0_LOW_ADDRESS, SET0_HIGH_ADDRESS, SET1_LOW_ADDRESS, SET1_HIGH_ADDRESS, SET2_LOW_ADDRESS, SET2_HIGH_ADDRESS
+    WINDOW_SLOPE_ADDRESS, WINDOW_OFFSET_ADDRESS, SET0_LOW_ADDRESS, SET0_HIGH_ADDRESS, SET1_LOW_ADDRESS, SET1_HIGH_ADDRESS, SET2_LOW_ADDRESS, SET2_HIGH_ADDRESS
   };
 
   localparam logic [11:0] READ_ONLY_ADDRESSES [7] = '{
@@ -376,9 +577,12 @@ module segmenter_tb;
     FRAME_ERRORS_ADDRESS, FRAMES_ADDRESS
   };
 
-  // Software view of the registers
+  // Software view of the registers. A set holds the three class sets and, in 175:144, the window as its record
+  // carries it.
+  localparam int SET_BITS = 176;
+
   logic [31:0]  mirror [16];
-  logic [143:0] holding_sets = '0;
+  logic [SET_BITS-1:0] holding_sets = '0;
 
   function automatic void mirror_reset();
     for (int index = 0; index < 16; index++) begin
@@ -386,14 +590,24 @@ module segmenter_tb;
     end
   endfunction
 
-  function automatic logic [143:0] mirror_sets();
-    logic [143:0] sets;
+  function automatic logic [SET_BITS-1:0] mirror_sets();
+    logic [SET_BITS-1:0] sets;
     for (int class_index = 0; class_index < 3; class_index++) begin
       sets[class_index * 48 +: 32] = mirror[8 + 2 * class_index];
       sets[class_index * 48 + 32 +: 16] = mirror[9 + 2 * class_index][15:0];
     end
+    sets[144 +: 16] = mirror[6][15:0];
+    sets[160 +: 16] = mirror[7][15:0];
     return sets;
   endfunction
+
+  // STATUS bit 5 as software expects it. An accepted commit sets it, and presetn or the swap of a frame started
+  // after the commit clears it.
+  bit waiting_expected = 1'b0;
+
+  always @(negedge presetn) begin
+    waiting_expected = 1'b0;
+  end
 
   // One APB transfer, abandoned if presetn falls under it
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
@@ -435,6 +649,9 @@ module segmenter_tb;
     if (completed) begin
       read_data = apb_prdata;
       error = apb_pslverr;
+      if (write && address == COMMIT_ADDRESS && data[0] && error === 1'b0) begin
+        waiting_expected = 1'b1;
+      end
       if (waits > 0 && !near_reset) begin
         fail($sformatf("APB access to %h took %0d wait states", address, waits));
       end
@@ -639,6 +856,9 @@ module segmenter_tb;
   endtask
 
   task automatic pixel_beat(input logic [33:0] beat);
+    if (beat[32] && rst_n && core_release_edges >= 2) begin
+      waiting_expected = 1'b0;
+    end
     pix_tvalid = 1'b1;
     pix_tdata = beat[31:0];
     pix_tuser = beat[32];
@@ -655,10 +875,11 @@ module segmenter_tb;
     repeat (quiet_cycles) @(posedge clk);
   endtask
 
-  // Probe: one beat with pix_tuser starts a frame, whose three parameter records show the active sets
-  logic [143:0] probed_sets = '0;
+  // Probe: one beat with pix_tuser starts a frame, whose four parameter records show the active sets and window
+  logic [SET_BITS-1:0] probed_sets = '0;
 
-  task automatic probe_frame(input logic [143:0] sets, input logic [143:0] other_sets, input string where);
+  task automatic probe_frame(input logic [SET_BITS-1:0] sets, input logic [SET_BITS-1:0] other_sets,
+                             input string where);
     int first_number;
     comparing = 1'b0;
     collected.delete();
@@ -671,18 +892,18 @@ module segmenter_tb;
     end
     frames_seen++;
     frame_open = 1'b1;
-    collect(3, 6000, 600);
-    if (collected.size() != 3) begin
-      fail($sformatf("%s: %0d records after a frame start, expected three parameter records", where,
+    collect(4, 6000, 600);
+    if (collected.size() != 4) begin
+      fail($sformatf("%s: %0d records after a frame start, expected four parameter records", where,
                      collected.size()));
       return;
     end
 
-    // All three records from one set, never a mix
-    probed_sets = {collected[2][47:0], collected[1][47:0], collected[0][47:0]};
+    // All four records from one set, never a mix
+    probed_sets = {collected[3][31:0], collected[2][47:0], collected[1][47:0], collected[0][47:0]};
     if (probed_sets !== sets && probed_sets !== other_sets) begin
-      fail($sformatf("%s: parameter records carry %036h, expected %036h%s", where, probed_sets, sets,
-                     other_sets !== sets ? $sformatf(" or %036h", other_sets) : ""));
+      fail($sformatf("%s: parameter records carry %044h, expected %044h%s", where, probed_sets, sets,
+                     other_sets !== sets ? $sformatf(" or %044h", other_sets) : ""));
     end
     first_number = int'(collected[0][59:56]);
     for (int class_index = 0; class_index < 3; class_index++) begin
@@ -695,20 +916,28 @@ module segmenter_tb;
                        describe(word), class_index, frame_number));
       end
     end
+    if (collected[3] !== {PARAMETER_RECORD, EXCLUDED_CLASS, 4'(frame_number), 24'h0, collected[3][31:0]}) begin
+      fail($sformatf("%s: parameter record 3 is %s, expected the window record of frame %0d", where,
+                     describe(collected[3]), frame_number));
+    end
     frame_number = (first_number + 1) % 16;
   endtask
 
   // Counters and STATUS against what the run has done
   task automatic check_counters(input int tile_drops, input int region_drops, input int line_errors,
-                                input int frame_errors, input int frames, input string where);
+                                input int frame_errors, input int frames, input string where,
+                                input int waiting = -1);
     logic [31:0] status;
     repeat (40) @(posedge pclk);
+    if (waiting < 0) begin
+      waiting = int'(waiting_expected);
+    end
     apb_expect(TILE_DROPS_ADDRESS, 32'(tile_drops), {where, ", TILE_DROPS"});
     apb_expect(REGION_DROPS_ADDRESS, 32'(region_drops), {where, ", REGION_DROPS"});
     apb_expect(LINE_ERRORS_ADDRESS, 32'(line_errors), {where, ", LINE_ERRORS"});
     apb_expect(FRAME_ERRORS_ADDRESS, 32'(frame_errors), {where, ", FRAME_ERRORS"});
     apb_expect(FRAMES_ADDRESS, 32'(frames), {where, ", FRAMES"});
-    status = {27'h0, frame_errors != 0, line_errors != 0, tile_drops + region_drops != 0, 1'b1, 1'b0};
+    status = {26'h0, waiting != 0, frame_errors != 0, line_errors != 0, tile_drops + region_drops != 0, 1'b1, 1'b0};
     apb_expect(STATUS_ADDRESS, status, {where, ", STATUS"});
   endtask
 
@@ -717,7 +946,7 @@ module segmenter_tb;
   logic [31:0]  action_beats [$];
   logic [11:0]  action_addresses [$];
   logic [31:0]  action_data [$];
-  int           case_counts [5];
+  int           case_counts [6];
   string        case_name = "";
 
   function automatic bit read_lines(string path, output string lines [$]);
@@ -804,8 +1033,8 @@ module segmenter_tb;
     if (!read_lines({base, ".counts"}, lines)) begin
       return 1'b0;
     end
-    if (lines.size() != 5) begin
-      fail($sformatf("%s.counts holds %0d lines, not 5", name, lines.size()));
+    if (lines.size() != 6) begin
+      fail($sformatf("%s.counts holds %0d lines, not 6", name, lines.size()));
       return 1'b0;
     end
     foreach (lines[index]) begin
@@ -943,7 +1172,7 @@ module segmenter_tb;
     comparing = 1'b0;
     apb_take();
     check_counters(case_counts[0], case_counts[1], case_counts[2], case_counts[3], case_counts[4],
-                   {"case ", case_name});
+                   {"case ", case_name}, case_counts[5]);
     apb_give();
     note($sformatf("case %s: %0d records checked", case_name, expected_index));
   endtask
@@ -1041,27 +1270,29 @@ module segmenter_tb;
   endtask
 
   // Write three sets into the SET registers
-  task automatic write_sets(input logic [143:0] sets);
+  task automatic write_sets(input logic [SET_BITS-1:0] sets);
     for (int class_index = 0; class_index < 3; class_index++) begin
       apb_write(12'(SET0_LOW_ADDRESS + 8 * class_index), sets[class_index * 48 +: 32]);
       apb_write(12'(SET0_HIGH_ADDRESS + 8 * class_index), {16'h0, sets[class_index * 48 + 32 +: 16]});
     end
+    apb_write(WINDOW_SLOPE_ADDRESS, {16'h0, sets[144 +: 16]});
+    apb_write(WINDOW_OFFSET_ADDRESS, {16'h0, sets[160 +: 16]});
   endtask
 
-  function automatic logic [143:0] random_sets();
-    return 144'({$urandom, $urandom, $urandom, $urandom, $urandom});
+  function automatic logic [SET_BITS-1:0] random_sets();
+    return SET_BITS'({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom});
   endfunction
 
   // Test: registers, commit and status
   localparam logic [11:0] UNMAPPED_ADDRESSES [13] = '{
-    12'h018, 12'h01C, 12'h038, 12'h03C, 12'h05C, 12'h060, 12'h080, 12'h100, 12'h204, 12'h404, 12'h804, 12'h844,
+    12'h01A, 12'h01E, 12'h038, 12'h03C, 12'h05C, 12'h060, 12'h080, 12'h100, 12'h204, 12'h404, 12'h804, 12'h844,
     12'hFFC
   };
 
   task automatic test_registers();
     logic [31:0] value;
     logic [31:0] status;
-    logic [143:0] first_sets;
+    logic [SET_BITS-1:0] first_sets;
     bit error;
     bit completed;
     ready_mode = READY_RANDOM;
@@ -1129,6 +1360,9 @@ module segmenter_tb;
     if (status[0] !== 1'b1) begin
       fail($sformatf("STATUS %h right after a commit: busy is not shown", status));
     end
+    if (status[5] !== 1'b1) begin
+      fail($sformatf("STATUS %h right after a commit: bit 5 (waiting) is not set", status));
+    end
     wait_copy_done("first commit");
     probe_frame(holding_sets, holding_sets, "frame after the first commit");
 
@@ -1140,6 +1374,10 @@ module segmenter_tb;
     apb_transfer(1'b1, COMMIT_ADDRESS, 32'h1, value, error, completed);
     if (!completed || error !== 1'b1) begin
       fail($sformatf("a commit right after a commit answered pslverr %b, expected 1", error));
+    end
+    apb_read(STATUS_ADDRESS, status);
+    if (status[5] !== 1'b1) begin
+      fail($sformatf("STATUS %h after a refused commit: bit 5 (waiting) is not kept", status));
     end
     wait_copy_done("commit while busy");
     probe_frame(holding_sets, holding_sets, "frame after a refused commit");
@@ -1189,9 +1427,9 @@ module segmenter_tb;
     frame_errors_seen += frame_open ? 1 : 0;
     frames_seen++;
     frame_open = 1'b1;
-    collect(3, 6000, 600);
-    if (collected.size() != 3) begin
-      fail($sformatf("line errors frame: %0d records, expected three parameter records", collected.size()));
+    collect(4, 6000, 600);
+    if (collected.size() != 4) begin
+      fail($sformatf("line errors frame: %0d records, expected four parameter records", collected.size()));
     end
     check_counters(0, 0, 2, frame_errors_seen, frames_seen, "line errors");
   endtask
@@ -1214,15 +1452,15 @@ module segmenter_tb;
     frames_seen++;
     frame_open = 1'b1;
     repeat (3000) @(posedge clk);
-    if (collected.size() < 3 + 4 * 64) begin
-      fail($sformatf("%0d records from four tile rows, expected at least %0d", collected.size(), 3 + 4 * 64));
+    if (collected.size() < 4 + 4 * 64) begin
+      fail($sformatf("%0d records from four tile rows, expected at least %0d", collected.size(), 4 + 4 * 64));
     end
     check_counters(0, 0, 16'hFFFF, frame_errors_seen, frames_seen, "saturated line errors");
   endtask
 
   // Test: rst_n alone in mid-traffic, the first beat after it, and a frame right after it
   task automatic test_core_reset();
-    logic [143:0] sets;
+    logic [SET_BITS-1:0] sets;
     ready_mode = READY_RANDOM;
     ready_percent = 50;
     gap_percent = 5;
@@ -1410,8 +1648,8 @@ module segmenter_tb;
   localparam int SWEEP_BOTH = 2;
 
   task automatic test_reset_sweep();
-    logic [143:0] old_sets;
-    logic [143:0] new_sets;
+    logic [SET_BITS-1:0] old_sets;
+    logic [SET_BITS-1:0] new_sets;
     logic [31:0] value;
     logic [31:0] status;
     bit error;
@@ -1500,37 +1738,441 @@ module segmenter_tb;
     end
   endtask
 
-  // Watchdog
-  initial begin : watchdog
-    real limit_ns;
-    wait (settings_ready);
-    limit_ns = 1.5e7;
-    if ($value$plusargs("watchdog_us=%f", limit_ns)) begin
-      limit_ns = limit_ns * 1000.0;
-    end
-    #(limit_ns);
-    fail($sformatf("watchdog: the run did not end within %.0f us", limit_ns / 1000.0));
-    $finish;
-  end
+  // Test: window cases, every tile also checked against the window record of its frame
+  task automatic test_window_cases(input string names [$]);
+    ready_mode = READY_RANDOM;
+    ready_percent = 30 + $urandom_range(0, 40);
+    gap_percent = 5 + $urandom_range(0, 10);
+    window_checking = 1'b1;
+    foreach (names[index]) begin
+      window_reset();
 
-  // Run
-  initial begin : main
-    string names [$];
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("period_ns=%f", clock_period));
-    void'($value$plusargs("phase_ns=%f", apb_phase));
-    void'($value$plusargs("vectors=%s", vector_folder));
-    if ($test$plusargs("keep_going")) begin
-      failure_limit = 50;
+      // The FIFO case holds rec_tready high outside its windows, as the case fifo_full does
+      if (names[index] == "window_fifo") begin
+        ready_mode = READY_HIGH;
+        gap_percent = 0;
+      end
+      note($sformatf("case %s: rec_tready %s, pixel gaps %0d%%", names[index],
+                     ready_mode == READY_HIGH ? "high" : $sformatf("high %0d%%", ready_percent), gap_percent));
+      play_case(names[index], index % 3);
+      window_frame_done();
+      note($sformatf("case %s: %0d frames, %0d window records, %0d tiles inside, %0d outside, %0d on the line, %0d one below it, %0d frames all outside, %0d excluded tiles while label 0 is live, %0d merge records",
+                     names[index], parameter_frames, window_records, inside_tiles, excluded_tiles, on_line_tiles,
+                     below_line_tiles, empty_frames, excluded_label_zero_live, merge_records));
+      window_case_checks(names[index]);
     end
-    trace = $test$plusargs("trace");
-    void'($urandom(seed));
-    mirror_reset();
-    $display("test %s, seed %0d, clk %.3f ns, pclk %.1f ns, pclk phase %.2f ns", test_name, seed, clock_period,
-             apb_period, apb_phase);
-    settings_ready = 1'b1;
-    case (test_name)
+    window_checking = 1'b0;
+  endtask
+
+  // What each window case must have shown, beyond the model's records
+  task automatic window_case_checks(input string name);
+    if (name != "window_fifo" && window_records != parameter_frames) begin
+      fail($sformatf("case %s: %0d window records for %0d frames", name, window_records, parameter_frames));
+    end
+    case (name)
+      "window_rows", "window_columns", "window_angles": begin
+        if (frames_not_cut != 0 || excluded_tiles == 0 || inside_tiles == 0) begin
+          fail($sformatf("case %s: %0d frames whose window does not cut the frame", name, frames_not_cut));
+        end
+      end
+      "window_line": begin
+        if (frames_without_line != 0) begin
+          fail($sformatf("case %s: %0d frames without a tile on the line and one below it", name,
+                         frames_without_line));
+        end
+      end
+      "window_empty": begin
+        if (empty_frames != 2) begin
+          fail($sformatf("case %s: %0d frames with every tile outside, expected 2", name, empty_frames));
+        end
+      end
+      "window_labels": begin
+        if (merge_records != 0) begin
+          fail($sformatf("case %s: %0d merge records, but every join would pass an excluded tile", name,
+                         merge_records));
+        end
+        if (excluded_label_zero_live == 0) begin
+          fail($sformatf("case %s: no excluded tile while label 0 is live", name));
+        end
+      end
+      "window_fifo": begin
+        if (window_records != parameter_frames - 1) begin
+          fail($sformatf("case %s: %0d window records for %0d frames, expected one dropped", name, window_records,
+                         parameter_frames));
+        end
+      end
+      default: ;
+    endcase
+  endtask
+
+  // Frame of flat pixels at full rate
+  task automatic drive_flat_frame(input int lines, input logic [7:0] level);
+    for (int line = 0; line < lines; line++) begin
+      for (int beat = 0; beat < 512; beat++) begin
+        @(negedge clk);
+        pixel_beat({beat == 511, line == 0 && beat == 0, {4{level}}});
+      end
+    end
+    @(negedge clk);
+    pixel_idle();
+  endtask
+
+  function automatic logic [31:0] window_word(int a, int b, int d);
+    return {16'(d), 8'(b), 8'(a)};
+  endfunction
+
+  task automatic write_window(input logic [31:0] word);
+    apb_write(WINDOW_SLOPE_ADDRESS, {16'h0, word[15:0]});
+    apb_write(WINDOW_OFFSET_ADDRESS, {16'h0, word[31:16]});
+  endtask
+
+  // Test: A and B at their extremes at tile column 63 and tile row 126, the last of a 4,095-line frame. Choice 0
+  // (window_extreme_low) puts the corner tile alone outside (A = B = -128), choice 1 (window_extreme_high) alone
+  // inside, on the line (A = B = 127).
+  localparam int EXTREME_A [2] = '{-128, 127};
+  localparam int EXTREME_B [2] = '{-128, 127};
+  localparam int EXTREME_D [2] = '{-24191, 24003};
+  localparam int EXTREME_OUTSIDE [2] = '{1, 127 * 64 - 1};
+
+  task automatic test_window_extremes(input int choice);
+    longint start;
+    ready_mode = READY_HIGH;
+    gap_percent = 0;
+    power_up(0);
+    window_reset();
+    window_checking = 1'b1;
+    comparing = 1'b0;
+    collected.delete();
+    apb_write(FRAME_LINES_ADDRESS, 32'hFFF);
+    write_window(window_word(EXTREME_A[choice], EXTREME_B[choice], EXTREME_D[choice]));
+    commit("extreme window");
+    note($sformatf("frame of 4095 lines, A %0d B %0d D %0d", EXTREME_A[choice], EXTREME_B[choice],
+                   EXTREME_D[choice]));
+    drive_flat_frame(4095, 8'd90);
+    start = cycle;
+    while (cycle - start < 8192) begin
+      @(posedge clk);
+    end
+    window_frame_done();
+    window_checking = 1'b0;
+
+    // One window record, 127 tile rows, and the corner tile alone on its side of the line
+    note($sformatf("%0d records, %0d window records, %0d tiles inside, %0d outside", collected.size(),
+                   window_records, inside_tiles, excluded_tiles));
+    if (window_records != 1 || frame_tile_counts.size() != 1) begin
+      fail($sformatf("%0d window records and %0d frames of tiles, expected one", window_records,
+                     frame_tile_counts.size()));
+      return;
+    end
+    if (frame_tile_counts[0] != 127 * 64 || frame_excluded_counts[0] != EXTREME_OUTSIDE[choice]) begin
+      fail($sformatf("%0d tiles, %0d outside, expected %0d and %0d", frame_tile_counts[0], frame_excluded_counts[0],
+                     127 * 64, EXTREME_OUTSIDE[choice]));
+    end
+    if (frame_windows[0] !== window_word(EXTREME_A[choice], EXTREME_B[choice], EXTREME_D[choice])) begin
+      fail($sformatf("the window record carries %h", frame_windows[0]));
+    end
+    foreach (collected[index]) begin
+      if (collected[index][63:62] == TILE_RECORD && collected[index][61:49] == {6'd63, 7'd126}) begin
+        note($sformatf("corner tile: %s", describe(collected[index])));
+      end
+    end
+    check_counters(0, 0, 0, 0, 1, "extreme window");
+  endtask
+
+  // Test: commits before, during and after late swaps, against STATUS bit 5 and each frame's window
+  localparam int SWAP_LINES = 40;
+  localparam int SWAP_DURING_FIRST = 4;
+  localparam int SWAP_DURING_OFFSETS [15] = '{-150, -135, -120, -105, -90, -75, -60, -45, -30, -15, 0, 15, 30, 45,
+                                                60};
+  localparam int SWAP_FRAMES = SWAP_DURING_FIRST + 15 + 1;
+
+  longint swap_frame_starts [$];
+  longint swap_late_starts [$];
+  longint commit_done_cycles [$];
+  longint copy_done_cycles [$];
+  logic [31:0] commit_windows [$];
+  longint status_cycles [$];
+  bit     status_waiting [$];
+  bit     status_after_commit [$];
+  longint commit_due = -1;
+  bit     swap_running = 1'b0;
+  int     swap_delay = 0;
+
+  // Tile columns alternate flat and noisy, so that every column is a region of its own. A noisy tile ends in four
+  // flat pixels, because a step into the flat tile would give it edge energy enough to be logic.
+  task automatic drive_swap_frame(input int frame);
+    for (int line = 0; line < SWAP_LINES; line++) begin
+      if (line == 0) begin
+        swap_frame_starts.push_back(cycle + 1);
+      end
+      if (line == 30) begin
+        swap_late_starts.push_back(cycle + 1);
+      end
+
+      // Commit before the swap in frame 1, after it in frame 2, before it again (bit 5 still high) in frame 3
+      if (line == 8 && (frame == 1 || frame == 3)) begin
+        commit_due = cycle;
+      end
+      if (line == 33 && frame == 2) begin
+        commit_due = cycle;
+      end
+
+      // Commit around the swap, at an offset from the delay seen in frames 1 to 3
+      if (line == 28 && frame >= SWAP_DURING_FIRST && frame < SWAP_DURING_FIRST + 15) begin
+        commit_due = cycle + 2 * 512 + swap_delay + SWAP_DURING_OFFSETS[frame - SWAP_DURING_FIRST];
+      end
+
+      // Hold rec_tready low from line 34 until line 30 of the next frame, so that the end pass runs to line 30
+      if (line == 34 && frame + 1 < SWAP_FRAMES) begin
+        ready_held_low = 1'b1;
+      end
+      for (int beat = 0; beat < 512; beat++) begin
+        if (line == 30 && beat == 20) begin
+          ready_held_low = 1'b0;
+        end
+        @(negedge clk);
+        pixel_beat({beat == 511, line == 0 && beat == 0,
+                    (beat / 8) % 2 == 1 && beat % 8 != 7 ? 32'($urandom) : 32'h5A5A_5A5A});
+      end
+    end
+  endtask
+
+  // Commit when due, and poll STATUS in between
+  task automatic swap_software();
+    logic [31:0] status;
+    longint sample;
+    int set_index;
+    set_index = 1;
+    while (swap_running) begin
+      if (commit_due >= 0 && cycle >= commit_due) begin
+        commit_due = -1;
+        apb_write(COMMIT_ADDRESS, 32'h1);
+        commit_done_cycles.push_back(cycle);
+        commit_windows.push_back(window_word(1, 0, set_index));
+        sample = cycle;
+        apb_read(STATUS_ADDRESS, status);
+        status_cycles.push_back(sample);
+        status_waiting.push_back(status[5]);
+        status_after_commit.push_back(1'b1);
+
+        // Wait for the copy, then write the next window
+        do begin
+          apb_read(STATUS_ADDRESS, status);
+        end while (status[0]);
+        copy_done_cycles.push_back(cycle);
+        set_index++;
+        write_window(window_word(1, 0, set_index));
+      end else begin
+        sample = cycle;
+        apb_read(STATUS_ADDRESS, status);
+        status_cycles.push_back(sample);
+        status_waiting.push_back(status[5]);
+        status_after_commit.push_back(1'b0);
+      end
+    end
+  endtask
+
+  // Index of the newest commit done by a cycle, or -1
+  function automatic int commits_before(longint when, longint done_cycles [$]);
+    int newest;
+    newest = -1;
+    foreach (done_cycles[index]) begin
+      if (done_cycles[index] <= when) begin
+        newest = index;
+      end
+    end
+    return newest;
+  endfunction
+
+  task automatic test_window_swap();
+    int frame_sets [$];
+    int set_index;
+    int newest;
+    int oldest;
+    int active;
+    int expected;
+    int taken_early;
+    int taken_late;
+    longint lag;
+    longint earliest;
+    bit settled;
+    logic [31:0] status;
+    ready_mode = READY_HIGH;
+    gap_percent = 0;
+    power_up(2);
+    window_reset();
+    window_checking = 1'b1;
+    observing_swaps = 1'b1;
+    comparing = 1'b0;
+    collected.delete();
+    lag = longint'($ceil(40.0 * apb_period / clock_period));
+
+    // Set 0 for frame 0, before any frame
+    apb_write(FRAME_LINES_ADDRESS, SWAP_LINES);
+    write_window(window_word(1, 0, 0));
+    apb_write(COMMIT_ADDRESS, 32'h1);
+    commit_done_cycles.push_back(cycle);
+    commit_windows.push_back(window_word(1, 0, 0));
+    wait_copy_done("set 0");
+    copy_done_cycles.push_back(cycle);
+    write_window(window_word(1, 0, 1));
+
+    // Frames back to back, software beside them
+    swap_running = 1'b1;
+    fork
+      begin
+        for (int frame = 0; frame < SWAP_FRAMES; frame++) begin
+          drive_swap_frame(frame);
+          if (frame == SWAP_DURING_FIRST - 1) begin
+            for (int index = 1; index < SWAP_DURING_FIRST; index++) begin
+              if (swap_seen_cycles.size() > index && swap_seen_cycles[index] - swap_late_starts[index] >
+                  longint'(swap_delay)) begin
+                swap_delay = int'(swap_seen_cycles[index] - swap_late_starts[index]);
+              end
+            end
+            note($sformatf("a late swap's parameter records leave up to %0d cycles after line 30 starts",
+                           swap_delay));
+          end
+        end
+        @(negedge clk);
+        pixel_idle();
+        repeat (8192) @(posedge clk);
+        swap_running = 1'b0;
+      end
+      swap_software();
+    join
+    window_frame_done();
+    window_checking = 1'b0;
+    observing_swaps = 1'b0;
+
+    // STATUS bit 5 high in the read right after each commit
+    foreach (status_cycles[index]) begin
+      if (status_after_commit[index] && status_waiting[index] !== 1'b1) begin
+        fail($sformatf("STATUS read at cycle %0d, right after commit %0d: bit 5 is 0", status_cycles[index],
+                       commits_before(status_cycles[index], commit_done_cycles)));
+      end
+    end
+
+    // Every frame's window record names one committed set, never an older one than the frame before
+    if (frame_windows.size() != SWAP_FRAMES || swap_seen_cycles.size() != SWAP_FRAMES) begin
+      fail($sformatf("%0d window records and %0d class 0 records for %0d frames", frame_windows.size(),
+                     swap_seen_cycles.size(), SWAP_FRAMES));
+      return;
+    end
+    taken_early = 0;
+    taken_late = 0;
+    foreach (frame_windows[frame]) begin
+      set_index = -1;
+      foreach (commit_windows[index]) begin
+        if (commit_windows[index] === frame_windows[frame]) begin
+          set_index = index;
+        end
+      end
+      frame_sets.push_back(set_index);
+
+      // The set must be committed before the swap, and every set whose copy arrived before line 30 is taken
+      newest = commits_before(swap_seen_cycles[frame], commit_done_cycles);
+      earliest = frame == 0 ? swap_frame_starts[0] : swap_late_starts[frame];
+      oldest = commits_before(earliest, copy_done_cycles);
+      note($sformatf("frame %0d: set %0d (window D %0d), sets %0d to %0d possible; line 30 at cycle %0d, class 0 record at %0d",
+                     frame, set_index, $signed(frame_windows[frame][31:16]), oldest, newest,
+                     swap_late_starts[frame], swap_seen_cycles[frame]));
+      if (set_index < oldest || set_index > newest || (frame > 0 && set_index < frame_sets[frame - 1])) begin
+        fail($sformatf("frame %0d ran with set %0d, expected a set from %0d to %0d, not older than the frame before",
+                       frame, set_index, oldest, newest));
+      end
+      // The commit around frame k's swap is set k
+      if (frame >= SWAP_DURING_FIRST && frame < SWAP_DURING_FIRST + 15) begin
+        if (set_index == frame) begin
+          taken_early++;
+        end else begin
+          taken_late++;
+        end
+      end
+    end
+    if (frame_sets[1] != 1 || frame_sets[2] != 1 || frame_sets[3] != 3) begin
+      fail($sformatf("frames 1 to 3 ran with sets %0d, %0d, %0d, expected 1 (before the swap), 1 (the next set committed after it) and 3 (set 2 replaced before the swap)",
+                     frame_sets[1], frame_sets[2], frame_sets[3]));
+    end
+    note($sformatf("commits around the swap: %0d reached their own frame, %0d the next", taken_early, taken_late));
+    $display("FIGURE swap_commits_own_frame %0d", taken_early);
+    $display("FIGURE swap_commits_next_frame %0d", taken_late);
+
+    // STATUS bit 5 in every other read outside a swap's window: high while a committed set is not yet active
+    foreach (status_cycles[index]) begin
+      settled = 1'b1;
+      active = -1;
+      for (int frame = 0; frame < SWAP_FRAMES; frame++) begin
+        earliest = frame == 0 ? swap_frame_starts[0] : swap_late_starts[frame];
+        if (status_cycles[index] + 8 >= earliest && status_cycles[index] < swap_seen_cycles[frame] + lag) begin
+          settled = 1'b0;
+        end
+        if (status_cycles[index] >= swap_seen_cycles[frame] + lag) begin
+          active = frame_sets[frame];
+        end
+      end
+      newest = commits_before(status_cycles[index], commit_done_cycles);
+      expected = newest > active;
+      if (!status_after_commit[index] && settled && status_waiting[index] !== 1'(expected)) begin
+        fail($sformatf("STATUS read at cycle %0d: bit 5 is %0d, expected %0d (newest commit %0d, active set %0d)",
+                       status_cycles[index], status_waiting[index], expected, newest, active));
+      end
+    end
+    note($sformatf("%0d STATUS reads checked", status_cycles.size()));
+
+    // Region records dropped at line 30 and nothing else, and every set active at the end
+    repeat (40) @(posedge pclk);
+    apb_expect(TILE_DROPS_ADDRESS, 32'h0, "late swaps, TILE_DROPS");
+    apb_read(REGION_DROPS_ADDRESS, status);
+    note($sformatf("REGION_DROPS %0d", status));
+    if (status == 0) begin
+      fail("late swaps: no region record was dropped, so no end pass ran to line 30");
+    end
+    apb_expect(FRAMES_ADDRESS, 32'(SWAP_FRAMES), "late swaps, FRAMES");
+    apb_expect(STATUS_ADDRESS, 32'h6, "late swaps, STATUS");
+  endtask
+
+  // Bench state back to its defaults before each test
+  task automatic test_defaults();
+    ready_mode = READY_HIGH;
+    ready_percent = 50;
+    ready_held_low = 1'b0;
+    gap_percent = 0;
+    disturb_beat = -1;
+    stop_stream = 1'b0;
+    stop_before_frame = 1'b0;
+    comparing = 1'b0;
+    expected_index = 0;
+    expected_records.delete();
+    collected.delete();
+    measuring = 1'b0;
+    have_last_tile = 1'b0;
+    decision_gap = 0;
+    decision_pairs = 0;
+    edge_tiles = '{0, 0, 0, 0};
+    case_frame = -1;
+    later_row_zero = 0;
+    window_checking = 1'b0;
+    observing_swaps = 1'b0;
+    window_reset();
+    swap_frame_starts.delete();
+    swap_late_starts.delete();
+    commit_done_cycles.delete();
+    copy_done_cycles.delete();
+    commit_windows.delete();
+    status_cycles.delete();
+    status_waiting.delete();
+    status_after_commit.delete();
+    commit_due = -1;
+    swap_running = 1'b0;
+    swap_delay = 0;
+    apb_owned = 1'b0;
+  endtask
+
+  // One test by name
+  task automatic run_test(input string name);
+    string names [$];
+    case (name)
       "workload": test_workload();
       "traffic": begin
         names = '{"array_pitches", "stripes", "extremes", "period"};
@@ -1554,13 +2196,128 @@ module segmenter_tb;
       end
       "fifo_full": test_fifo_full();
       "search_edges": test_search_edges();
+      "window_shapes": begin
+        names = '{"window_rows", "window_columns", "window_angles"};
+        test_window_cases(names);
+      end
+      "window_line": begin
+        names = '{"window_line"};
+        test_window_cases(names);
+      end
+      "window_empty": begin
+        names = '{"window_empty"};
+        test_window_cases(names);
+      end
+      "window_labels": begin
+        names = '{"window_labels"};
+        test_window_cases(names);
+      end
+      "window_fifo": begin
+        names = '{"window_fifo"};
+        test_window_cases(names);
+      end
+      "window_extreme_low": test_window_extremes(0);
+      "window_extreme_high": test_window_extremes(1);
+      "window_swap": test_window_swap();
       "registers": test_registers();
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
       "reset_sweep": test_reset_sweep();
-      default: fail($sformatf("unknown test %s", test_name));
+      default: fail($sformatf("unknown test %s", name));
     endcase
-    repeat (10) @(posedge clk);
+  endtask
+
+  // Watchdog, counted from the start of each test
+  real test_start_ns = 0.0;
+  real test_limit_ns = 1.5e7;
+
+  initial begin : watchdog
+    wait (settings_ready);
+    forever begin
+      #(10000.0);
+      if ($realtime - test_start_ns > test_limit_ns) begin
+        fail($sformatf("watchdog: test %s did not end within %.0f us", test_name, test_limit_ns / 1000.0));
+        $finish;
+      end
+    end
+  end
+
+  // Split a plusarg's comma-separated list
+  function automatic void split_list(input string text, output string items [$]);
+    int first;
+    items.delete();
+    first = 0;
+    for (int index = 0; index <= text.len(); index++) begin
+      if (index == text.len() || text[index] == ",") begin
+        items.push_back(text.substr(first, index - 1));
+        first = index + 1;
+      end
+    end
+  endfunction
+
+  // Run: the tests of +test in order, test k with value k of +seed and +phase_ns (or their only value)
+  initial begin : main
+    string text;
+    string names [$];
+    string seed_texts [$];
+    string phase_texts [$];
+    real watchdog_us;
+    int seed_value;
+    real phase_value;
+    text = "registers";
+    void'($value$plusargs("test=%s", text));
+    split_list(text, names);
+    text = "1";
+    void'($value$plusargs("seed=%s", text));
+    split_list(text, seed_texts);
+    text = "0.0";
+    void'($value$plusargs("phase_ns=%s", text));
+    split_list(text, phase_texts);
+    void'($value$plusargs("period_ns=%f", clock_period));
+    void'($value$plusargs("vectors=%s", vector_folder));
+    watchdog_us = 15000.0;
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    if ($test$plusargs("keep_going")) begin
+      failure_limit = 50;
+    end
+    trace = $test$plusargs("trace");
+    settings_ready = 1'b1;
+    if (seed_texts.size() != 1 && seed_texts.size() != names.size()) begin
+      fail($sformatf("+seed gives %0d values for %0d tests", seed_texts.size(), names.size()));
+    end
+    if (phase_texts.size() != 1 && phase_texts.size() != names.size()) begin
+      fail($sformatf("+phase_ns gives %0d values for %0d tests", phase_texts.size(), names.size()));
+    end
+    foreach (names[index]) begin
+      test_name = names[index];
+
+      // Seed and pclk phase of this test
+      if ($sscanf(seed_texts[seed_texts.size() == 1 ? 0 : index], "%d", seed_value) != 1 ||
+          $sscanf(phase_texts[phase_texts.size() == 1 ? 0 : index], "%f", phase_value) != 1) begin
+        fail($sformatf("test %s: unreadable +seed or +phase_ns", test_name));
+        break;
+      end
+      seed = seed_value;
+      apb_phase = phase_value;
+
+      // Clocks from low, the random sequence from the seed, the bench's state from its defaults
+      start_clocks();
+      void'($urandom(seed));
+      mirror_reset();
+      test_defaults();
+      test_start_ns = $realtime;
+      test_limit_ns = watchdog_us * 1000.0;
+
+      // A frame of 4,095 lines alone lasts 15 ms
+      if ((test_name == "window_extreme_low" || test_name == "window_extreme_high") && test_limit_ns < 2.0e7) begin
+        test_limit_ns = 2.0e7;
+      end
+      $display("test %s, seed %0d, clk %.3f ns, pclk %.1f ns, pclk phase %.2f ns", test_name, seed, clock_period,
+               apb_period, apb_phase);
+      run_test(test_name);
+      repeat (10) @(posedge clk);
+      $display("test %s done at %0t, %0d failures so far", test_name, $time, failures);
+    end
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin

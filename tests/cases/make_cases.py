@@ -182,7 +182,7 @@ def write_case(stream, directory):
             handle.write("%016x\n" % word)
     with open(base + ".counts", "w") as handle:
         handle.write(HEADER + "\n")
-        for name in ("TILE_DROPS", "REGION_DROPS", "LINE_ERRORS", "FRAME_ERRORS", "FRAMES"):
+        for name in model.COUNT_NAMES:
             handle.write("%04x\n" % counters[name])
     kinds = [0, 0, 0, 0]
     for word in records:
@@ -698,10 +698,126 @@ def case_search_edges():
     return stream
 
 
+# Tile window cases
+
+EXCLUDED = model.EXCLUDED
+PAINTED = dict(PERIOD_MATCH=6000, PERIOD_RISE=3000, CONTRAST_MIN=40, EDGE_MIN=40)
+
+
+def window(a, b, d):
+    """Register values of the window A*c + B*r >= D."""
+    return dict(WINDOW_SLOPE=((b & 255) << 8) | (a & 255), WINDOW_OFFSET=d & 0xFFFF)
+
+
+def window_frames(stream, lines, windows, rng, settings=None):
+    """Wafer frames of the given lines, each under its own window, committed in the frame before."""
+    settings = settings or dict(PERIOD_MATCH=6000, PERIOD_RISE=3000)
+    stream.commit(0, FRAME_LINES=lines, **settings, **window(*windows[0]))
+    stream.idle(2 * LINE)
+    for index, shape in enumerate(windows):
+        start = stream.frame(wafer(lines, rng))
+        if index + 1 < len(windows):
+            stream.commit(start + (lines - 24) * LINE, FRAME_LINES=lines, **settings, **window(*windows[index + 1]))
+    return stream
+
+
+def case_window_rows():
+    rng = np.random.default_rng(120)
+    stream = Stream("window_rows", "windows along the rows: the swath enters the wafer below tile row 2, then "
+                    "leaves it below tile row 1")
+    return window_frames(stream, 128, [(0, 1, 2), (0, -1, -1)], rng)
+
+
+def case_window_columns():
+    rng = np.random.default_rng(121)
+    stream = Stream("window_columns", "windows along the columns: wafer from tile column 20 east, then up to tile "
+                    "column 40")
+    return window_frames(stream, 96, [(1, 0, 20), (-1, 0, -40)], rng)
+
+
+def case_window_angles():
+    rng = np.random.default_rng(122)
+    stream = Stream("window_angles", "windows at an angle, shallow and steep, with A and B at their extremes and "
+                    "of either sign")
+    return window_frames(stream, 96, [(3, -5, 17), (-7, 40, -200), (-128, 127, -3000), (127, -128, 5000)], rng)
+
+
+def case_window_line():
+    rng = np.random.default_rng(123)
+    stream = Stream("window_line", "windows that put whole rows, whole columns and diagonal tiles exactly on the "
+                    "line (sum equal to D, inside), with the tiles one step outside beside them")
+    return window_frames(stream, 96, [(0, 1, 1), (1, 0, 33), (2, -3, 10), (-2, 3, -60), (-1, -1, -40)], rng)
+
+
+def case_window_empty():
+    rng = np.random.default_rng(124)
+    stream = Stream("window_empty", "a frame under the reset window, then two frames with every tile outside: "
+                    "only class 3 tile records and parameter records")
+    return window_frames(stream, 64, [(0, 0, 0), (0, 0, 1), (-128, -128, 1)], rng)
+
+
+def case_window_labels():
+    rng = np.random.default_rng(125)
+    stream = Stream("window_labels", "excluded tiles between tiles of one class along a staircase of either "
+                    "orientation, which must not join through them, while label 0 is live; then excluded rows "
+                    "below a comb, whose teeth close as separate regions")
+    stream.commit(0, FRAME_LINES=192, **PAINTED, **window(-1, 1, 0))
+    stream.idle(2 * LINE)
+    rows = np.arange(6)[:, None]
+    columns = np.arange(COLUMNS)[None, :]
+
+    # inside where r >= c: logic tiles on the diagonal, isolated by the excluded logic tiles east of them
+    shapes = np.where((rows == columns) | (rows == columns - 1), LOGIC, BLANK)
+    first = stream.frame(paint(shapes, rng))
+    stream.commit(first + 160 * LINE, FRAME_LINES=192, **PAINTED, **window(-1, -1, -8))
+
+    # inside where c + r <= 8: logic tiles on the line, whose joining tiles south-east of them are excluded
+    total = rows + columns
+    shapes = np.where((total == 8) | (total == 9), LOGIC, np.where(total == 7, ARRAY, BLANK))
+    second = stream.frame(paint(shapes, rng))
+    stream.commit(second + 160 * LINE, FRAME_LINES=128, **PAINTED, **window(0, -1, -1))
+
+    # inside where r <= 1: comb teeth above two excluded logic rows
+    shapes = np.full((4, COLUMNS), LOGIC)
+    shapes[0:2, 1::3] = BLANK
+    shapes[0:2, 2::3] = BLANK
+    stream.frame(paint(shapes, rng))
+    return stream
+
+
+def case_window_fifo():
+    rng = np.random.default_rng(126)
+    stream = Stream("window_fifo", "rec_tready low over a frame end whose pass closes 14 regions: the next frame's "
+                    "three class records fit and its window record waits, dropped at line 30; then the same with "
+                    "rec_tready back before line 30, so that it waits and leaves")
+    stream.commit(0, FRAME_LINES=80, **PAINTED, **window(1, 0, 2))
+    stream.idle(2 * LINE)
+
+    # fourteen bands of alternating class over both tile rows
+    widths = [5] * 8 + [4] * 6
+    band = np.repeat(np.arange(len(widths)), widths)
+    shapes = np.tile(np.where(band % 2 == 0, BLANK, LOGIC), (3, 1))
+
+    # window record dropped
+    first = stream.frame(paint(shapes, rng)[:80])
+    stream.action(first + 66 * LINE, model.READY_LOW)
+    stream.commit(first + 40 * LINE, FRAME_LINES=80, **PAINTED, **window(-1, 0, -60))
+    second = stream.frame(paint(shapes, rng)[:80])
+    stream.action(second + 30 * LINE + 400, model.READY_NORMAL)
+
+    # window record waits and leaves
+    stream.action(second + 66 * LINE, model.READY_LOW)
+    stream.commit(second + 40 * LINE, FRAME_LINES=64, **PAINTED, **window(0, 1, 1))
+    third = stream.frame(paint(shapes[:2], rng))
+    stream.action(third + 20 * LINE, model.READY_NORMAL)
+    return stream
+
+
 CASES = [case_power_up, case_array_pitches, case_extremes, case_stripes, case_period,
          case_merges, case_back_to_back, case_bottom_edge, case_fifo_full, case_partial_frame, case_commit_straddle,
          case_frame_edges, case_resets, case_workload, case_label_rewrites, case_quick_frames,
-         case_search_edges]
+         case_search_edges, case_window_rows, case_window_columns, case_window_angles, case_window_line,
+         case_window_empty, case_window_labels, case_window_fifo]
 
 
 def main():

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Design description of the patched copy
+"""Design description of a changed copy for the functional ECO
 
 Writes a copy of the copy's design.json whose files, bench and vectors are
 named from the project's root, where sign-off runs, so that a sign-off
@@ -37,11 +37,11 @@ def main():
     bench["plusargs"] = [f"{plusargs} +vectors={vectors}" for plusargs in bench["plusargs"]]
     for path in design["files"] + bench["files"] + [design["model"]]:
         if not os.path.exists(path):
-            raise SystemExit(f"cr2_design: {path} is missing")
+            raise SystemExit(f"eco_design: {path} is missing")
     with open(arguments.out, "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")
-    print(f"cr2_design: wrote {arguments.out}, {len(design['files'])} design files")
+    print(f"eco_design: wrote {arguments.out}, {len(design['files'])} design files")
 
 
 if __name__ == "__main__":

@@ -1,22 +1,0 @@
-# Segmenter sign-off configuration: base revision with CR2 (tile window)
-#
-# CR2 is made as a functional ECO of release 1.5's routed base: the changed
-# copy of the RTL (eco/cr2.patch, applied in build/cr2/src) is synthesized,
-# and its changed cones are placed and routed in the routed database with
-# every other cell held (doc/plan.rst, Change requests, CR2).
-include = ["signoff/segmenter.limits.toml", "signoff/segmenter.common.toml", "signoff/segmenter.power.toml",
-  "signoff/segmenter_cr2.frozen.toml"]
-design = "build/cr2/design.json"
-
-[files]
-synth = "build/cr2/synth/segmenter.v"
-def = "build/segmenter_cr2/final.def"
-gds = "build/segmenter_cr2/final.gds"
-
-# Release 1.5's routed base, held: signoff/segmenter_cr2.frozen.toml,
-# generated from the cells that the ECO removed
-
-# Workload power: release 1.5's goal for the base
-[[goal]]
-figure = "power_mw"
-max = 67.26
