@@ -27,6 +27,10 @@ flow_default = $(shell sed -n 's/^export $(1) ?= *//p' $(FLOW_CONFIG))
 CORE_HEIGHT := $(call flow_default,CORE_HEIGHT)
 CHANNEL_C_WIDTH := $(call flow_default,CHANNEL_C_WIDTH)
 EAST_PIN_OFFSET := $(call flow_default,EAST_PIN_OFFSET)
+WEST_STRIP_WIDTH := $(call flow_default,WEST_STRIP_WIDTH)
+CHANNEL_A_WIDTH := $(call flow_default,CHANNEL_A_WIDTH)
+CHANNEL_B_WIDTH := $(call flow_default,CHANNEL_B_WIDTH)
+EAST_STRIP_WIDTH := $(call flow_default,EAST_STRIP_WIDTH)
 ifeq ($(REVISION),base)
 REVISION_NAME := $(DESIGN)
 UTILIZATION_TARGET := 52
@@ -101,21 +105,23 @@ EARLY_DEF ?= $(PLACE_DEF)
 EQUIVALENCE_NETLIST ?= $(GLOBAL_PLACE_DEF:.def=.v)
 
 # Stage inputs
-FLOORPLAN_SCRIPTS := flow/tracks.tcl flow/scan_replace.tcl flow/pins.tcl flow/floorplan.tcl flow/pdn.tcl \
+FLOORPLAN_SCRIPTS := flow/tracks.tcl flow/floorplan_hook.tcl flow/scan_replace.tcl flow/tie_share.tcl flow/pins.tcl flow/floorplan.tcl flow/pdn.tcl \
   flow/set_rc.tcl flow/spares.tcl
-PLACE_SCRIPTS := flow/pre_global_place_hook.tcl flow/global_place_hook.tcl flow/scan_stitch.tcl flow/reset_tree.tcl \
+PLACE_SCRIPTS := flow/pre_global_place_hook.tcl flow/global_place_hook.tcl flow/scan_stitch.tcl flow/control_trees.tcl \
   flow/sram_capture.tcl
 CHECK_SCRIPT := flow/check_placed.tcl
 
 # The flow reads the outline and placement settings from the environment
 export CORE_WIDTH CORE_HEIGHT CHANNEL_C_WIDTH EAST_PIN_OFFSET PLACE_DENSITY LAYOUT_REVISION
+export WEST_STRIP_WIDTH CHANNEL_A_WIDTH CHANNEL_B_WIDTH EAST_STRIP_WIDTH
 export COLUMN_ARRANGEMENT COLUMN_CHANNEL_AB COLUMN_SOUTH_BAND COLUMN_METAL2_ADJUSTMENT COLUMN_METAL4_ADJUSTMENT
-# A revision that keeps the base's chain order stitches it before placement
-SCAN_STITCH_BEFORE_PLACEMENT := $(if $(filter column,$(REVISION)),$(or $(COLUMN_SCAN_STITCH_BEFORE_PLACEMENT),1),0)
+# The derived revisions stitch the base's chain order before placement
+SCAN_STITCH_BEFORE_PLACEMENT := $(if $(filter base,$(REVISION)),0,1)
 CAPTURE_AT_SRAM_PINS := $(if $(filter column,$(REVISION)),$(or $(COLUMN_CAPTURE_AT_SRAM_PINS),0),0)
 export SCAN_STITCH_BEFORE_PLACEMENT CAPTURE_AT_SRAM_PINS
 export SCAN_CHAIN_ORDER := $(if $(SCAN_CHAIN_ORDER),$(abspath $(SCAN_CHAIN_ORDER)))
 FLOW_SETTINGS = $(NUM_CORES) $(FLOW_VARIANT) $(CORE_WIDTH) $(CORE_HEIGHT) $(CHANNEL_C_WIDTH) $(EAST_PIN_OFFSET) $(PLACE_DENSITY) \
+  $(WEST_STRIP_WIDTH) $(CHANNEL_A_WIDTH) $(CHANNEL_B_WIDTH) $(EAST_STRIP_WIDTH) \
   $(if $(filter column,$(REVISION)),$(COLUMN_ARRANGEMENT) $(COLUMN_CHANNEL_AB) $(COLUMN_SOUTH_BAND) $(COLUMN_METAL2_ADJUSTMENT) \
   $(COLUMN_METAL4_ADJUSTMENT) $(SCAN_STITCH_BEFORE_PLACEMENT) $(CAPTURE_AT_SRAM_PINS))
 

@@ -43,6 +43,10 @@ export CORE_WIDTH ?= 1720.80
 export CORE_HEIGHT ?= 1640.52
 export EAST_PIN_OFFSET ?=
 export CHANNEL_C_WIDTH ?=
+export WEST_STRIP_WIDTH ?= 210.24
+export CHANNEL_A_WIDTH ?= 80.16
+export CHANNEL_B_WIDTH ?= 80.16
+export EAST_STRIP_WIDTH ?= 20.76
 # The column revision stands its line buffers in four columns two high, as
 # the base's columns 1 to 4, and the accumulators and record table in a tier
 # above them (doc/plan.rst, Column revision). The other arrangements, channel
@@ -57,7 +61,7 @@ export COLUMN_METAL4_ADJUSTMENT ?= 0.15
 export DIE_AREA = 0 0 $(shell echo "$(CORE_WIDTH) + 20.16" | bc) $(shell echo "$(CORE_HEIGHT) + 22.68" | bc)
 export CORE_AREA = 10.08 11.34 $(shell echo "$(CORE_WIDTH) + 10.08" | bc) $(shell echo "$(CORE_HEIGHT) + 11.34" | bc)
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_hook.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/well_keepout.tcl

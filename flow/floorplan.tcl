@@ -8,12 +8,12 @@ set core_right [ord::dbu_to_microns [$core xMax]]
 set core_top [ord::dbu_to_microns [$core yMax]]
 
 # Channel widths west to east
-set west_strip 210.24
-set channel_a 80.16
-set channel_b 80.16
+set west_strip $::env(WEST_STRIP_WIDTH)
+set channel_a $::env(CHANNEL_A_WIDTH)
+set channel_b $::env(CHANNEL_B_WIDTH)
 set back_to_back_gap 4.80
 set east_strip_min 15.0
-set east_strip_default 20.76
+set east_strip_default $::env(EAST_STRIP_WIDTH)
 
 # Keep-out around each macro
 set halo_pin_side 4.80

@@ -1,24 +1,26 @@
-# Reset distribution: a buffered tree from each reset synchronizer
-#
+# Reset and scan-enable distribution: buffered trees by location
+
 # Each reset synchronizer (rtl/reset_sync.sv) drives its whole domain through
-# its scan bypass multiplexer. Left to timing repair, that net became a chain
-# of up to some 25 slew buffers in series (release 1.3: 4.5 ns from the
-# synchronizer to the farthest reset pin). Here, after global placement and
+# its scan bypass multiplexer, and the scan_en port drives every scan flop and
+# clock gate. Left to timing repair, a reset net became a chain of up to some
+# 25 slew buffers in series (release 1.3: 4.5 ns from the synchronizer to the
+# farthest reset pin), and scan_en took about 1,570 repair buffers for a net
+# that is constant in functional mode. Here, after global placement and
 # before any repair, each such net gets a balanced tree instead: the sinks are
-# split by location, halving the longer side, into clusters of at most
-# RESET_TREE_FANOUT (the kit's fanout limit of 8), each cluster gets a buffer
-# on its member nearest the cluster's centre, and the buffers are clustered the
-# same way, level by level, until the multiplexer drives at most that many
-# (doc/plan.rst, Speed grade, release 1.4: reset distribution). Detailed
-# placement legalizes the buffers. The buffers and nets of the tree, the root
-# net too, are kept from repair (dont-touch): left free, timing repair took
-# the tree's buffers into trees of its own and strung up to 17 of them in
-# series again.
+# split by location, halving the longer side, into clusters of at most the
+# kit's fanout limit of 8, each cluster gets a buffer on its member nearest
+# the cluster's centre, and the buffers are clustered the same way, level by
+# level, until the root drives at most that many. Detailed placement
+# legalizes the buffers. The trees' buffers and nets are kept from repair
+# (dont-touch): left free, timing repair took the reset tree's buffers into
+# trees of its own and strung up to 17 of them in series again. The reset
+# root net is kept too; the scan_en port's net is left to the port buffering.
 
 set ::reset_tree_block [ord::get_db_block]
 set ::reset_tree_fanout 8
 # Buffer sizes by level from the sinks up: short leaf nets, longer nets above
 set ::reset_tree_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set ::scan_enable_tree_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
 # Centre of an instance in database units
 proc reset_tree_centre {inst} {
@@ -26,10 +28,14 @@ proc reset_tree_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Split items {x y payload} by halving the longer side until each part holds
+# Split items {x y payload} across the longer side until each part holds
 # at most the fanout
+# Each cut divides the items in proportion to the clusters that each side
+# needs, so that every level has the fewest buffers: halving leaves clusters
+# of four or five where the count is not a power of two times the fanout.
 proc reset_tree_split {items} {
-  if {[llength $items] <= $::reset_tree_fanout} {
+  set count [llength $items]
+  if {$count <= $::reset_tree_fanout} {
     return [list $items]
   }
   set xs [lmap item $items {lindex $item 0}]
@@ -38,7 +44,9 @@ proc reset_tree_split {items} {
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set axis [expr {$width >= $height ? 0 : 1}]
   set sorted [lsort -integer -index $axis $items]
-  set half [expr {[llength $sorted] / 2}]
+  set clusters [expr {($count + $::reset_tree_fanout - 1) / $::reset_tree_fanout}]
+  set left_clusters [expr {($clusters + 1) / 2}]
+  set half [expr {($count * $left_clusters + $clusters - 1) / $clusters}]
   return [concat [reset_tree_split [lrange $sorted 0 [expr {$half - 1}]]] \
     [reset_tree_split [lrange $sorted $half end]]]
 }
@@ -47,13 +55,20 @@ proc reset_tree_split {items} {
 # bypass multiplexer, and through the buffers and inverters that synthesis put
 # behind it, every net with more loads than the fanout limit allows
 proc reset_tree_roots {} {
-  set roots {}
-  set queue {}
+  set starts {}
   foreach inst [$::reset_tree_block getInsts] {
     if {[string match "u_*_reset.second_stage*" [$inst getName]]} {
-      lappend queue [list [[$inst findITerm Q] getNet] 0]
+      lappend starts [[$inst findITerm Q] getNet]
     }
   }
+  return [tree_roots_below $starts]
+}
+
+# Nets with more loads than the fanout limit, from the start nets through
+# multiplexer data inputs, buffers and inverters
+proc tree_roots_below {starts} {
+  set roots {}
+  set queue [lmap net $starts {list $net 0}]
   while {[llength $queue]} {
     lassign [lindex $queue 0] net depth
     set queue [lrange $queue 1 end]
@@ -83,9 +98,11 @@ proc reset_tree_roots {} {
 }
 
 set ::reset_tree_kept {}
-set reset_tree_total 0
-set reset_tree_report {}
-foreach root [reset_tree_roots] {
+set ::reset_tree_total 0
+set ::reset_tree_report {}
+
+# Build one tree below a root net; names start with the prefix
+proc reset_tree_build {root prefix masters} {
   set root_name [$root getName]
   # Sinks: every input on the net, each with its location
   set items {}
@@ -98,7 +115,7 @@ foreach root [reset_tree_roots] {
   set sinks [llength $items]
   set level 0
   while {[llength $items] > $::reset_tree_fanout} {
-    set master_name [lindex $::reset_tree_masters [expr {min($level, [llength $::reset_tree_masters] - 1)}]]
+    set master_name [lindex $masters [expr {min($level, [llength $masters] - 1)}]]
     set master [[ord::get_db] findMaster $master_name]
     set next {}
     set index 0
@@ -115,7 +132,7 @@ foreach root [reset_tree_roots] {
           set best_distance $distance
         }
       }
-      set name "reset_tree_${root_name}_l${level}_$index"
+      set name "${prefix}_l${level}_$index"
       set buffer [odb::dbInst_create $::reset_tree_block $master $name]
       set net [odb::dbNet_create $::reset_tree_block "${name}_net"]
       [$buffer findITerm X] connect $net
@@ -131,20 +148,39 @@ foreach root [reset_tree_roots] {
       lappend next [list [lindex $best 0] [lindex $best 1] [$buffer findITerm A]]
       incr index
     }
-    lappend reset_tree_report "$root_name level $level: $index $master_name"
-    incr reset_tree_total $index
+    lappend ::reset_tree_report "$root_name level $level: $index $master_name"
+    incr ::reset_tree_total $index
     set items $next
     incr level
   }
-  lappend ::reset_tree_kept $root
-  puts "reset_tree: $root_name, $sinks sinks, $level levels below the multiplexer"
+  puts "reset_tree: $root_name, $sinks sinks, $level levels below the root"
 }
-foreach line $reset_tree_report {
+
+# Build the reset trees
+foreach root [reset_tree_roots] {
+  reset_tree_build $root "reset_tree_[$root getName]" $::reset_tree_masters
+  lappend ::reset_tree_kept $root
+}
+
+# Build the scan-enable tree
+set scan_enable_port [$::reset_tree_block findBTerm scan_en]
+if {$scan_enable_port eq "NULL" || [$scan_enable_port getNet] eq "NULL"} {
+  error "control_trees: port scan_en or its net is missing"
+}
+set scan_enable_roots [tree_roots_below [list [$scan_enable_port getNet]]]
+if {[llength $scan_enable_roots] == 0} {
+  error "control_trees: no scan_en net with more than $::reset_tree_fanout loads"
+}
+foreach root $scan_enable_roots {
+  reset_tree_build $root "scan_enable_tree_[$root getName]" $::scan_enable_tree_masters
+}
+
+foreach line $::reset_tree_report {
   puts "reset_tree: $line"
 }
 # Kept from repair once the whole tree stands
 foreach object $::reset_tree_kept {
   $object setDoNotTouch 1
 }
-puts "reset_tree: $reset_tree_total buffers"
+puts "reset_tree: $::reset_tree_total buffers"
 global_connect
