@@ -54,11 +54,9 @@ set_input_delay {*}$core -max 3.30 $core_scan_inputs
 set_input_delay {*}$core -min 0.0 $core_scan_inputs
 set_output_delay {*}$core -max 2.55 $core_scan_outputs
 set_output_delay {*}$core -min 0.0 $core_scan_outputs
-# The tester settles scan_en long before a clock edge, so the flow gives it
-# the whole period and the scan enable tree gets buffered for it.
-if {[info exists ::env(SDC_SCAN_EN_FREE)] && ![info exists ::env(SIGNOFF_MODE)]} {
-  set_input_delay {*}$core 0.0 [get_ports scan_en]
-}
+# Leave scan_en untimed in the flow
+# Sign-off holds it constant in both modes, and the tester settles it long
+# before a clock edge. Its tree is built by location and kept from repair.
 
 # APB clock reference
 set apb [at_mean_arrival pclk]
