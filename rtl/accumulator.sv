@@ -200,7 +200,16 @@ module accumulator #(
   end
 
   // Add the partial sums to each slice
+  // Only the bits of a slice that hold a field are registered. The spare slices and the bits above
+  // the texture fields are always zero, and the spare word's macro is not enabled when they stand
+  // on its inputs.
   for (genvar n = 0; n < 9; n++) begin : g_slice
+    localparam int LAG_FIELDS = LAGS - 4 * n < 4 ? LAGS - 4 * n : 4;
+    localparam int WIDTH = n < TEXTURE_SLICE ? 16 * LAG_FIELDS
+                         : n == TEXTURE_SLICE ? 44
+                         : n == TEXTURE_SLICE + 1 ? 52
+                         : 0;
+
     logic [63:0] base;
     logic [63:0] total_next;
 
@@ -223,12 +232,20 @@ module accumulator #(
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        totals[n] <= '0;
-      end else if (phase[2 + n / 3]) begin
-        totals[n] <= total_next;
+    if (WIDTH > 0) begin : g_stored
+      logic [WIDTH-1:0] slice_totals;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          slice_totals <= '0;
+        end else if (phase[2 + n / 3]) begin
+          slice_totals <= total_next[WIDTH-1:0];
+        end
       end
+
+      assign totals[n] = 64'(slice_totals);
+    end else begin : g_spare
+      assign totals[n] = '0;
     end
   end
 
