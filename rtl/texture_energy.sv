@@ -34,6 +34,29 @@ module texture_energy (
 
   logic [9:0]  pixel_sum_next;
 
+  // Squares as stored, without bit 1
+  logic [14:0] pixel_square_bits [4];
+  logic [14:0] horizontal_square_bits [4];
+  logic [14:0] vertical_square_bits [4];
+
+  // Drop and restore bit 1 of a square
+  // A square is 0 or 1 modulo 4, so its bit 1 is always 0 and is not registered.
+  function automatic logic [14:0] square_bits(logic [7:0] value);
+    logic [15:0] square;
+    square = value * value;
+    return {square[15:2], square[0]};
+  endfunction
+
+  function automatic logic [15:0] square_word(logic [14:0] bits);
+    return {bits[14:1], 1'b0, bits[0]};
+  endfunction
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_square
+    assign pixel_squares[lane]      = square_word(pixel_square_bits[lane]);
+    assign horizontal_squares[lane] = square_word(horizontal_square_bits[lane]);
+    assign vertical_squares[lane]   = square_word(vertical_square_bits[lane]);
+  end
+
   // Move the flags along
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -59,12 +82,12 @@ module texture_energy (
     if (!rst_n) begin
       pixel_total[1] <= '0;
       for (int lane = 0; lane < 4; lane++) begin
-        pixel_squares[lane] <= '0;
+        pixel_square_bits[lane] <= '0;
       end
     end else if (pixel_valid) begin
       pixel_total[1] <= pixel_sum_next;
       for (int lane = 0; lane < 4; lane++) begin
-        pixel_squares[lane] <= pixel_data[8*lane +: 8] * pixel_data[8*lane +: 8];
+        pixel_square_bits[lane] <= square_bits(pixel_data[8*lane +: 8]);
       end
     end
   end
@@ -93,15 +116,15 @@ module texture_energy (
       pixel_total[3]  <= '0;
       square_total[3] <= '0;
       for (int lane = 0; lane < 4; lane++) begin
-        horizontal_squares[lane] <= '0;
-        vertical_squares[lane]   <= '0;
+        horizontal_square_bits[lane] <= '0;
+        vertical_square_bits[lane]   <= '0;
       end
     end else if (stage_valid[2]) begin
       pixel_total[3]  <= pixel_total[2];
       square_total[3] <= {1'b0, square_pairs[0]} + {1'b0, square_pairs[1]};
       for (int lane = 0; lane < 4; lane++) begin
-        horizontal_squares[lane] <= horizontal_input[8*lane +: 8] * horizontal_input[8*lane +: 8];
-        vertical_squares[lane]   <= vertical_input[8*lane +: 8] * vertical_input[8*lane +: 8];
+        horizontal_square_bits[lane] <= square_bits(horizontal_input[8*lane +: 8]);
+        vertical_square_bits[lane]   <= square_bits(vertical_input[8*lane +: 8]);
       end
     end
   end
