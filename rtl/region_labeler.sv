@@ -161,7 +161,6 @@ module region_labeler (
   logic        wait_due;
   logic        wait_issue;
   logic [63:0] wait_record_word;
-  logic        record_region_kind;
 
   // Clock gates
   logic        tile_clock;
@@ -729,23 +728,22 @@ module region_labeler (
   end
 
   // Write the record and count drops
+  // Bit 62 of the type tells the kinds apart: tile (0) and merge (2) records are counted as tile drops,
+  // region (1) and parameter (3) records as region drops.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      record_write       <= 1'b0;
-      record_word        <= '0;
-      record_region_kind <= 1'b0;
-      tile_drop          <= 1'b0;
-      region_drop        <= 1'b0;
+      record_write <= 1'b0;
+      record_word  <= '0;
+      tile_drop    <= 1'b0;
+      region_drop  <= 1'b0;
     end else begin
       record_write <= slot_record_due || wait_issue;
-      tile_drop    <= record_write && fifo_full && !record_region_kind;
-      region_drop  <= record_write && fifo_full && record_region_kind;
+      tile_drop    <= record_write && fifo_full && !record_word[62];
+      region_drop  <= record_write && fifo_full && record_word[62];
       if (slot_record_due) begin
-        record_word        <= slot_record_word;
-        record_region_kind <= 1'b0;
+        record_word <= slot_record_word;
       end else if (wait_issue) begin
-        record_word        <= wait_record_word;
-        record_region_kind <= 1'b1;
+        record_word <= wait_record_word;
       end
     end
   end
