@@ -50,11 +50,13 @@ module region_labeler (
   logic        tile_excluded;
 
   // Label rows
+  // An entry keeps its region's class inverted, and 0 when it is empty. Class 3 is the excluded
+  // class, whose tiles never write their entry, so no region in a row has it and no valid bit is needed.
   logic [63:0] north_row_valid;
-  logic [1:0]  north_row_class [64];
+  logic [1:0]  north_row_code [64];
   logic [6:0]  north_row_label [64];
   logic [63:0] current_row_valid;
-  logic [1:0]  current_row_class [64];
+  logic [1:0]  current_row_code [64];
   logic [6:0]  current_row_label [64];
 
   // Slot sequence
@@ -240,10 +242,10 @@ module region_labeler (
     west_hit_next  = 1'b0;
     north_hit_next = !tile_first_row
                      && north_row_valid[tile_column]
-                     && north_row_class[tile_column] == tile_class;
+                     && north_row_code[tile_column] == ~tile_class;
     if (tile_column != 6'd0) begin
       west_hit_next = current_row_valid[tile_column - 6'd1]
-                      && current_row_class[tile_column - 6'd1] == tile_class;
+                      && current_row_code[tile_column - 6'd1] == ~tile_class;
     end
   end
 
@@ -300,18 +302,18 @@ module region_labeler (
 
   always_ff @(posedge current_clock or negedge rst_n) begin
     if (!rst_n) begin
-      current_row_valid <= '0;
       for (int entry = 0; entry < 64; entry++) begin
-        current_row_class[entry] <= '0;
+        current_row_code[entry]  <= '0;
         current_row_label[entry] <= '0;
       end
     end else if (pass_start) begin
-      current_row_valid <= '0;
+      for (int entry = 0; entry < 64; entry++) begin
+        current_row_code[entry] <= '0;
+      end
     end else begin
       for (int entry = 0; entry < 64; entry++) begin
         if (entry == int'(tile_column)) begin
-          current_row_valid[entry] <= 1'b1;
-          current_row_class[entry] <= tile_class;
+          current_row_code[entry]  <= ~tile_class;
           current_row_label[entry] <= decide_label;
         end else if (merge_case && current_row_valid[entry] && current_row_label[entry] == west_label) begin
           current_row_label[entry] <= north_label;
@@ -330,17 +332,17 @@ module region_labeler (
 
   always_ff @(posedge north_clock or negedge rst_n) begin
     if (!rst_n) begin
-      north_row_valid <= '0;
       for (int entry = 0; entry < 64; entry++) begin
-        north_row_class[entry] <= '0;
+        north_row_code[entry]  <= '0;
         north_row_label[entry] <= '0;
       end
     end else if (pass_start && pass_start_end) begin
-      north_row_valid <= '0;
-    end else if (pass_start) begin
-      north_row_valid <= current_row_valid;
       for (int entry = 0; entry < 64; entry++) begin
-        north_row_class[entry] <= current_row_class[entry];
+        north_row_code[entry] <= '0;
+      end
+    end else if (pass_start) begin
+      for (int entry = 0; entry < 64; entry++) begin
+        north_row_code[entry]  <= current_row_code[entry];
         north_row_label[entry] <= current_row_label[entry];
       end
     end else begin
@@ -349,6 +351,14 @@ module region_labeler (
           north_row_label[entry] <= north_label;
         end
       end
+    end
+  end
+
+  // Tell the held entries
+  always_comb begin
+    for (int entry = 0; entry < 64; entry++) begin
+      current_row_valid[entry] = current_row_code[entry] != 2'd0;
+      north_row_valid[entry]   = north_row_code[entry] != 2'd0;
     end
   end
 
