@@ -49,7 +49,7 @@ module classifier #(
 
   localparam axis_t AXIS_START = '{best: 17'h1FFFF, best_lag: 5'd0, peak: 16'd0, prefix: 16'd0};
 
-  // Captured tile
+  // Tile totals, captured only where the accumulator overwrites them before they are read
   logic [LAGS*16-1:0] lags;
   logic [17:0]        total;
   logic [25:0]        square;
@@ -121,20 +121,43 @@ module classifier #(
     .gated_clk   (capture_clock)
   );
 
+  // Read the accumulator's totals in place where they still stand
+  // The accumulator loads slice n of the next tile's totals 4 + n/3 cycles after its next lag_ready,
+  // which comes at least eight cycles after the last one, since it needs eight beats of a tile column.
+  // That is search step 5 + n/3 at the earliest, so a lag read at a later step is captured with the
+  // tile, and every other lag, the sum and the square of sums are read from the accumulator.
+  for (genvar field = 0; field < LAGS; field++) begin : g_lag
+    localparam int STEP = field < HORIZONTAL ? field / PER_STEP : field - HORIZONTAL;
+    localparam int SLICE = field / 4;
+
+    if (STEP > 4 + SLICE / 3) begin : g_held
+      logic [15:0] held;
+
+      always_ff @(posedge capture_clock or negedge rst_n) begin
+        if (!rst_n) begin
+          held <= '0;
+        end else begin
+          held <= tile_lags[16*field +: 16];
+        end
+      end
+
+      assign lags[16*field +: 16] = held;
+    end else begin : g_direct
+      assign lags[16*field +: 16] = tile_lags[16*field +: 16];
+    end
+  end
+
+  assign total  = tile_sum;
+  assign square = tile_square;
+
   always_ff @(posedge capture_clock or negedge rst_n) begin
     if (!rst_n) begin
-      lags        <= '0;
-      total       <= '0;
-      square      <= '0;
       edge_energy <= '0;
       column      <= '0;
       row         <= '0;
       first_row   <= 1'b0;
       last_row    <= 1'b0;
     end else begin
-      lags        <= tile_lags;
-      total       <= tile_sum;
-      square      <= tile_square;
       edge_energy <= gradient_sum[26:11];
       column      <= tile_column;
       row         <= tile_row;
