@@ -54,9 +54,16 @@ set_input_delay {*}$core -max 3.30 $core_scan_inputs
 set_input_delay {*}$core -min 0.0 $core_scan_inputs
 set_output_delay {*}$core -max 2.55 $core_scan_outputs
 set_output_delay {*}$core -min 0.0 $core_scan_outputs
-# Leave scan_en untimed in the flow
-# Sign-off holds it constant in both modes, and the tester settles it long
-# before a clock edge. Its tree is built by location and kept from repair.
+# Time scan_en for setup only, in the flow
+# Sign-off holds scan_en constant in both modes, so only repair reads this.
+# The tester moves scan_en far from the clock edges. Setup keeps its tree,
+# which is built by location and kept from repair, within the period. Timed
+# for hold from the edge, the tree took 324 hold buffers more at the clock
+# tree, so hold is not timed from the port.
+if {[info exists ::env(SDC_SCAN_EN_FREE)] && ![info exists ::env(SIGNOFF_MODE)]} {
+  set_input_delay {*}$core 0.0 [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
+}
 
 # APB clock reference
 set apb [at_mean_arrival pclk]
