@@ -195,14 +195,20 @@ def next_on_chain(netlist, net):
 
 
 def input_behind_buffers(netlist, net):
-    """Input port that drives a net, through buffers only, or None."""
+    """Input port that drives a net, through buffers and inverter pairs, or None."""
+    inverted = False
     for _ in range(64):
         if net is None:
             return None
         if net in netlist.inputs:
-            return netlist.inputs[net]
+            return None if inverted else netlist.inputs[net]
         driver = netlist.driver.get(net)
-        if driver is None or not BUFFER.match(netlist.cell(driver[0])):
+        if driver is None:
+            return None
+        cell = netlist.cell(driver[0])
+        if INVERTER.match(cell):
+            inverted = not inverted
+        elif not BUFFER.match(cell):
             return None
         net = netlist.pin(driver[0], "A")
     return None
