@@ -121,6 +121,7 @@ module region_labeler (
   logic        end_due;
   logic        pass_start;
   logic        pass_start_end;
+  logic        labels_live;
   logic        pass_active;
   logic        pass_end;
   logic        pass_phase;
@@ -588,6 +589,20 @@ module region_labeler (
     end
   end
 
+  // Note labels allocated since the last end pass
+  // An end pass leaves every label free, so the next end pass has nothing to visit until a slot allocates
+  // again. It then ends in the cycle after its start. Passes queued behind frames cut before their first
+  // decision line would otherwise take 256 cycles each and run into the next frame's decision line.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      labels_live <= 1'b0;
+    end else if (step_link && slot_new) begin
+      labels_live <= 1'b1;
+    end else if (pass_start && pass_start_end) begin
+      labels_live <= 1'b0;
+    end
+  end
+
   // Check whether the finished row holds the label
   always_comb begin
     held_now = 1'b0;
@@ -625,7 +640,7 @@ module region_labeler (
       pass_active     <= 1'b1;
       pass_end        <= pass_start_end;
       pass_phase      <= 1'b0;
-      pass_read_label <= '0;
+      pass_read_label <= {pass_start_end && !labels_live, 7'd0};
       decide_valid    <= 1'b0;
     end else if (pass_done) begin
       pass_active <= 1'b0;
