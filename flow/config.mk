@@ -39,7 +39,7 @@ export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_HOME)/gds/$(m).gds)
 # The outline follows the plan's floorplan, and channel C takes what the core
 # width leaves. The narrowed revision changes only CORE_WIDTH; the core sits
 # three rows and 21 x-tracks in.
-export CORE_WIDTH ?= 1648.32
+export CORE_WIDTH ?= 1657.92
 export CORE_HEIGHT ?= 1640.52
 export EAST_PIN_OFFSET ?=
 export CHANNEL_C_WIDTH ?=
