@@ -249,18 +249,7 @@ sources.VDD = [
   ["TopMetal1", 1654.38, 1134.00],
   ["TopMetal1", 1654.38, 1285.20],
   ["TopMetal1", 1654.38, 1436.40],
-  ["TopMetal1", 1654.38, 1587.60],
-  ["TopMetal1", 1729.98, 75.60],
-  ["TopMetal1", 1729.98, 226.80],
-  ["TopMetal1", 1729.98, 378.00],
-  ["TopMetal1", 1729.98, 529.20],
-  ["TopMetal1", 1729.98, 680.40],
-  ["TopMetal1", 1729.98, 831.60],
-  ["TopMetal1", 1729.98, 982.80],
-  ["TopMetal1", 1729.98, 1134.00],
-  ["TopMetal1", 1729.98, 1285.20],
-  ["TopMetal1", 1729.98, 1436.40],
-  ["TopMetal1", 1729.98, 1587.60]
+  ["TopMetal1", 1654.38, 1587.60]
 ]
 sources.VSS = [
   ["TopMetal1", 28.98, 151.20],
@@ -483,24 +472,14 @@ sources.VSS = [
   ["TopMetal1", 1616.58, 1209.60],
   ["TopMetal1", 1616.58, 1360.80],
   ["TopMetal1", 1616.58, 1512.00],
-  ["TopMetal1", 1692.18, 151.20],
-  ["TopMetal1", 1692.18, 302.40],
-  ["TopMetal1", 1692.18, 453.60],
-  ["TopMetal1", 1692.18, 604.80],
-  ["TopMetal1", 1692.18, 756.00],
-  ["TopMetal1", 1692.18, 907.20],
-  ["TopMetal1", 1692.18, 1058.40],
-  ["TopMetal1", 1692.18, 1209.60],
-  ["TopMetal1", 1692.18, 1360.80],
-  ["TopMetal1", 1692.18, 1512.00],
-  ["TopMetal1", 1718.48, 151.20],
-  ["TopMetal1", 1718.48, 302.40],
-  ["TopMetal1", 1718.48, 453.60],
-  ["TopMetal1", 1718.48, 604.80],
-  ["TopMetal1", 1718.48, 756.00],
-  ["TopMetal1", 1718.48, 907.20],
-  ["TopMetal1", 1718.48, 1058.40],
-  ["TopMetal1", 1718.48, 1209.60],
-  ["TopMetal1", 1718.48, 1360.80],
-  ["TopMetal1", 1718.48, 1512.00]
+  ["TopMetal1", 1663.76, 151.20],
+  ["TopMetal1", 1663.76, 302.40],
+  ["TopMetal1", 1663.76, 453.60],
+  ["TopMetal1", 1663.76, 604.80],
+  ["TopMetal1", 1663.76, 756.00],
+  ["TopMetal1", 1663.76, 907.20],
+  ["TopMetal1", 1663.76, 1058.40],
+  ["TopMetal1", 1663.76, 1209.60],
+  ["TopMetal1", 1663.76, 1360.80],
+  ["TopMetal1", 1663.76, 1512.00]
 ]

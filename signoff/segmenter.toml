@@ -15,3 +15,9 @@ gds = "build/segmenter/final.gds"
 [[goal]]
 figure = "power_mw"
 max = 66.031
+
+# Outline of the second spin: die 1,678.08 x 1,663.20 um, set from the
+# routed cell area at 52% (doc/plan.rst, Second spin)
+[[goal]]
+figure = "die_area_um2"
+max = 2790983

@@ -36,3 +36,9 @@ max = 67.397
 figure = "die_width_um"
 min = 1200.0
 max = 1200.0
+
+# Rows of the column: 628, the fewest whose band between the tiers keeps a
+# row that joins the east strip's supply; die 1,200.00 x 2,396.52 um
+[[goal]]
+figure = "die_area_um2"
+max = 2875824

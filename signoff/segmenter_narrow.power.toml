@@ -239,18 +239,7 @@ sources.VDD = [
   ["TopMetal1", 1578.78, 1134.00],
   ["TopMetal1", 1578.78, 1285.20],
   ["TopMetal1", 1578.78, 1436.40],
-  ["TopMetal1", 1578.78, 1587.60],
-  ["TopMetal1", 1654.38, 75.60],
-  ["TopMetal1", 1654.38, 226.80],
-  ["TopMetal1", 1654.38, 378.00],
-  ["TopMetal1", 1654.38, 529.20],
-  ["TopMetal1", 1654.38, 680.40],
-  ["TopMetal1", 1654.38, 831.60],
-  ["TopMetal1", 1654.38, 982.80],
-  ["TopMetal1", 1654.38, 1134.00],
-  ["TopMetal1", 1654.38, 1285.20],
-  ["TopMetal1", 1654.38, 1436.40],
-  ["TopMetal1", 1654.38, 1587.60]
+  ["TopMetal1", 1578.78, 1587.60]
 ]
 sources.VSS = [
   ["TopMetal1", 28.98, 151.20],
@@ -463,24 +452,14 @@ sources.VSS = [
   ["TopMetal1", 1540.98, 1209.60],
   ["TopMetal1", 1540.98, 1360.80],
   ["TopMetal1", 1540.98, 1512.00],
-  ["TopMetal1", 1616.58, 151.20],
-  ["TopMetal1", 1616.58, 302.40],
-  ["TopMetal1", 1616.58, 453.60],
-  ["TopMetal1", 1616.58, 604.80],
-  ["TopMetal1", 1616.58, 756.00],
-  ["TopMetal1", 1616.58, 907.20],
-  ["TopMetal1", 1616.58, 1058.40],
-  ["TopMetal1", 1616.58, 1209.60],
-  ["TopMetal1", 1616.58, 1360.80],
-  ["TopMetal1", 1616.58, 1512.00],
-  ["TopMetal1", 1645.52, 151.20],
-  ["TopMetal1", 1645.52, 302.40],
-  ["TopMetal1", 1645.52, 453.60],
-  ["TopMetal1", 1645.52, 604.80],
-  ["TopMetal1", 1645.52, 756.00],
-  ["TopMetal1", 1645.52, 907.20],
-  ["TopMetal1", 1645.52, 1058.40],
-  ["TopMetal1", 1645.52, 1209.60],
-  ["TopMetal1", 1645.52, 1360.80],
-  ["TopMetal1", 1645.52, 1512.00]
+  ["TopMetal1", 1588.52, 151.20],
+  ["TopMetal1", 1588.52, 302.40],
+  ["TopMetal1", 1588.52, 453.60],
+  ["TopMetal1", 1588.52, 604.80],
+  ["TopMetal1", 1588.52, 756.00],
+  ["TopMetal1", 1588.52, 907.20],
+  ["TopMetal1", 1588.52, 1058.40],
+  ["TopMetal1", 1588.52, 1209.60],
+  ["TopMetal1", 1588.52, 1360.80],
+  ["TopMetal1", 1588.52, 1512.00]
 ]

@@ -32,7 +32,8 @@ reason = "the narrowed revision keeps the base's netlist, ports and pin order; i
 figure = "power_mw"
 max = 67.692
 
-# Outline of the narrowed revision: die 1,668.96 x 1,663.20 um
+# Outline of the narrowed revision: the base less 72.00 um, die 1,606.08 x
+# 1,663.20 um
 [[goal]]
 figure = "die_area_um2"
-max = 2775815
+max = 2671233
