@@ -12,7 +12,7 @@
 # are then wrapped in UNIT_tied, which has the new unit's ports less the tied
 # ones; the old side drives 0 on the outputs that only the new unit has, so the
 # check also proves those 0. --new-root takes the new side from a copy of the
-# sources (the patched copy of CR2, build/cr2/src) instead of the checkout.
+# sources in another folder instead of the checkout.
 set -eu
 unit=$1
 commit=$2

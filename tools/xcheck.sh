@@ -3,7 +3,7 @@
 #
 # Usage: tools/xcheck.sh rtl | netlist FILE.v | selftest
 # XCHECK_BUILD names the work folder (default build/segmenter/checks/xcheck), XCHECK_PHASES the pclk phases in ns,
-# XCHECK_BENCH the bench (default tb/reset_xcheck_tb.sv; the CR2 copy's for an ECO'd layout).
+# XCHECK_BENCH the bench (default tb/reset_xcheck_tb.sv; a changed copy's for an ECO'd layout).
 set -eu
 cd "$(dirname "$0")/.."
 
