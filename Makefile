@@ -1,17 +1,4 @@
 # Segmenter build
-#
-# Each stage keeps its database under the revision's build folder and runs
-# again only when the content of its inputs changes: every stage has a stamp
-# that lists the hashes of its inputs and is rewritten only when they differ.
-#
-# REVISION selects the outline. The base (build/segmenter) is synthesized and
-# laid out at 52% utilization. The narrowed revision (build/segmenter_narrow)
-# gives up a strip along the east edge, and the column revision
-# (build/segmenter_column) stands in a die 1,200.00 um wide with pixels at the
-# south edge and records at the north. Both read the base's synthesized
-# netlist unchanged, stitch the scan chains in the base's order, and redo
-# floorplan, grid, placement, clock tree and routing, at 56% and 52%.
-# COLUMN_TRIAL=NAME builds a trial of the column in build/segmenter_column_NAME.
 
 DESIGN := segmenter
 NUM_CORES ?= 4
@@ -20,6 +7,14 @@ BASE_BUILD := build/$(DESIGN)
 FLOW_CONFIG := flow/config.mk
 
 # Outline and placement settings of each revision
+# REVISION selects the outline. The base (build/segmenter) is synthesized and
+# laid out at 52% utilization. The narrowed revision (build/segmenter_narrow)
+# gives up a strip along the east edge, and the column revision
+# (build/segmenter_column) stands in a die 1,200.00 um wide with pixels at the
+# south edge and records at the north. Both read the base's synthesized
+# netlist unchanged, stitch the scan chains in the base's order before global
+# placement, and redo floorplan, grid, placement, clock tree and routing.
+# COLUMN_TRIAL=NAME builds a trial of the column in build/segmenter_column_NAME.
 # flow/config.mk holds the base's values. Each revision sets its own here, so
 # that neither inherits the other's through the environment when one build
 # calls the other; the command line may still change them.
@@ -138,6 +133,9 @@ include tools/tools.mk
 all: place
 
 # Write a stamp of input hashes: $(1) stage, $(2) files, $(3) settings
+# Each stage keeps its database under the revision's build folder and runs
+# again only when the content of its inputs changes: its stamp lists the
+# hashes of its inputs and is rewritten only when they differ.
 # The new stamp is written under the shell's process number, since
 # revisions built side by side check the changed copy's stamps at once.
 define stamp

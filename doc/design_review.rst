@@ -324,3 +324,108 @@ labeler, record and register sections and the RTL of release 1.5.
        uses.
      - Bench: an excluded tile while label 0 is live; the interface's tile
        record table
+
+Second spin: register removals
+------------------------------
+
+A reviewer who had no part in them read the six RTL changes of the second
+spin's first draft (``doc/plan.rst``, Second spin) against the interface, the
+plan and release 1.6's RTL, and ran the bench and a case of its own with
+frames cut early under record back-pressure. Rows R2-1 to R2-11 are its
+findings. The change that R2-2 names was dropped, and R2-1's fault, found
+in release 1.6 too, is fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - fault
+     - severity
+     - fix
+     - covering check or run
+   * - R2-1
+     - The plan promised that a closing pass ends before the next decision
+       line. With ``rec_tready`` held low, a stalled normal pass and the end
+       passes of frames cut by early starts wait until line 30 of the next
+       frame and run 180 or 374 cycles into line 31's tile slots, which take
+       PAR and REC from them. Region records and the free list go wrong.
+       Release 1.6 does the same.
+     - medium
+     - An end pass with no label allocated since the last end pass ends in
+       the next cycle (``labels_live``); the queue then ends at least 10
+       cycles before the first slot.
+     - ``tests/overlap`` (``make overlap-test``): six cases against the
+       model, every record checked and no cycle with a pass and a slot; its
+       self-test fails on release 1.6's labeler
+   * - R2-2
+     - The draft wrote REC from the labeler's read registers in the store
+       step, on the premise that no pass runs during a slot, which R2-1
+       breaks; the bench cannot tell it from release 1.6.
+     - medium
+     - Dropped: ``store_region`` stays (47 flops, about 3,000 um2).
+     - None needed
+   * - R2-3
+     - The same draft put the merge logic before REC's data inputs, leaving
+       about 0.47 ns at the top of the SRAM lead window.
+     - medium
+     - Dropped with R2-2.
+     - Sign-off setup at the REC inputs
+   * - R2-4
+     - The classifier's in-place reading needs the next ``lag_ready`` at
+       least 8 cycles after the last. Checked: it is an accepted beat with
+       index bits 2:0 at 7, behind four registers without enable, so it
+       holds through gaps, line ends, early starts, the smallest frame and
+       resets.
+     - low (holds)
+     - Kept; the rule is named in the plan's classifier section.
+     - Bench: every decision line runs at the 8-cycle minimum, and a copy
+       that reads one lag a step late fails 12 runs
+   * - R2-5
+     - The search logic now follows the accumulator's totals on every line,
+       not only the decision line, which costs power.
+     - low
+     - None unless power misses.
+     - Sign-off workload power against the goals (base 65.5 mW against
+       66.031 mW in the first full layout)
+   * - R2-6
+     - The plan did not name the two changes of cycle timing.
+     - low
+     - Named in the plan's classifier, closing-pass and second-spin
+       sections.
+     - Document review
+   * - R2-7
+     - The in-place reading is built and simulated at ``LAGS`` = 16 only.
+     - low
+     - Open: the plan states that it was checked at ``LAGS`` = 16 only.
+     - None run
+   * - R2-8
+     - The mutant "``current_row_code`` never reset" survives sign-off's
+       draw: after a core reset from a random state, a tile whose west
+       neighbour on the first decision line is excluded could read a stale
+       entry. Release 1.6 had the same exposure through its valid bits.
+     - low
+     - None in the RTL; the reset is there.
+     - Open: the locked bench has no case with an excluded west tile on
+       the first decision line after a reset from a random state
+   * - R2-9
+     - Class 3 must never enter a label row, or it reads as empty. Checked:
+       rows are written only for tiles that are not excluded, and class 3
+       is exactly the excluded class.
+     - low (holds)
+     - Kept.
+     - Whole-block proof against release 1.6 from reset; bench window cases
+   * - R2-10
+     - The accumulator's spare slices, bit 1 of the squares and
+       ``record_region_kind`` were checked constant or equal to another
+       register in release 1.6.
+     - low (holds)
+     - Kept.
+     - Unit proofs from reset (``make unit-equivalence`` for the texture
+       unit)
+   * - R2-11
+     - The search registers now read the accumulator's slice registers
+       across the floorplan in steps 0 to 4, single-cycle paths.
+     - low
+     - No timing exception on them.
+     - Sign-off setup and the exceptions check

@@ -3,7 +3,7 @@ Segmenter integration guide
 
 The segmenter is a flat hard block in IHP SG13G2 with 13 SRAM macros, clocked
 at 160 MHz (``clk``, 6.25 ns, from release 1.4; 137 MHz up to release 1.3)
-and 50 MHz (``pclk``). Two routed revisions are built
+and 50 MHz (``pclk``). Three routed revisions are built
 from one frozen synthesized netlist (``build/segmenter/synth/segmenter.v``),
 so their ports, pin order, logic and scan chains are the same. They differ in
 outline, east pin positions, placement, buffering, clock tree and routing.
@@ -38,9 +38,47 @@ Use the base for the top-level trial only. The chip takes the narrowed
 revision, whose east edge stands 72.00 um further west to leave room for the
 detector's strip (``doc/plan.rst``, Narrowed revision). Its sign-off holds a
 ``[frozen]`` table against the base's routed layout that keeps logic, ports
-and pin order with no exception, and a die of 2,775,814 um2 against a goal of
-at most 2,775,815 um2. Every signal pin of each revision is release 1.2's, to
-the nanometre (``pins/``, the pin check of ``make signoff``).
+and pin order with no exception, and in release 2.0 a die of 2,671,232 um2
+against a goal of at most 2,671,233 um2. Every signal pin of each revision
+equals its list in ``pins/`` to the nanometre (the pin check of ``make
+signoff``).
+
+Second spin (release 2.0)
+-------------------------
+
+Release 2.0 is the block for the second mask set. CR2's tile window is in
+the RTL (``ID`` reads ``0x53470200``), and all three revisions are laid out
+again with smaller outlines (``doc/plan.rst``, Second spin). Take every view
+of a revision from its own build folder's ``views/`` (``build/segmenter``,
+``build/segmenter_narrow``, ``build/segmenter_column``) and its pins from
+``pins/``, which ``make pin-lists`` wrote from release 2.0's routed layouts.
+The scan chains keep their eight ports and clocks; their order is new and
+is in ``build/segmenter/flow/reports/ihp-sg13g2/segmenter/base/scan_chains.txt``,
+which all three revisions share.
+
+=============================  ======================  ======================  ======================
+figure                         base                    narrowed                column
+=============================  ======================  ======================  ======================
+die box (um)                   (0, 0) to (1,678.08,    (0, 0) to (1,606.08,    (0, 0) to (1,200.00,
+                               1,663.20)               1,663.20)               2,396.52)
+core size (um)                 1,657.92 x 1,640.52     1,585.92 x 1,640.52     1,179.84 x 2,373.84
+die area (um2)                 2,790,983               2,671,233               2,875,824
+release 1.6 die (um2)          2,895,565               2,775,814               2,893,968
+utilization                    51.7%                   56.4%                   49.4%
+supply feed points, VDD / VSS  242 / 230               231 / 220               251 / 250
+=============================  ======================  ======================  ======================
+
+Against release 1.6 the west pins and the south pins keep their positions.
+The east pins keep their order and heights on the moved edge: x 1,677.58 um
+in the base and 1,605.58 um in the narrowed revision (``rec_tready`` at y
+748.44, ``rec_tdata[63]`` at 912.24). The column's north pins keep their x
+(``rec_tready`` at 736.80, ``rec_tdata[63]`` at 861.60) at y 2,396.02 um;
+its south and west pins stand where they stood. The supply feed points are
+the crossings of the chip's TopMetal2 straps at the base's pitch with the
+block's TopMetal1 straps, and they are the IR sources of each revision's
+sign-off configuration (``signoff/NAME.power.toml``). The clock, port,
+reset and scan tables below give release 1.4's or 1.6's figures where they
+say so; release 2.0's sign-off figures are in ``runs/release_2_0.rst``.
 
 Column revision (release 1.5)
 -----------------------------
@@ -78,8 +116,8 @@ CR2: tile window (release 1.6)
 Release 1.6 adds the tile window of CR2 to all three revisions as an ECO of
 release 1.5's routed layouts (``doc/plan.rst``, Change requests, CR2). Every
 cell of release 1.5 that CR2 does not change stands where it stood, and the
-outline, pins, pin order and supply feed points are release 1.5's. Take the
-ECO'd views:
+outline, pins, pin order and supply feed points are release 1.5's. Its
+views, built from commit ``6179cb8``, were:
 
 ==========  ====================================  ========================================
 revision    views                                 sign-off configuration

@@ -103,7 +103,8 @@ the layout hold up to ``LAGS`` = 28 unchanged, but from release 1.3 its macro
 is not enabled in them: its read was never added and it was written as zero.
 At ``LAGS`` = 16 the spare word is address ``3c + 2`` of all three macros, so
 those accesses were a third of the accumulator macros' (Power recovery,
-release 1.3).
+release 1.3). From release 2.0 the total registers hold no bit of the spare
+word and none above ``Q`` and ``GV``, which were always 0.
 
 On line 0 of a tile row the partial sums are written without adding the word
 that was read, so stale contents (power-up, a frame that ended inside a tile
@@ -145,6 +146,18 @@ The horizontal axis is not searched in tile column 0, and the vertical axis
 not in tile row 0 of a frame, because their short lags there count fewer pairs
 than the long ones.
 
+From release 2.0 the classifier reads the tile's totals from the
+accumulator's registers during its search instead of copying all of them.
+The accumulator loads slice ``n`` of the next tile's totals ``4 + n/3``
+cycles after its next ``lag_ready``, and ``lag_ready`` comes at least eight
+cycles after the last, since it takes the eight beats of one tile column. So
+a total read at search step ``5 + n/3`` or earlier still holds the tile, and
+only the lags read later (``DH[6..8]``, ``DV[7..8]`` at ``LAGS`` = 16) are
+captured with the tile. The unit now reads its input over several cycles,
+which no unit proof can pair with release 1.6's; the bench covers it, and a
+copy that reads one lag a step late fails 12 of its runs (second spin).
+It was built and simulated at ``LAGS`` = 16 only.
+
 Period and class::
 
     period = {0, m}  if the horizontal axis has a period m
@@ -159,8 +172,9 @@ Region labeler
 
 Labels are 7-bit numbers, 0 to 127. The labeler keeps two label rows of 64
 entries, the north row (the previous tile row) and the current row. An entry is
-a valid bit and a label, so the rows hold 128 entries of 8 bits. Every label
-held in a row is a root.
+a label and its region's class, inverted, which is 0 for an empty entry: class
+3 never enters a row, so no valid bit is needed (release 2.0; release 1.6 kept
+a valid bit and the class). Every label held in a row is a root.
 
 PAR, a 256x16 macro, holds one word for each label at addresses 0 to 127:
 
@@ -225,8 +239,13 @@ two cycles each. For each allocated label:
 A freed label is pushed onto the free list. The pass waits for space in the
 record FIFO until line 30 of the current tile row starts, counted by the
 input; from then on a region record that finds the FIFO full is dropped and
-counted, so the pass always ends before the next decision line (128 hops of
-two cycles take 256 cycles, half a line).
+counted, so the pass ends before the next decision line (128 hops of two
+cycles take 256 cycles, half a line). An end pass that starts with no label
+allocated since the last end pass has nothing to close and ends in the next
+cycle (release 2.0). Without that, the end passes of frames cut early,
+queued behind a stalled pass under record back-pressure, ran into the next
+decision line's tile slots, which took PAR and REC from them, and corrupted
+the free list and the region records (second spin, Closing-pass queue).
 
 With at most 64 roots kept after a pass and at most 64 new labels in a row,
 no more than 128 labels are ever allocated, so the free list never runs dry.
@@ -1378,3 +1397,147 @@ base's scan order, stitched after placement, had left 1.75 m of chain wire.
 Stitching that order before global placement and the accumulators over the
 west strip brought the prediction to 66.11 mW, and the signed-off column
 reads 66.72 mW.
+
+Second spin, release 2.0
+------------------------
+
+The chips that carry the segmenter go to a second mask set with two
+segmenters on each die. For that spin CR2 is part of the RTL again (function
+version 2, ``ID`` 0x53470200), every revision is laid out again on every
+layer, and the block gives back the die area that its cells no longer need.
+Ports, registers, records and modes are those of release 1.6, which keeps
+building from its own commit (``6179cb8``).
+
+The die is set from the routed cell area at 52%, never by packing denser.
+For the aim of 3% less die than release 1.6 (2,808,000 um2 against
+2,895,565 um2) at the fixed core height of 1,640.52 um, the cells may take
+0.827 mm2 against release 1.6's 0.876 mm2. The area ledger
+(``scripts/area_ledger.py``) gives the cells by unit, by class and by
+floorplan region, and each lever was measured with it at placement
+(``runs/area_recovery.rst``).
+
+Levers in the flow
+~~~~~~~~~~~~~~~~~~
+
+=============================================  =============================  ===================
+lever                                          how                            saving
+=============================================  =============================  ===================
+tie cells of the SRAM pins                     runs of up to 8 pins along     2,218 cells,
+                                               each macro's pin edge share    16,097 um2
+                                               one tie (``flow/tie_share``)
+scan-enable net                                a tree by location, kept from  1,531 um2 against
+                                               repair (``flow/control_trees``) repair's buffers
+reset tree                                     clusters cut in proportion to  142 buffers,
+                                               the clusters each side needs   1,384 um2
+chain order                                    nearest flop in 240 um bands,  hold cells on chains
+                                               a change of clock gate         265 to 60 routed
+                                               counted 25 or 100 um farther   (1,586 um2)
+=============================================  =============================  ===================
+
+The scan-enable tree holds 1,196 buffers for 8,360 sinks, 1,045 of them
+``sg13g2_buf_1`` at the leaves. Sign-off holds ``scan_en`` constant in both
+modes, so only repair reads its timing: the flow's constraints time it from
+the port for setup and not for hold, since timed for hold from the clock
+edge the tree took 324 hold buffers more at the clock tree.
+
+Consecutive flops of a chain that share no clock gate part near the root of
+the clock tree, and the early and late derates on their separate branches
+plus the tree's skew took 0.116 ns of hold (median) on the hops that needed a
+buffer, against 0.025 ns on the others. The base's chains are therefore
+ordered by clock gate within location, once; the narrowed and column
+revisions stitch the base's order before global placement and reorder
+nothing, as sign-off's frozen logic check requires.
+
+Registers without a need
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis keeps every register, so that sign-off can pair it with the RTL,
+and so registers that are constant or equal to another survive into the
+layout. These were removed from the RTL:
+
+===========  ===================================  =====  =========  ============================
+unit         registers                            flops  synthesis  cycle timing, proof
+===========  ===================================  =====  =========  ============================
+accumulator  the spare word's three slices and    224    -14,594    kept; unit proved equal to
+             the bits above ``Q`` and ``GV``,               um2        release 1.6 from reset at
+             always 0                                                 ``LAGS`` 16, 24 and 28
+texture      bit 1 of the pixel and gradient      12     -572 um2   kept; unit proved equal
+             squares, which a square never sets                       (``make unit-equivalence``)
+labeler      ``record_region_kind``, a copy of    1      -5,596     kept; unit proved equal
+             record bit 62                                um2
+labeler      the label rows' valid bits (an       128    (both)     kept; the whole block proved
+             entry holds its class inverted)                          equal to release 1.6
+classifier   copies of the lags, sum and square   220    -9,831     changed (Classifier); the
+             of sums that still stand in the                um2        bench covers it
+             accumulator during the search
+===========  ===================================  =====  =========  ============================
+
+Synthesis then gives 7,314 flops and 617,197 um2 against 7,898 and
+650,072 um2. A seventh change, writing REC from the labeler's read
+registers, was dropped: it rested on no closing pass running during a tile
+slot, which the review of these changes broke (``doc/design_review.rst``,
+rows R2-1 and R2-2). No unit was reworked as a whole: the record FIFO in the
+accumulator's spare word (about 27,000 um2) was drafted but not needed for
+the aim.
+
+Closing-pass queue
+~~~~~~~~~~~~~~~~~~
+
+With ``rec_tready`` held low, a frame cut after a decision line leaves its
+stalled normal pass and its end pass waiting, and each frame cut by
+``pix_tuser`` before its first decision line adds a full end pass of 256
+cycles. The queue drains from line 30 of the next frame, so with one or two
+such frames the passes ran 180 and 374 cycles into line 31's tile slots in
+release 1.6, which took PAR and REC from them. An end pass with no label
+allocated since the last end pass now ends in the next cycle (one flop,
+``labels_live``), so the queue ends 26, 18 and 10 cycles before the first
+slot with 0, 1 and 2 short frames, the most that three waiting frame ends
+allow. ``tests/overlap`` checks six such cases against the model and fails
+on release 1.6's labeler (``make overlap-test``).
+
+The model still expects every queued pass to end within 400 beats of line
+30. The RTL needs about 530 cycles for a stalled normal pass and an end
+pass, so when ``rec_tready`` returns 420 to 500 beats after line 30 the
+RTL passes parameter records that the model drops. This was so in release
+1.6 too, and it stays open.
+
+Outlines
+~~~~~~~~
+
+=====================  ======================  ======================  ======================
+figure                 base                    narrowed                column
+=====================  ======================  ======================  ======================
+core (um)              1,657.92 x 1,640.52     1,585.92 x 1,640.52     1,179.84 x 2,373.84
+die (um)               1,678.08 x 1,663.20     1,606.08 x 1,663.20     1,200.00 x 2,396.52
+die area (um2)         2,790,983               2,671,233               2,875,824
+against release 1.6    -3.61%                  -3.77%                  -0.63%
+west strip, channel C  202.56, 552.00 um       202.56, 480.00 um       519.44 um, labeler
+                                                                       area 469.52 um
+=====================  ======================  ======================  ======================
+
+The base's width follows from its routed cell area at 52% of the free core.
+The cut of 62.88 um is taken by region from the ledger's routed areas:
+
+* channel C gives 55.20 um, which leaves it at a density of 0.576 to 0.582
+  in the candidates against release 1.6's 0.588;
+* the west strip gives 7.68 um, the most that leaves the south pins
+  (19.92 to 211.92 um) under it at their positions;
+* channels A and B keep 80.16 um for their vertical tracks: at 76.80 and
+  77.28 um the first global route overflowed in channel B by the corridor
+  (440 tracks against 322 at full width);
+* the east strip keeps 20.76 um, since at 15.00 and 18.84 um no row site
+  within 80 um took a spare scan flop (16.80 um wide).
+
+West pins keep their positions, south pins their positions and order, and
+east pins their order and height, on the moved edge. The narrowed revision
+is the base less 72.00 um of channel C.
+
+The column keeps its width and arrangement. Its tiers need 2,358.24 um, 624
+rows, but the band between the tiers must keep one row clear of both
+macros' keep-outs, whose rails join the east strip's supply straps to the
+grid: at 624, 626 and 627 rows the east strip was cut off from ``VDD`` (the
+final report's connectivity check). So it has 628 rows, where the trials at
+628 and 629 rows routed clean and a trial at 630 rows found no clock-tree tap
+for PAR's lead. The chip fixes its width and the tiers its
+height, so its utilization follows from the cell area, 49.4% at release
+2.0's, and its layout check aims at 50%.

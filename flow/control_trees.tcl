@@ -1,20 +1,4 @@
-# Reset and scan-enable distribution: buffered trees by location
-
-# Each reset synchronizer (rtl/reset_sync.sv) drives its whole domain through
-# its scan bypass multiplexer, and the scan_en port drives every scan flop and
-# clock gate. Left to timing repair, a reset net became a chain of up to some
-# 25 slew buffers in series (release 1.3: 4.5 ns from the synchronizer to the
-# farthest reset pin), and scan_en took about 1,570 repair buffers for a net
-# that is constant in functional mode. Here, after global placement and
-# before any repair, each such net gets a balanced tree instead: the sinks are
-# split by location, halving the longer side, into clusters of at most the
-# kit's fanout limit of 8, each cluster gets a buffer on its member nearest
-# the cluster's centre, and the buffers are clustered the same way, level by
-# level, until the root drives at most that many. Detailed placement
-# legalizes the buffers. The trees' buffers and nets are kept from repair
-# (dont-touch): left free, timing repair took the reset tree's buffers into
-# trees of its own and strung up to 17 of them in series again. The reset
-# root net is kept too; the scan_en port's net is left to the port buffering.
+# Reset and scan-enable trees
 
 set ::reset_tree_block [ord::get_db_block]
 set ::reset_tree_fanout 8
@@ -157,6 +141,14 @@ proc reset_tree_build {root prefix masters} {
 }
 
 # Build the reset trees
+# Left to timing repair, a reset net became a chain of up to some 25 slew
+# buffers in series (release 1.3: 4.5 ns from the synchronizer to the
+# farthest reset pin), and scan_en took about 1,570 repair buffers for a net
+# that is constant in functional mode. Each tree is built here, after global
+# placement and before any repair, and kept from repair (dont-touch): left
+# free, repair took the reset tree's buffers into trees of its own and strung
+# up to 17 of them in series again. The reset root net is kept too; the
+# scan_en port's net is left to the port buffering.
 foreach root [reset_tree_roots] {
   reset_tree_build $root "reset_tree_[$root getName]" $::reset_tree_masters
   lappend ::reset_tree_kept $root

@@ -1,8 +1,8 @@
-# After global placement: scan chains stitched by location (flow/scan_stitch.tcl),
-# unless stitched before placement, then each reset synchronizer's net and
-# the scan-enable net built as buffered trees (flow/control_trees.tcl), and in
-# the column revision the SRAM capture registers moved to their pins
-# (flow/sram_capture.tcl)
+# After global placement
+
+# Stitch the chains by location unless stitched before placement, build the
+# reset and scan-enable trees, and in the column revision move the SRAM
+# capture registers to their pins
 set ::global_place_hook_dir [file dirname [file normalize [info script]]]
 if {![info exists ::scan_chains_stitched]} {
   source [file join $::global_place_hook_dir scan_stitch.tcl]

@@ -1,11 +1,5 @@
-# Tie cells shared along each SRAM's pin edge
+# Shared tie cells of the SRAM pins
 
-# Synthesis gives every constant SRAM pin (BIST, bit mask, delay) a tie cell
-# of its own, about 200 a macro. Here the tied pins of each macro are taken
-# in their order along the macro's pin edge, tie-high and tie-low apart, and
-# each run of up to the kit's fanout limit of 8 shares one tie cell. The
-# order comes from the macro's own pin shapes, not its placement, so every
-# revision shares the same pins and keeps the base's netlist.
 set tie_block [ord::get_db_block]
 set tie_fanout 8
 
@@ -50,6 +44,11 @@ foreach inst [$tie_block getInsts] {
 }
 
 # Share one tie among each run of neighbouring pins
+# The flow's tie repair gives every constant SRAM pin (BIST, bit mask, delay)
+# a tie of its own, about 200 a macro. Runs of up to the kit's fanout limit
+# of 8 are taken in order along the macro's own pin edge, tie-high and
+# tie-low apart, so that every revision shares the same pins and keeps the
+# base's netlist.
 set tie_removed 0
 set tie_shared 0
 foreach key [lsort [dict keys $tie_pins]] {

@@ -145,8 +145,8 @@ inverter) into ``fifo_full``: 6.779 ns against 7.595 ns. A first build without t
 passed timing (+0.801 ns) but with nine gates between the port and
 ``count[2]``: synthesis had folded the select back into the count's logic.
 The unit keeps every register and is proved equal to release 1.3's from
-reset (``make unit-equivalence``, eqcheck exit 0; the self-test, with one
-select inverted, exits 1).
+reset (``make unit-equivalence``, where the equivalence step exits 0; the
+self-test, with one select inverted, exits 1).
 
 *Reset distribution.* ``flow/reset_tree.tcl`` builds the tree after global
 placement: on the base, the core reset's 7,044 pins in 1,024 clusters of up

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-# Hold buffers on the scan chains
-"""Count the hold cells on each scan hop, from Q to the next SCD pin, and the chains' wire length."""
+"""Hold cells and wire length of the scan chains"""
 
 import argparse
 import collections

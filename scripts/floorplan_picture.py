@@ -769,7 +769,7 @@ def write_picture(args):
         svg.append(svg_text(legend_x, y, "functional ECO", 12, "bold", "start"))
         y += 19
         svg.append(f'<circle cx="{legend_x + 7}" cy="{y - 4}" r="3" fill="{ECO_COLOUR}"/>')
-        svg.append(svg_text(legend_x + 20, y, f"cell added ({grouped(eco_count)})", 11, anchor="start"))
+        svg.append(svg_text(legend_x + 20, y, f"cell added ({eco_count:,})", 11, anchor="start"))
     y += 26
     for note in ("Synthesized cells without a", "unit in their name take the",
                  "unit of their nearest named", "neighbours in the netlist."):

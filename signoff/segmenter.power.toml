@@ -1,6 +1,4 @@
 # Segmenter supply feed points: base revision
-#
-# Included by the revision's sign-off configuration.
 
 # Supply feed points
 # The chip's TopMetal2 straps feed the block where they cross its TopMetal1

@@ -1,5 +1,5 @@
 # Segmenter sign-off configuration: column revision
-#
+
 # The chip stacks the block in a column 1,200.00 um wide between the camera
 # interface and the defect detector, so pixels enter at the south edge and
 # records leave at the north. The netlist is the base's, frozen: the layout

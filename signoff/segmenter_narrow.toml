@@ -1,10 +1,9 @@
 # Segmenter sign-off configuration: narrowed revision
-#
+
 # The strip along the east edge goes to the neighbouring defect detector. The
 # netlist is the base's, frozen: the layout starts again from the base's
 # synthesized netlist in a core 72.00 um narrower, with the scan chains in the
-# base's order (doc/plan.rst, Narrowed revision). Release 2.0 lays out every
-# layer again from the RTL with CR2 in it (doc/plan.rst, Second spin).
+# base's order (doc/plan.rst, Narrowed revision).
 include = ["signoff/segmenter.limits.toml", "signoff/segmenter.common.toml", "signoff/segmenter_narrow.power.toml"]
 design = "design.json"
 

@@ -1,6 +1,6 @@
 #!/bin/sh
 # Closing-pass queue test
-#
+
 # Usage: tests/overlap/run.sh [RTL_FOLDER]   (default rtl/); OVERLAP_BUILD names the build folder (default build/overlap)
 set -eu
 cd "$(dirname "$0")/../.."
