@@ -1,8 +1,8 @@
 #!/bin/sh
-# Unit equivalence against an earlier release's RTL (doc/plan.rst, Speed grade,
-# release 1.4): a unit whose change keeps every register is proved equal, register
-# by register, to the same unit at an earlier commit.
-#
+# Unit equivalence against an earlier release's RTL
+
+# A unit whose change keeps every register is proved equal, register by
+# register, to the same unit at an earlier commit.
 # Usage: tools/unit_equivalence.sh UNIT COMMIT WORK [--bad] [--tie PORT=VALUE]... [--new-root DIR]
 # Both sides are written as references by the synthesis tool (gatesyn ref) from
 # the unit's file and the files it instantiates, and compared by eqcheck with

@@ -1,6 +1,6 @@
 #!/bin/sh
 # Four-state reset check in poppy
-#
+
 # Usage: tools/xcheck.sh rtl | netlist FILE.v | selftest
 # XCHECK_BUILD names the work folder (default build/segmenter/checks/xcheck), XCHECK_PHASES the pclk phases in ns,
 # XCHECK_BENCH the bench (default tb/reset_xcheck_tb.sv; a changed copy's for an ECO'd layout).
