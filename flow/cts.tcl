@@ -117,6 +117,7 @@ proc group_leads {mean names} {
 
 set mean [register_mean slow]
 set index 0
+set sram_taps {}
 foreach group $sram_groups {
   set iterm [lindex $group 0]
   set names [lmap member $group {iterm_name $member}]
@@ -196,6 +197,7 @@ foreach group $sram_groups {
   $buffer_input connect $chosen
   puts [format "cts: %s now on %s, lead %s ns" $pin_name [$chosen getName] \
     [join [lmap lead [group_leads $mean $names] {format %.3f $lead}] " and "]]
+  lappend sram_taps [list $names $buffer_input $taps]
   incr index
 }
 
@@ -235,6 +237,63 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# Move an SRAM buffer whose lead left the window during repair
+# A buffer hung on the clock port's net adds its wire to every register's
+# clock: the column's REC, on that net across the die, slowed the registers
+# during repair and its lead grew from 1.17 to 1.93 ns. Such a group tries
+# its taps below the port's net again against the new mean register
+# arrival, round by round, since each move shifts the mean.
+set moved 0
+for {set round 0} {$round < 4} {incr round} {
+  set mean [register_mean slow]
+  set moved_now 0
+  foreach group $sram_taps {
+    lassign $group names buffer_input taps
+    set leads [group_leads $mean $names]
+    if {[tcl::mathfunc::min {*}$leads] >= 0.7 && [tcl::mathfunc::max {*}$leads] <= 1.4} {
+      continue
+    }
+    set best ""
+    foreach tap $taps {
+      if {[llength [$tap getBTerms]] > 0} {
+        continue
+      }
+      $buffer_input disconnect
+      $buffer_input connect $tap
+      set leads [group_leads $mean $names]
+      if {$leads eq "" || [tap_loads $tap] > $sram_tap_fanout} {
+        continue
+      }
+      set distance [tcl::mathfunc::max {*}[lmap lead $leads {expr {abs($lead - $sram_lead_aim)}}]]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $tap]
+      }
+    }
+    if {$best eq ""} {
+      error "cts: no tap below the clock port for [join $names { and }]"
+    }
+    $buffer_input disconnect
+    $buffer_input connect [lindex $best 1]
+    estimate_parasitics -placement
+    puts [format "cts: %s moved to %s after repair, round %d, lead %s ns" [join $names " and "] \
+      [[lindex $best 1] getName] $round [join [lmap lead [group_leads $mean $names] {format %.3f $lead}] " and "]]
+    incr moved_now
+  }
+  if {$moved_now == 0} {
+    break
+  }
+  incr moved
+}
+if {$moved} {
+  set mean [register_mean slow]
+  foreach group $sram_taps {
+    set leads [group_leads $mean [lindex $group 0]]
+    if {[tcl::mathfunc::min {*}$leads] < 0.7 || [tcl::mathfunc::max {*}$leads] > 1.4} {
+      error "cts: [join [lindex $group 0] { and }] keeps a lead of $leads ns after the moves"
+    }
+  }
+}
 
 # Report
 report_sram_lead $block $::env(REPORTS_DIR)/4_sram_clock_lead.txt
