@@ -37,7 +37,18 @@ report_sram_lead [ord::get_db_block] $::env(REPORTS_DIR)/6_sram_clock_lead.txt
 # (runs/correlation.rst).
 set margin $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(ECO_SETUP_MARGIN)
-set needed [expr {$setup_slack < $setup_margin || $hold_slack < $margin}]
+
+# Read the output nearest its capacitance limit on the extracted wires
+# The column's first layout of release 2.0 left a repair buffer driving 367 fF
+# against the kit's 300 fF at sign-off's slow corner, and after a repair to
+# the limit a register still read 306 fF there, so the repair keeps 5% in hand.
+with_output_to_variable cap_report {report_check_types -max_capacitance -verbose}
+if {![regexp {max capacitance\s+([0-9.]+)\s+capacitance\s+([0-9.]+)} $cap_report -> cap_limit cap_worst]} {
+  error "eco: no capacitance check in the timer's report"
+}
+set cap_needed [expr {$cap_worst > 0.95 * $cap_limit}]
+puts [format "eco: worst output load %.3f pF against %.3f pF" $cap_worst $cap_limit]
+set needed [expr {$setup_slack < $setup_margin || $hold_slack < $margin || $cap_needed}]
 if {!$needed} {
   puts "eco: nothing to repair"
   file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/6_1_fill.odb
@@ -70,6 +81,9 @@ if {$needed} {
   set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  if {$cap_needed} {
+    repair_design -cap_margin 5
+  }
   if {$setup_slack < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
   }
