@@ -1424,9 +1424,9 @@ lever                                          how                            sa
 =============================================  =============================  ===================
 tie cells of the SRAM pins                     runs of up to 8 pins along     2,218 cells,
                                                each macro's pin edge share    16,097 um2
-                                               one tie (``flow/tie_share``)
+                                               one tie (``tie_share.tcl``)
 scan-enable net                                a tree by location, kept from  1,531 um2 against
-                                               repair (``flow/control_trees``) repair's buffers
+                                               repair (control trees)         repair's buffers
 reset tree                                     clusters cut in proportion to  142 buffers,
                                                the clusters each side needs   1,384 um2
 chain order                                    nearest flop in 240 um bands,  hold cells on chains
@@ -1456,24 +1456,25 @@ and so registers that are constant or equal to another survive into the
 layout. These were removed from the RTL:
 
 ===========  ===================================  =====  =========  ============================
-unit         registers                            flops  synthesis  cycle timing, proof
+unit         registers                            flops  um2        cycle timing, proof
 ===========  ===================================  =====  =========  ============================
 accumulator  the spare word's three slices and    224    -14,594    kept; unit proved equal to
-             the bits above ``Q`` and ``GV``,               um2        release 1.6 from reset at
-             always 0                                                 ``LAGS`` 16, 24 and 28
-texture      bit 1 of the pixel and gradient      12     -572 um2   kept; unit proved equal
-             squares, which a square never sets                       (``make unit-equivalence``)
+             the bits above ``Q`` and ``GV``,                       release 1.6 from reset at
+             always 0                                               ``LAGS`` 16, 24 and 28
+texture      bit 1 of the pixel and gradient      12     -572       kept; unit proved equal
+             squares, which a square never sets                     (``make unit-equivalence``)
 labeler      ``record_region_kind``, a copy of    1      -5,596     kept; unit proved equal
-             record bit 62                                um2
-labeler      the label rows' valid bits (an       128    (both)     kept; the whole block proved
-             entry holds its class inverted)                          equal to release 1.6
+             record bit 62                               (both)
+labeler      the label rows' valid bits (an       128               kept; the whole block proved
+             entry holds its class inverted)                        equal to release 1.6
 classifier   copies of the lags, sum and square   220    -9,831     changed (Classifier); the
-             of sums that still stand in the                um2        bench covers it
+             of sums that still stand in the                        bench covers it
              accumulator during the search
 ===========  ===================================  =====  =========  ============================
 
-Synthesis then gives 7,314 flops and 617,197 um2 against 7,898 and
-650,072 um2. A seventh change, writing REC from the labeler's read
+The areas are each unit's synthesis (flat, before scan) against release
+1.6's. Synthesis then gives 7,314 flops and 617,197 um2 against 7,898 and
+650,072 um2. A further change, writing REC from the labeler's read
 registers, was dropped: it rested on no closing pass running during a tile
 slot, which the review of these changes broke (``doc/design_review.rst``,
 rows R2-1 and R2-2). No unit was reworked as a whole: the record FIFO in the
@@ -1541,3 +1542,17 @@ final report's connectivity check). So it has 628 rows, where the trials at
 for PAR's lead. The chip fixes its width and the tiers its
 height, so its utilization follows from the cell area, 49.4% at release
 2.0's, and its layout check aims at 50%.
+
+Clock tree and routed ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the column the first tap search hung REC on the clock port's net. Its
+wire across the die then slowed every register during the tree's repair, and
+REC's lead reached 1.88 ns at sign-off. After repair each SRAM group whose
+lead has left 0.7 to 1.4 ns now tries its taps below the port's net again,
+round by round against the new mean register arrival, since each move shifts
+the mean (``flow/cts.tcl``). The routed ECO also opens its repair with
+``repair_design``, keeping 5% of the capacitance limit in hand, when an
+output reads above 95% of its limit on the extracted wires: after the move
+the column's layout held a repair buffer at 367 fF against 300 fF. The base
+and the narrowed revision meet neither condition and keep their layouts.

@@ -61,3 +61,12 @@ cr2_shared_gate_leaf_column,2026-12-24,signoff,0.169,,,,0,,
 release_1_6_base,2026-12-24,signoff,0.157,0,0.021,,0,875932,52.2
 release_1_6_narrow,2026-12-24,signoff,0.144,0,0.024,,0,887213,56.9
 release_1_6_column,2026-12-24,signoff,0.111,0,0.027,,0,896201,53.6
+spin2_rolled_in_base,2026-12-25,placed,0.01,0,-0.58,,,844275,
+spin2_flow_levers,2026-12-25,placed,0.04,0,-0.58,,,823173,
+spin2_levers_rtl,2026-12-25,placed,0.03,0,-0.59,,,778644,
+spin2_scan_en_hold_timed,2026-12-25,cts,0.43,0,0.10,,,,
+spin2_base_ab_narrowed,2026-12-25,routed,,,,440,0,807734,51.6
+spin2_base_ab_kept,2026-12-25,routed,,,,322,0,812735,51.9
+spin2_narrow_ab_kept,2026-12-25,routed,,,,423,0,810893,
+spin2_column_624_rows,2026-12-25,routed,,,,843,0,,
+spin2_base_area_at_52,2026-12-25,routed,,,,1221,0,819270,52.2
