@@ -64,7 +64,7 @@ die box (um)                   (0, 0) to (1,678.08,    (0, 0) to (1,606.08,    (
 core size (um)                 1,657.92 x 1,640.52     1,585.92 x 1,640.52     1,179.84 x 2,373.84
 die area (um2)                 2,790,983               2,671,233               2,875,824
 release 1.6 die (um2)          2,895,565               2,775,814               2,893,968
-utilization                    51.7%                   56.4%                   49.4%
+utilization                    51.7%                   56.4%                   49.3%
 supply feed points, VDD / VSS  242 / 230               231 / 220               251 / 250
 =============================  ======================  ======================  ======================
 

@@ -1540,7 +1540,7 @@ grid: at 624, 626 and 627 rows the east strip was cut off from ``VDD`` (the
 final report's connectivity check). So it has 628 rows, where the trials at
 628 and 629 rows routed clean and a trial at 630 rows found no clock-tree tap
 for PAR's lead. The chip fixes its width and the tiers its
-height, so its utilization follows from the cell area, 49.4% at release
+height, so its utilization follows from the cell area, 49.3% at release
 2.0's, and its layout check aims at 50%.
 
 Clock tree and routed ECO

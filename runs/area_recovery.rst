@@ -155,7 +155,7 @@ The column keeps 1,200.00 um and its arrangement. At 624, 626 and 627 rows
 the band between the tiers kept no row clear of the keep-outs, and the
 final report found the east strip cut off from ``VDD``; 628 and 629 rows
 routed clean, and a trial at 630 rows found no clock-tree tap for PAR's lead.
-The column has 628 rows, 49.4% utilization.
+The column has 628 rows, 49.3% utilization.
 
 Before and after
 ----------------
@@ -170,11 +170,11 @@ figure                 base 1.6      base 2.0      narrowed 1.6  narrowed 2.0  c
 =====================  ============  ============  ============  ============  ============  ============
 die (um2)              2,895,565     2,790,983     2,775,814     2,671,233     2,893,968     2,875,824
 die change             -             -3.61%        -             -3.77%        -             -0.63%
-cell area (um2)        875,932       813,466       887,213       820,795       896,201       817,099
-utilization            52.2%         51.7%         56.9%         56.4%         53.6%         49.4%
+cell area (um2)        875,932       813,466       887,213       820,795       896,201       815,584
+utilization            52.2%         51.7%         56.9%         56.4%         53.6%         49.3%
 scan flops             7,898         7,314         7,898         7,314         7,898         7,314
 tie cells              2,620         359           2,621         363           2,638         359
-hold buffers           568           160           483           624           929           122
+hold buffers           568           160           483           624           929           157
 =====================  ============  ============  ============  ============  ============  ============
 
 The base meets the aim: its die is 2,790,983 um2 against 2,808,000 um2,

@@ -8,6 +8,28 @@ sign-off with the 20 worst endpoints of each, for release 1.4's layouts.
 Release 1.1's tables are in this file at commit ``c1141d0``, release 1.3's
 endpoint tables at commit ``27fb503``.
 
+Release 2.0
+-----------
+
+The flow's reading of each routed layout of release 2.0 against its
+clean-checkout sign-off (``make correlation``, worst slack in ns, mode
+func):
+
+===========================  ==============  ==============  ==============
+check                        base            narrowed        column
+===========================  ==============  ==============  ==============
+setup, slow corner           0.666 / 0.664   0.478 / 0.520   0.160 / 0.143
+hold, slow corner            0.262 / 0.271   0.232 / 0.233   0.288 / 0.297
+setup, fast corner           2.020 / 2.024   2.089 / 2.018   1.854 / 1.848
+hold, fast corner            0.069 / 0.068   0.021 / 0.008   0.082 / 0.084
+===========================  ==============  ==============  ==============
+
+Each cell gives the flow's slack, then sign-off's. At the binding checks,
+setup at the slow corner and hold at the fast one, every difference is
+within the aim of 50 ps: the narrowed revision's flow reads setup 42 ps low
+and hold 13 ps high, the column's setup 17 ps high. The narrowed
+revision's setup at the fast corner, 2 ns from binding, reads 71 ps high.
+
 Release 1.4
 -----------
 

@@ -42,12 +42,19 @@ SIGNOFF_ARGS=--record``).
 ==================================  =========================  =========================  =========================
 run                                 base                       narrowed                   column
 ==================================  =========================  =========================  =========================
-``signoff run``, whole              SIGNOFF PASS, 28 passed    SIGNOFF PASS, 29 passed    COLUMN_SIGNOFF
-own checks                          all pass                   all pass                   COLUMN_OWN
-``signoff run --release``           RELEASE_BASE               RELEASE_NARROW             COLUMN_RELEASE
-kit's extra DRC rules, one core     3,905 s: killed by the     4,003 s: pass              COLUMN_EXTRA
-                                    memory limit, rerun below
+``signoff run``, whole              SIGNOFF PASS, 28 passed    SIGNOFF PASS, 29 passed    SIGNOFF PASS, 29 passed
+own checks                          all pass                   all pass                   all pass
+``signoff run --release``           PASS, 2,930 s              PASS, 2,981 s              running at landing
+kit's extra DRC rules, one core     pass, 3,456 s (a first     pass, 4,003 s              running at landing
+                                    run was killed by the
+                                    memory limit at 3,905 s)
 ==================================  =========================  =========================  =========================
+
+``make views`` passed in the clone after the first sign-off (342 s); the
+column's views were written again after its second sign-off
+(``make REVISION=column revision-views``, running at landing).
+``signoff run --release`` passed record and goals on both revisions that
+finished.
 
 ``lock`` is not applicable in a clone, which has no locked copy beside it;
 ``make test`` passed it in the working tree. The own checks are the
@@ -61,19 +68,19 @@ Sign-off figures
 ==================================  =================  =================  =================
 figure                              base               narrowed           column
 ==================================  =================  =================  =================
-setup slack, slow corner            +0.664 ns          +0.520 ns          COLUMN_SETUP
-hold slack, fast corner             +0.068 ns          +0.008 ns          COLUMN_HOLD
-workload power, typical corner      65.52 mW           65.51 mW           COLUMN_POWER
+setup slack, slow corner            +0.664 ns          +0.520 ns          +0.143 ns
+hold slack, fast corner             +0.068 ns          +0.008 ns          +0.084 ns
+workload power, typical corner      65.52 mW           65.51 mW           64.76 mW
 power goal                          66.031 mW          67.692 mW          67.397 mW
-static drop, VDD / VSS              0.242% / 0.269%    0.364% / 0.215%    COLUMN_IR
-SRAM clock lead, slow corner        0.799 to 1.029 ns  0.879 to 1.204 ns  COLUMN_LEAD
-register clock skew, slow corner    0.450 ns           0.460 ns           COLUMN_SKEW
+static drop, VDD / VSS              0.242% / 0.269%    0.364% / 0.215%    0.242% / 0.181%
+SRAM clock lead, slow corner        0.799 to 1.029 ns  0.879 to 1.204 ns  0.896 to 1.196 ns
+register clock skew, slow corner    0.450 ns           0.460 ns           0.730 ns
 die area (goal)                     2,790,983 um2      2,671,232 um2      2,875,824 um2
                                     (2,790,983)        (2,671,233)        (2,875,824)
-cell area (um2)                     813,466            820,795            COLUMN_AREA
-utilization                         51.7%              56.4%              COLUMN_UTIL
-flow's setup against sign-off       +2 ps              -42 ps             COLUMN_CORR
-flow's hold against sign-off        +1 ps              +13 ps             COLUMN_CORRH
+cell area (um2)                     813,466            820,795            815,584
+utilization                         51.7%              56.4%              49.3%
+flow's setup against sign-off       +2 ps              -42 ps             +17 ps
+flow's hold against sign-off        -1 ps              +13 ps             -2 ps
 ==================================  =================  =================  =================
 
 Chains and hold buffers
@@ -86,9 +93,9 @@ revisions stitch it before global placement. Figures from
 ========================  ===========  ===========  ===========  ===========  ===========  ===========
 figure                    base 1.6     base 2.0     narrow 1.6   narrow 2.0   column 1.6   column 2.0
 ========================  ===========  ===========  ===========  ===========  ===========  ===========
-chain wire (mm)           208.7        178.5        892.7        208.8        407.3        COLUMN_WIRE
-hold cells on chains      474          62           280          96           523          COLUMN_CHAINHOLD
-hold buffers in all       568          160          483          624          929          COLUMN_HOLDALL
+chain wire (mm)           208.7        178.5        892.7        208.8        407.3        331.9
+hold cells on chains      474          62           280          96           523          38
+hold buffers in all       568          160          483          624          929          157
 ========================  ===========  ===========  ===========  ===========  ===========  ===========
 
 Weaknesses and what was not run
@@ -96,6 +103,10 @@ Weaknesses and what was not run
 
 * The narrowed revision keeps 8 ps of hold at the fast corner, and the flow
   reads its hold 13 ps more optimistic than sign-off.
-* The base's extra DRC run was killed by the memory limit while the
-  release's sign-off ran beside it; see the table for its rerun.
-* The column's utilization is 49.4% (``doc/plan.rst``, Second spin).
+* The extra DRC rules ran on the working tree's GDS, whose layouts equal
+  the clone's: KLayout's ``strmcmp`` found no difference for the base and
+  the narrowed revision. Their first base run was killed by the memory limit
+  while three sign-offs ran beside it, and the rerun passed.
+* Sign-off's equivalence check rests 14 of 25,527 compare points (the
+  classifier's ``product``) on 20,000 random cycles rather than a proof.
+* The column's utilization is 49.3% (``doc/plan.rst``, Second spin).

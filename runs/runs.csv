@@ -70,3 +70,6 @@ spin2_base_ab_kept,2026-12-25,routed,,,,322,0,812735,51.9
 spin2_narrow_ab_kept,2026-12-25,routed,,,,423,0,810893,
 spin2_column_624_rows,2026-12-25,routed,,,,843,0,,
 spin2_base_area_at_52,2026-12-25,routed,,,,1221,0,819270,52.2
+release_2_0_base,2026-12-25,signoff,0.664,0,0.068,293,0,813466,51.7
+release_2_0_narrow,2026-12-25,signoff,0.520,0,0.008,199,0,820795,56.4
+release_2_0_column,2026-12-25,signoff,0.143,0,0.084,1340,0,815584,49.3

@@ -5,38 +5,42 @@ segmenter,bench_decision_cycles,8
 segmenter,bench_pixels_per_cycle,4
 segmenter,bench_stream_end_ns,827194
 segmenter,bench_stream_start_ns,1600
-segmenter,cell_area_um2,858284
-segmenter,core_area_um2,2.82301e+06
-segmenter,die_area_um2,2.89556e+06
-segmenter,excepted_endpoints,16978
+segmenter,bench_swap_commits_next_frame,7
+segmenter,bench_swap_commits_own_frame,8
+segmenter,cell_area_um2,813466
+segmenter,core_area_um2,2.71985e+06
+segmenter,die_area_um2,2.79098e+06
+segmenter,excepted_endpoints,16418
 segmenter,exceptions,20
-segmenter,hold_slack_ns,0.08397
+segmenter,hold_slack_ns,0.067627
 segmenter,max_delays_ns,26.25
 segmenter,period_ns,6.25
-segmenter,power_mw,65.4412
-segmenter,setup_slack_ns,0.579214
-segmenter,synth_cells,33588
-segmenter,timed_endpoints,48466
-segmenter,wire_length_um,3.3272e+06
+segmenter,power_mw,65.5168
+segmenter,setup_slack_ns,0.663682
+segmenter,synth_cells,33243
+segmenter,timed_endpoints,46570
+segmenter,wire_length_um,3.33222e+06
 segmenter_column,bench_copy_pclk_cycles,6
 segmenter_column,bench_cycles,141029
 segmenter_column,bench_decision_cycles,8
 segmenter_column,bench_pixels_per_cycle,4
 segmenter_column,bench_stream_end_ns,827194
 segmenter_column,bench_stream_start_ns,1600
-segmenter_column,cell_area_um2,875256
-segmenter_column,core_area_um2,2.81859e+06
-segmenter_column,die_area_um2,2.89397e+06
-segmenter_column,excepted_endpoints,16978
+segmenter_column,bench_swap_commits_next_frame,7
+segmenter_column,bench_swap_commits_own_frame,8
+segmenter_column,cell_area_um2,815584
+segmenter_column,core_area_um2,2.80075e+06
+segmenter_column,die_area_um2,2.87582e+06
+segmenter_column,excepted_endpoints,16418
 segmenter_column,exceptions,20
-segmenter_column,hold_slack_ns,0.08434
+segmenter_column,hold_slack_ns,0.084495
 segmenter_column,max_delays_ns,26.25
 segmenter_column,period_ns,6.25
-segmenter_column,power_mw,66.7198
-segmenter_column,setup_slack_ns,0.147832
-segmenter_column,synth_cells,33588
-segmenter_column,timed_endpoints,48466
-segmenter_column,wire_length_um,4.06426e+06
+segmenter_column,power_mw,64.7608
+segmenter_column,setup_slack_ns,0.143348
+segmenter_column,synth_cells,33243
+segmenter_column,timed_endpoints,46570
+segmenter_column,wire_length_um,3.86088e+06
 segmenter_column_cr2,bench_copy_pclk_cycles,6
 segmenter_column_cr2,bench_cycles,141029
 segmenter_column_cr2,bench_decision_cycles,8
@@ -85,19 +89,21 @@ segmenter_narrow,bench_decision_cycles,8
 segmenter_narrow,bench_pixels_per_cycle,4
 segmenter_narrow,bench_stream_end_ns,827194
 segmenter_narrow,bench_stream_start_ns,1600
-segmenter_narrow,cell_area_um2,869317
-segmenter_narrow,core_area_um2,2.70489e+06
-segmenter_narrow,die_area_um2,2.77581e+06
-segmenter_narrow,excepted_endpoints,16978
+segmenter_narrow,bench_swap_commits_next_frame,7
+segmenter_narrow,bench_swap_commits_own_frame,8
+segmenter_narrow,cell_area_um2,820795
+segmenter_narrow,core_area_um2,2.60173e+06
+segmenter_narrow,die_area_um2,2.67123e+06
+segmenter_narrow,excepted_endpoints,16418
 segmenter_narrow,exceptions,20
-segmenter_narrow,hold_slack_ns,0.07883
+segmenter_narrow,hold_slack_ns,0.007793
 segmenter_narrow,max_delays_ns,26.25
 segmenter_narrow,period_ns,6.25
-segmenter_narrow,power_mw,67.0884
-segmenter_narrow,setup_slack_ns,0.636551
-segmenter_narrow,synth_cells,33588
-segmenter_narrow,timed_endpoints,48466
-segmenter_narrow,wire_length_um,3.96739e+06
+segmenter_narrow,power_mw,65.5096
+segmenter_narrow,setup_slack_ns,0.519735
+segmenter_narrow,synth_cells,33243
+segmenter_narrow,timed_endpoints,46570
+segmenter_narrow,wire_length_um,3.48346e+06
 segmenter_narrow_cr2,bench_copy_pclk_cycles,6
 segmenter_narrow_cr2,bench_cycles,141029
 segmenter_narrow_cr2,bench_decision_cycles,8
