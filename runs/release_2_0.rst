@@ -45,14 +45,14 @@ run                                 base                       narrowed         
 ``signoff run``, whole              SIGNOFF PASS, 28 passed    SIGNOFF PASS, 29 passed    SIGNOFF PASS, 29 passed
 own checks                          all pass                   all pass                   all pass
 ``signoff run --release``           PASS, 2,930 s              PASS, 2,981 s              running at landing
-kit's extra DRC rules, one core     pass, 3,456 s (a first     pass, 4,003 s              running at landing
+kit's extra DRC rules, one core     pass, 3,456 s (a first     pass, 4,003 s              pass, 3,550 s
                                     run was killed by the
                                     memory limit at 3,905 s)
 ==================================  =========================  =========================  =========================
 
 ``make views`` passed in the clone after the first sign-off (342 s); the
 column's views were written again after its second sign-off
-(``make REVISION=column revision-views``, running at landing).
+(``make REVISION=column revision-views``, passed, 143 s).
 ``signoff run --release`` passed record and goals on both revisions that
 finished.
 
@@ -104,8 +104,8 @@ Weaknesses and what was not run
 * The narrowed revision keeps 8 ps of hold at the fast corner, and the flow
   reads its hold 13 ps more optimistic than sign-off.
 * The extra DRC rules ran on the working tree's GDS, whose layouts equal
-  the clone's: KLayout's ``strmcmp`` found no difference for the base and
-  the narrowed revision. Their first base run was killed by the memory limit
+  the clone's: KLayout's ``strmcmp`` found no difference for any of the
+  three. Their first base run was killed by the memory limit
   while three sign-offs ran beside it, and the rerun passed.
 * Sign-off's equivalence check rests 14 of 25,527 compare points (the
   classifier's ``product``) on 20,000 random cycles rather than a proof.
