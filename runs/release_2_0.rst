@@ -44,7 +44,7 @@ run                                 base                       narrowed         
 ==================================  =========================  =========================  =========================
 ``signoff run``, whole              SIGNOFF PASS, 28 passed    SIGNOFF PASS, 29 passed    SIGNOFF PASS, 29 passed
 own checks                          all pass                   all pass                   all pass
-``signoff run --release``           PASS, 2,930 s              PASS, 2,981 s              running at landing
+``signoff run --release``           PASS, 2,930 s              PASS, 2,981 s              PASS, 3,060 s
 kit's extra DRC rules, one core     pass, 3,456 s (a first     pass, 4,003 s              pass, 3,550 s
                                     run was killed by the
                                     memory limit at 3,905 s)
@@ -53,8 +53,7 @@ kit's extra DRC rules, one core     pass, 3,456 s (a first     pass, 4,003 s    
 ``make views`` passed in the clone after the first sign-off (342 s); the
 column's views were written again after its second sign-off
 (``make REVISION=column revision-views``, passed, 143 s).
-``signoff run --release`` passed record and goals on both revisions that
-finished.
+``signoff run --release`` passed record and goals on all three.
 
 ``lock`` is not applicable in a clone, which has no locked copy beside it;
 ``make test`` passed it in the working tree. The own checks are the
