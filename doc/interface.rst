@@ -192,8 +192,9 @@ Registers
 ---------
 
 Registers are 32 bits wide at word addresses, in the ``pclk`` domain. Every
-access takes no wait state: the response is registered in the setup cycle and
-the transfer ends in the first access cycle. An address that is not in the
+access outside a ``presetn`` reset and the four ``pclk`` cycles after it
+(Resets) takes no wait state: the response is registered in the setup cycle
+and the transfer ends in the first access cycle. An address that is not in the
 table, or with bits 1:0 not zero, reads 0 and answers with ``apb_pslverr``
 high; a write to a read-only register does the same and changes nothing.
 Writes take effect at the end of the setup cycle.
@@ -303,12 +304,14 @@ reset          minimum length
 both           4 ``clk`` cycles and 4 ``pclk`` cycles, overlapping
 =============  =============================================================
 
-While a reset is in effect and for two cycles of its clock after it rises, its
-side accepts no transfer: ``rec_tvalid`` and ``apb_pready`` are low and pixel
-beats are ignored. A frame that was in progress when ``rst_n`` fell is lost;
-the core waits for the next ``pix_tuser``. An APB access that starts in the
-first cycle after ``presetn`` rises waits, with ``apb_pready`` low, until the
-APB side has left reset, and then completes normally.
+While a reset is in effect, and for two ``clk`` cycles after ``rst_n`` rises
+or four ``pclk`` cycles after ``presetn`` rises, its side accepts no
+transfer: ``rec_tvalid`` and ``apb_pready`` are low and pixel beats are
+ignored. The four ``pclk`` cycles include a second synchronizer in the
+register file. A frame that was in progress when ``rst_n`` fell is lost;
+the core waits for the next ``pix_tuser``. An APB access whose setup cycle
+falls in those four ``pclk`` cycles waits, with ``apb_pready`` low, until the
+register file has left reset, and then completes normally.
 
 Requests that meet
 ------------------
