@@ -237,8 +237,9 @@ cleared only by ``rst_n``.
 
 The counters count in the core from its last reset and saturate at 0xFFFF. The core sends them,
 with the status bits 1 to 4, to the APB side continuously; a value read is at
-most about 20 ``pclk`` cycles old. They read 0 after ``presetn`` until the
-next update.
+most 20 ``pclk`` cycles behind the core's count. While ``rst_n`` is low they
+keep the last values that the core sent. They read 0 after ``presetn`` until
+the next update.
 
 Commit
 ~~~~~~
