@@ -56,8 +56,9 @@ other beat with ``pix_tlast`` high. Neither moves the line's beat count. Line
 errors are counted only inside a frame, and a line cut short by an early start
 counts none.
 
-The frame ends after ``FRAME_LINES`` lines, compared at the start of each line
-with the active set's value. A beat with ``pix_tuser`` high at
+At the start of each line, the line is the frame's last when its number
+(from 0) plus one is at least the active set's ``FRAME_LINES``, and the frame
+ends after that line's last beat. A beat with ``pix_tuser`` high at
 any other place than the first beat after a frame has ended is an early
 start: a frame error is counted, the current frame ends there, and the beat is
 the first of a new frame. A partial tile row at the end of a frame is never

@@ -253,9 +253,11 @@ no more than 128 labels are ever allocated, so the free list never runs dry.
 Frame end
 ~~~~~~~~~
 
-A frame ends when its line count reaches ``FRAME_LINES`` of the active set or
-at an early ``pix_tuser``. At frame end the pass runs against an empty row, so
-every region closes, and both label rows are cleared.
+A frame ends at an early ``pix_tuser`` or after the last beat of its last
+line. At the start of each line, the line is the frame's last when its number
+plus one is at least the active set's ``FRAME_LINES``. At frame end the pass
+runs against an empty row, so every region closes, and both label rows are
+cleared.
 
 * When the frame's last line is a decision line, the pass after that line
   runs against the empty row, and it is the only pass.
