@@ -54,7 +54,7 @@ A line is always 512 beats. ``pix_tlast`` is only checked: a line error is
 counted at the end of a line whose beat 511 has ``pix_tlast`` low, and at any
 other beat with ``pix_tlast`` high. Neither moves the line's beat count. Line
 errors are counted only inside a frame, and a line cut short by an early start
-counts none.
+counts no error for its missing end.
 
 At the start of each line, the line is the frame's last when its number
 (from 0) plus one is at least the active set's ``FRAME_LINES``, and the frame
