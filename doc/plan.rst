@@ -259,15 +259,16 @@ plus one is at least the active set's ``FRAME_LINES``. At frame end the pass
 runs against an empty row, so every region closes, and both label rows are
 cleared.
 
-* When the frame's last line is a decision line, the pass after that line
-  runs against the empty row, and it is the only pass.
-* Otherwise the normal pass runs after each decision line whose tile 63 was
-  labelled, and one more pass against the empty row runs at frame end, after
-  any pass still running. The input unit signals this frame end 64 cycles
-  after it, later than any tile of the frame can reach the labeler (a tile's
-  totals reach the classifier 11 cycles after its last beat, and the labeler
-  11 cycles later). Frame ends that come closer together than 64 cycles are
-  signalled one after another, 64 cycles apart, up to three waiting.
+* When ``FRAME_LINES`` ends the frame on a decision line, the pass after that
+  line runs against the empty row, and it is the only pass.
+* Otherwise, and always at an early ``pix_tuser``, the normal pass runs after
+  each decision line whose tile 63 was labelled, and one more pass against
+  the empty row runs at frame end, after any pass still running. The input
+  unit signals this frame end 64 cycles after it, later than any tile of the
+  frame can reach the labeler (a tile's totals reach the classifier 11 cycles
+  after its last beat, and the labeler 11 cycles later). Frame ends that come
+  closer together than 64 cycles are signalled one after another, 64 cycles
+  apart, up to three waiting.
 
 A decision line cut short by an early ``pix_tuser`` still classifies every
 tile whose eight beats arrived.
