@@ -461,11 +461,11 @@ both           4 ``clk`` and 4 ``pclk`` cycles, overlapping           as above
 While a reset is low, and for two ``clk`` cycles after ``rst_n`` rises or
 four ``pclk`` cycles after ``presetn`` rises, its side takes no transfer:
 ``rec_tvalid`` and ``apb_pready`` are low and pixel beats are ignored. After
-``rst_n`` the core fetches the last commit from the APB side, so wait 40
+``rst_n`` the core fetches the last commit from the APB side, and after
+``presetn`` the APB side sends it again, so after either reset wait 40
 ``pclk`` cycles and then for the ``STATUS`` busy bit to fall before you commit
-again. Assert both resets together at power-up, so that
-the holding registers take their reset values (``doc/interface.rst``,
-Resets).
+again. Assert both resets together at power-up, so that the holding registers
+take their reset values (``doc/interface.rst``, Resets).
 
 Port budgets
 ------------

@@ -289,8 +289,9 @@ a result (:doc:`plan`, Accumulator layout).
 
 ``presetn`` clears the APB registers to their reset values, the APB side of
 both crossings and the counter mirrors. It leaves the holding registers, the
-core's sets and the whole core domain as they were. Its assertion reaches the
-register file and the copy control through a two-flop synchronizer, so a
+core's sets and the whole core domain as they were. When the APB side leaves
+reset it sends the holding registers to the core again. Its assertion reaches
+the register file and the copy control through a two-flop synchronizer, so a
 commit copy that has started always completes; the response registers
 (``apb_pready``, ``apb_pslverr``, ``apb_prdata``) are cleared at once.
 
@@ -327,7 +328,7 @@ commit against a frame start           the frame uses the last set whose copy re
                                        before its swap; the order is free within a few cycles
 core copy request against a commit     one copy serves both; it carries the committed set
 commit during the copy after reset     ``apb_pslverr`` high, as for any commit during a copy;
-                                       after ``rst_n`` wait 40 ``pclk`` cycles, then for busy low
+                                       after either reset wait 40 ``pclk`` cycles, then for busy low
 ``rst_n`` during a copy                the copy is abandoned; the core asks again after release
 ``presetn`` during a copy              the copy started from the holding registers completes
 APB write against ``presetn``          no transfer completes while ``apb_pready`` is low
