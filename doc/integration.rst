@@ -66,6 +66,7 @@ die area (um2)                 2,790,983               2,671,233               2
 release 1.6 die (um2)          2,895,565               2,775,814               2,893,968
 utilization                    51.7%                   56.4%                   49.3%
 supply feed points, VDD / VSS  242 / 230               231 / 220               251 / 250
+flops                          7,314                   7,314                   7,314
 =============================  ======================  ======================  ======================
 
 Against release 1.6 the west pins and the south pins keep their positions.
@@ -256,38 +257,27 @@ and SRAM columns 1 to 5. Channel C is 72.00 um narrower in the narrowed
 revision, and column 6 (ACC2, REC), the east strip and the east pins move west
 by 72.00 um. PAR stays centred in channel C.
 
-==============================  ==============================  ==============================
-figure                          base                            narrowed
-==============================  ==============================  ==============================
-die box (um)                    (0, 0) to (1,740.96, 1,663.20)  (0, 0) to (1,668.96, 1,663.20)
-die area                        2.8956 mm2                      2.7758 mm2
-core box (um)                   (10.08, 11.34) to               (10.08, 11.34) to
-                                (1,730.88, 1,651.86)            (1,658.88, 1,651.86)
-core size (um)                  1,720.80 x 1,640.52             1,648.80 x 1,640.52
-macros                          13, 1.146 mm2                   13, 1.146 mm2
-column 6 (ACC2, REC), x         1,591.34 um                     1,519.34 um
-PAR, x                          1,169.28 um                     1,133.28 um
-utilization (cells, free core)  53.3%                           57.0%
-==============================  ==============================  ==============================
-
-Boxes and macro origins are read from each final DEF. The macros are twelve
-``RM_IHPSG13_1P_256x64_c2_bm_bist`` and PAR, a ``RM_IHPSG13_1P_256x16_c2_bm_bist``.
-Utilization is the cell area of each report (0.894 and 0.888 mm2, spare and
-tie cells included) over the core less 1.146 mm2 of macros.
+The die box, core size and utilization of each revision are in the release
+2.0 table (Second spin). The core stands 10.08 um inside the west and east
+edges of the die and 11.34 um inside the south and north edges. The 13
+macros take 1.146 mm2: twelve ``RM_IHPSG13_1P_256x64_c2_bm_bist`` and PAR, a
+``RM_IHPSG13_1P_256x16_c2_bm_bist``. Utilization is the cell area, spare and
+tie cells included, over the core less the macros.
 
 Every signal pin is a rectangle against the die edge, 1.00 x 0.30 um on
 Metal3 on the west and east edges and 0.30 x 1.00 um on Metal2 on the south
-edge. The north edge has no pin. Positions below are pin centres in um, as
-``scripts/pin_table.py`` writes them from each final DEF:
+edge. The north edge has no pin. Positions below are pin centres in um, read
+from ``pins/segmenter.csv`` (base) and ``pins/segmenter_narrow.csv``
+(narrowed), which ``scripts/pin_table.py`` wrote from each final DEF:
 
 =================  =======  ====  =====  ==============================  ==============================
 edge               layer    pins  pitch  first pin                       last pin
 =================  =======  ====  =====  ==============================  ==============================
 west               Metal3   37    2.52   ``rst_n`` (0.50, 784.98)        ``pix_tdata[31]`` (0.50, 875.70)
 south              Metal2   101   1.92   ``presetn`` (20.16, 0.50)       ``scan_out[7]`` (212.16, 0.50)
-east, base         Metal3   66    2.52   ``rec_tready`` (1,740.46,       ``rec_tdata[63]`` (1,740.46,
+east, base         Metal3   66    2.52   ``rec_tready`` (1,677.58,       ``rec_tdata[63]`` (1,677.58,
                                          748.44)                         912.24)
-east, narrowed     Metal3   66    2.52   ``rec_tready`` (1,668.46,       ``rec_tdata[63]`` (1,668.46,
+east, narrowed     Metal3   66    2.52   ``rec_tready`` (1,605.58,       ``rec_tdata[63]`` (1,605.58,
                                          748.44)                         912.24)
 =================  =======  ====  =====  ==============================  ==============================
 
@@ -342,10 +332,10 @@ block's straps of the same net at these heights in block coordinates:
 * VSS at y = k x 151.2 um (k = 1 to 10, 151.2 to 1,512.0 um).
 
 These crossings are the supply sources of sign-off's IR check, listed under
-``[power]`` in each configuration: 253 VDD and 240 VSS points for the base,
-242 and 230 for the narrowed revision. If your TopMetal2 straps have another
-pitch or offset, the block's drop below does not apply, and its sign-off must
-run again with your crossing points.
+``[power]`` in each configuration, and the release 2.0 table (Second spin)
+gives their number. If your TopMetal2 straps have another pitch or offset,
+the block's drop below does not apply, and its sign-off must run again with
+your crossing points.
 
 The static drop inside the block, from those sources with ideal supplies,
 on the workload's activity at the typical corner (``ir`` and ``power`` in each
@@ -363,9 +353,8 @@ release 1.3's, 7.30 ns     57.59 mW           58.56 mW
 The limit is 3% per rail (36 mV at 1.20 V). The drops of the block and of the
 chip's grid add, so you share the 3% between the two levels. With the
 narrowed revision the chip's grid, from the pads to the crossings, may take up
-to 2.74% on VDD and 2.84% on VSS. The supply pins, the grid and the supply
-sources are release 1.2's; the drops and the power are release 1.4's at
-6.25 ns.
+to 2.74% on VDD and 2.84% on VSS. The strap table is release 1.2's, and the
+drops and the power are release 1.4's at 6.25 ns.
 
 Routing over and around the block
 ---------------------------------
@@ -388,8 +377,8 @@ sign-offs found no signal net above Metal5 and no supply net above TopMetal1
 
 The abstract (``segmenter.lef``, written with
 ``write_abstract_lef -bloat_occupied_layers`` by ``flow/views.tcl``) blocks
-Metal1 to TopMetal1 from (0, 0) to (1,740.96, 1,652.49) um in the base and to
-(1,668.96, 1,652.49) um in the narrowed revision. Its obstructions stop
+Metal1 to TopMetal1 from the die's west edge to its east edge (the die box of
+the release 2.0 table) and from y 0 to 1,652.49 um. Its obstructions stop
 10.71 um short of the north edge, where the block has no shape. Add a routing
 blockage over that strip if your router must keep all of Metal1 to Metal5 off
 the outline.
@@ -520,27 +509,30 @@ worst setup, +0.579 and +0.637 ns at the slow corner, and its worst hold,
 Scan
 ----
 
-Every flop is a scan flop, in eight chains. Chains 0 to 6 hold the ``clk``
-flops and chain 7 the ``pclk`` flops, so no chain crosses a clock. Chain
-lengths are from the header lines of the base's chain report
-(``build/segmenter/flow/reports/ihp-sg13g2/segmenter/base/scan_chains.txt``):
+Every flop of the netlist is a scan flop, in eight chains. Chains 0 to 6 hold
+the ``clk`` flops and chain 7 the ``pclk`` flops, so no chain crosses a
+clock. The 62 spare flops (below) belong to no chain. The release 2.0 table
+(Second spin) gives the number of flops, and the header lines of the base's
+chain report
+(``build/segmenter/flow/reports/ihp-sg13g2/segmenter/base/scan_chains.txt``)
+give each chain's length. The scan pins of the base and the narrowed
+revision stand on the south edge (``pins/segmenter.csv``):
 
-=====  =====  ======  ========================  =========================
-chain  clock  flops   ``scan_in[n]`` x (um)     ``scan_out[n]`` x (um)
-=====  =====  ======  ========================  =========================
-0      clk    1,016   183.36                    198.72
-1      clk    1,016   185.28                    200.64
-2      clk    1,017   187.20                    202.56
-3      clk    1,016   189.12                    204.48
-4      clk    1,017   191.04                    206.40
-5      clk    1,016   192.96                    208.32
-6      clk    1,017   194.88                    210.24
-7      pclk   573     196.80                    212.16
-=====  =====  ======  ========================  =========================
+=====  =====  ========================  =========================
+chain  clock  ``scan_in[n]`` x (um)     ``scan_out[n]`` x (um)
+=====  =====  ========================  =========================
+0      clk    183.36                    198.72
+1      clk    185.28                    200.64
+2      clk    187.20                    202.56
+3      clk    189.12                    204.48
+4      clk    191.04                    206.40
+5      clk    192.96                    208.32
+6      clk    194.88                    210.24
+7      pclk   196.80                    212.16
+=====  =====  ========================  =========================
 
-The 7,688 flops are every register of the netlist; the 62 spare flops
-(below) belong to no chain. ``scan_en`` and
-``scan_mode`` sit just west of the chains, at x = 179.52 and 181.44 um.
+``scan_en`` and ``scan_mode`` sit just west of the chains, at x = 179.52 and
+181.44 um.
 
 In functional mode hold ``scan_en`` and ``scan_mode`` low. Each ``scan_out``
 passes through an AND gate with ``scan_mode``, so it stays low. To shift, drive
