@@ -65,7 +65,7 @@
       "+test=apb_reset,window_extreme_high +seed=18,29 +phase_ns=11.1,6.9",
       "+test=reset_sweep +seed=19 +phase_ns=9.4 +verilator+rand+reset+2",
       "+test=labels +seed=20 +phase_ns=6.2 +verilator+rand+reset+2 +verilator+seed+20",
-      "+test=search_edges +seed=21 +phase_ns=4.7"
+      "+test=search_edges,frame_starts +seed=21,30 +phase_ns=4.7,5.9"
     ],
     "timescale": "1ns/1ps"
   },

@@ -2133,6 +2133,121 @@ module segmenter_tb;
   endtask
 
   // Bench state back to its defaults before each test
+  // Test: frame starts that wait for their swaps, numbered from rst_n
+  // Each frame gets its swap and its four parameter records, in frame order, also when more than three starts
+  // wait for the previous frame's end pass, and when frames start and end while presetn holds back the core's
+  // first copy after rst_n (design plan, Shadow swap and parameter records).
+  task automatic check_parameter_group(input int first, input int number, input logic [SET_BITS-1:0] sets,
+                                       input string where);
+    for (int class_index = 0; class_index < 3; class_index++) begin
+      logic [63:0] expected;
+      expected = {PARAMETER_RECORD, 2'(class_index), 4'(number), 8'h00, sets[class_index * 48 +: 48]};
+      if (collected[first + class_index] !== expected) begin
+        fail($sformatf("%s: record %0d is %s, expected %s", where, first + class_index,
+                       describe(collected[first + class_index]), describe(expected)));
+      end
+    end
+    if (collected[first + 3] !== {PARAMETER_RECORD, EXCLUDED_CLASS, 4'(number), 24'h0, sets[144 +: 32]}) begin
+      fail($sformatf("%s: record %0d is %s, expected the window record of frame %0d", where, first + 3,
+                     describe(collected[first + 3]), number));
+    end
+  endtask
+
+  task automatic one_beat_frame();
+    @(negedge clk);
+    pixel_beat({2'b01, 32'($urandom)});
+    @(negedge clk);
+    pixel_idle();
+    if (frame_open) begin
+      frame_errors_seen++;
+    end
+    frames_seen++;
+    frame_open = 1'b1;
+  endtask
+
+  task automatic test_frame_starts();
+    logic [SET_BITS-1:0] sets;
+    int held_counts [2];
+    ready_mode = READY_HIGH;
+    gap_percent = 0;
+    power_up(0);
+    sets = random_sets();
+    write_sets(sets);
+    commit("set of the frame starts");
+    sets = holding_sets;
+
+    // Five one-beat frames on consecutive beats: four starts wait while the first frame's end is signalled
+    note("five one-beat frames on consecutive beats");
+    comparing = 1'b0;
+    collected.delete();
+    @(negedge clk);
+    for (int frame = 0; frame < 5; frame++) begin
+      pixel_beat({2'b01, 32'($urandom)});
+      @(negedge clk);
+      if (frame_open) begin
+        frame_errors_seen++;
+      end
+      frames_seen++;
+      frame_open = 1'b1;
+    end
+    pixel_idle();
+    collect(20, 6000, 600);
+    if (collected.size() != 20) begin
+      fail($sformatf("five frame starts on consecutive beats: %0d records, expected four parameter records for each",
+                     collected.size()));
+    end else begin
+      for (int frame = 0; frame < 5; frame++) begin
+        check_parameter_group(4 * frame, (frame_number + frame) % 16, sets, "consecutive frame starts");
+      end
+    end
+    frame_number = (frame_number + 5) % 16;
+    probe_frame(sets, sets, "frame after the consecutive starts");
+    check_counters(0, 0, 0, frame_errors_seen, frames_seen, "after the consecutive starts");
+
+    // Frames that start and end while presetn holds back the core's first copy after rst_n: once the copy
+    // arrives, each gets its swap in order, and the next frame its own number
+    held_counts = '{2, 5};
+    foreach (held_counts[round]) begin
+      note($sformatf("%0d frames while presetn holds back the copy after rst_n", held_counts[round]));
+      core_reset(CORE_RESET_CYCLES);
+      #1;
+      presetn = 1'b0;
+      comparing = 1'b0;
+      collected.delete();
+      frame_number = 0;
+      frames_seen = 0;
+      frame_errors_seen = 0;
+      frame_open = 1'b0;
+      repeat (20) @(posedge clk);
+      for (int frame = 0; frame < held_counts[round]; frame++) begin
+        one_beat_frame();
+        repeat (300) @(posedge clk);
+      end
+      if (collected.size() != 0) begin
+        fail($sformatf("%0d records before the core's first copy, first %s", collected.size(),
+                       describe(collected[0])));
+      end
+      @(posedge pclk);
+      #1;
+      presetn = 1'b1;
+      mirror_reset();
+      repeat (10) @(posedge pclk);
+      collect(4 * held_counts[round], 6000, 600);
+      if (collected.size() != 4 * held_counts[round]) begin
+        fail($sformatf("%0d frames held: %0d records once the copy arrived, expected four parameter records for each",
+                       held_counts[round], collected.size()));
+      end else begin
+        for (int frame = 0; frame < held_counts[round]; frame++) begin
+          check_parameter_group(4 * frame, frame, sets, "frames held before the copy");
+        end
+      end
+      frame_number = held_counts[round] % 16;
+      probe_frame(sets, sets, "first frame after the copy");
+      probe_frame(sets, sets, "second frame after the copy");
+      check_counters(0, 0, 0, frame_errors_seen, frames_seen, "after the held frames");
+    end
+  endtask
+
   task automatic test_defaults();
     ready_mode = READY_HIGH;
     ready_percent = 50;
@@ -2223,6 +2338,7 @@ module segmenter_tb;
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
       "reset_sweep": test_reset_sweep();
+      "frame_starts": test_frame_starts();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
