@@ -571,15 +571,18 @@ unit-equivalence-selftest:
 	echo "self-test exit $$status, 1 passes"; test $$status -eq 1
 
 # Closing passes queued behind frames cut early, under record back-pressure
-# (doc/plan.rst, Second spin); the self-test runs release 1.6's labeler,
-# which lets a pass overlap a tile slot, and must fail
+# (doc/plan.rst, Second spin); the self-test runs release 2.0's RTL (commit
+# b2428c8) with release 1.6's labeler, which lets a pass overlap a tile slot,
+# and must fail
+RELEASE_2_0 := b2428c8
 .PHONY: overlap-test overlap-test-selftest
 
 overlap-test:
 	OVERLAP_BUILD=build/overlap tests/overlap/run.sh rtl
 
 overlap-test-selftest:
-	rm -rf build/overlap_bad && mkdir -p build/overlap_bad && cp -r rtl build/overlap_bad/rtl
+	rm -rf build/overlap_bad && mkdir -p build/overlap_bad/rtl
+	git archive $(RELEASE_2_0) rtl | tar -x -C build/overlap_bad
 	git show $(RELEASE_1_6):rtl/region_labeler.sv > build/overlap_bad/rtl/region_labeler.sv
 	status=0; OVERLAP_BUILD=build/overlap_bad tests/overlap/run.sh build/overlap_bad/rtl || status=$$?; \
 	echo "self-test exit $$status, 1 passes"; test $$status -eq 1

@@ -167,11 +167,15 @@ bits     field
 
 Each frame gives four parameter records, in the order class 0, 1, 2, then the
 window record, each from the set made active at the frame's swap. The frame
-number is the same in all four: 0 for the first frame after ``rst_n``, one up
-at each swap, modulo 16, so a receiver matches each frame's records to the
-set it ran with. All four wait
-for FIFO space and are dropped after line 30 of the tile row (Requests that
-meet). With the reset window the ports show release 1.5's records with the
+number is the same in all four: the number of frames that started since
+``rst_n`` before this one, modulo 16, so a receiver matches each frame's
+records to the set it ran with. All four wait for FIFO space and are dropped
+after line 30 of the tile row (Requests that meet). Up to five frames can wait
+for their swaps, behind an earlier frame's end pass or records or for the
+core's first copy after ``rst_n``, and each gets its four records in frame
+order. A frame start that finds five waiting passes over the oldest: its four
+records are counted in ``REGION_DROPS`` and its frame number is missing from
+the stream. With the reset window the ports show release 1.5's records with the
 window record added after the third parameter record of each frame.
 
 Tile window

@@ -255,9 +255,10 @@ Frame end
 
 A frame ends at an early ``pix_tuser`` or after the last beat of its last
 line. At the start of each line, the line is the frame's last when its number
-plus one is at least the active set's ``FRAME_LINES``. At frame end the pass
-runs against an empty row, so every region closes, and both label rows are
-cleared.
+plus one is at least the active set's ``FRAME_LINES``. A frame that reached
+line 31, its first decision line, gets an end pass against an empty row, so
+every region closes, and both label rows are cleared. A frame cut before line
+31 has no tile and no label, and gets no end pass.
 
 * When ``FRAME_LINES`` ends the frame on a decision line, the pass after that
   line runs against the empty row, and it is the only pass.
@@ -266,9 +267,14 @@ cleared.
   the empty row runs at frame end, after any pass still running. The input
   unit signals this frame end 64 cycles after it, later than any tile of the
   frame can reach the labeler (a tile's totals reach the classifier 11 cycles
-  after its last beat, and the labeler 11 cycles later). Frame ends that come
-  closer together than 64 cycles are signalled one after another, 64 cycles
-  apart, up to three waiting.
+  after its last beat, and the labeler 11 cycles later).
+
+Two frame ends with an end pass are at least 31 lines apart, and each end pass
+is over before the next frame's first decision line (Closing-pass queue), so
+the input unit never holds more than one end in its 64-cycle delay and the
+labeler never holds more than one end waiting for its pass. Each is a single
+flag. The delay also runs for a frame that ends on its decision line, whose
+end pass follows its last slot, so that the labeler knows an end is on its way.
 
 A decision line cut short by an early ``pix_tuser`` still classifies every
 tile whose eight beats arrived.
@@ -295,11 +301,31 @@ first tile decision of a frame comes at line 31, so every parameter record
 precedes the frame's tile records.
 
 Each frame gets its swap, its records and its end pass, in that order, before
-the next frame's swap. A frame that starts and ends (by an early
-``pix_tuser``) before its own swap has taken place is still given its swap
-first, so the labeler keeps a count of waiting frame starts and waiting end
-passes, each up to three. While no copy has arrived since the core reset, end
-passes run at once and the swaps follow when the copy arrives.
+the next frame's swap. Frames that start while an earlier frame waits for its
+end pass, or for FIFO space for its parameter records, wait for their swaps in
+a count of up to five. The next swap can come in the cycle in which the
+previous frame's fourth parameter record is written, and it waits while a
+frame end is on its way from the input unit or waits for its pass. At its swap
+a frame is opened only if it is the newest and still streaming. An older
+waiting frame was cut before its first decision line by the next start, so it
+closes at its swap, and an open frame cut before its first decision line
+closes at the cut. The frame number goes up at each swap and at each frame
+passed over (below), so it is the number of frames since the core reset,
+modulo 16.
+
+While no copy has arrived since the core reset, end passes run at once, and
+the frames wait for their swaps in the same count. When the copy arrives they
+are swapped in order, each with its four parameter records, and a frame that
+has already had its end pass is not opened.
+
+No count can hold every frame that legal input can start: one-beat frames can
+start in every cycle, while each needs four records on a stream of one record
+a cycle, and ``presetn`` can hold back the core's first copy for any time. A
+frame start that finds five frames waiting therefore passes over the oldest.
+That frame gets no swap, its four parameter records are counted in
+``REGION_DROPS`` in one cycle, and its frame number is left out of the stream,
+so the receiver sees the gap. Five is the most that keeps the worst queue
+ahead of a frame's first tile slot (Second spin, Closing-pass queue).
 
 A waiting record (region or parameter) is written only when no other write is
 in flight, so the FIFO cannot fill between the check and the write. From line

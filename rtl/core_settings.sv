@@ -16,6 +16,7 @@ module core_settings (
   input  logic         frame_started,
   input  logic         tile_drop,
   input  logic         region_drop,
+  input  logic         group_drop,
   input  logic         swap,
   output logic         copy_valid,
   output logic [11:0]  frame_lines,
@@ -38,7 +39,7 @@ module core_settings (
   logic                   active_clock;
   logic [251:0]           shadow;
   logic [251:0]           active;
-  logic [COUNTERS-1:0]    events;
+  logic [3*COUNTERS-1:0]  steps;
   logic [16*COUNTERS-1:0] counts;
   logic                   record_dropped;
   logic                   line_error_seen;
@@ -129,15 +130,22 @@ module core_settings (
   end
 
   // Count events up to saturation
-  assign events = {frame_started, frame_error, line_error, region_drop, tile_drop};
+  // A frame passed over in the labeler's queue drops its four parameter records in one cycle.
+  assign steps = {3'(frame_started), 3'(frame_error), 3'(line_error), {group_drop, 1'b0, region_drop},
+                  3'(tile_drop)};
 
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
     logic        count_clock;
+    logic [2:0]  step;
+    logic [16:0] sum;
     logic [15:0] count;
+
+    assign step = steps[3*index +: 3];
+    assign sum  = {1'b0, count} + {14'd0, step};
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      ((events[index] & ~&count) | ~rst_n),
+      .enable      ((|step & ~&count) | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (count_clock)
     );
@@ -146,7 +154,7 @@ module core_settings (
       if (!rst_n) begin
         count <= '0;
       end else begin
-        count <= count + 16'd1;
+        count <= sum[16] ? 16'hffff : sum[15:0];
       end
     end
 
@@ -160,7 +168,7 @@ module core_settings (
       line_error_seen  <= 1'b0;
       frame_error_seen <= 1'b0;
     end else begin
-      record_dropped   <= record_dropped | tile_drop | region_drop;
+      record_dropped   <= record_dropped | tile_drop | region_drop | group_drop;
       line_error_seen  <= line_error_seen | line_error;
       frame_error_seen <= frame_error_seen | frame_error;
     end

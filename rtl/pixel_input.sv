@@ -25,6 +25,9 @@ module pixel_input (
   output logic        tag_last_row,
   output logic        late_in_row,
   output logic        frame_start,
+  output logic        frame_cut_short,
+  output logic        frame_streaming,
+  output logic        frame_ending,
   output logic        frame_end_event,
   output logic        line_error,
   output logic        frame_error,
@@ -52,6 +55,8 @@ module pixel_input (
   logic        beat_last_line;
   logic        line_done;
   logic        frame_done;
+  logic        reached_decision;
+  logic        long_end;
   logic        end_trigger;
   logic        next_in_frame;
   logic [11:0] next_line;
@@ -66,10 +71,10 @@ module pixel_input (
   logic        stage_last_line;
 
   logic [6:0]  end_timer;
-  logic [1:0]  end_waiting;
-  logic        timer_free;
+  logic        end_signalled;
   logic [2:0]  drain_count;
   logic        start_pulse;
+  logic        cut_short;
 
   // Register the pins
   always_ff @(posedge clk or negedge rst_n) begin
@@ -102,9 +107,11 @@ module pixel_input (
     end
   end
 
-  assign line_done     = accept & (beat_index == LAST_BEAT);
-  assign frame_done    = line_done & beat_last_line;
-  assign end_trigger   = early_start | (frame_done & (beat_line[4:0] != 5'd31));
+  assign line_done        = accept & (beat_index == LAST_BEAT);
+  assign frame_done       = line_done & beat_last_line;
+  assign reached_decision = line_count >= 12'd31;
+  assign long_end         = (early_start & reached_decision) | frame_done;
+  assign end_trigger      = (early_start & reached_decision) | (frame_done & (beat_line[4:0] != 5'd31));
   assign next_in_frame = accept ? ~frame_done : in_frame;
   assign next_line     = line_done ? beat_line + 12'd1 : beat_line;
 
@@ -211,47 +218,45 @@ module pixel_input (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_pulse <= 1'b0;
+      cut_short   <= 1'b0;
       frame_error <= 1'b0;
       line_error  <= 1'b0;
       late_in_row <= 1'b0;
     end else begin
       start_pulse <= begin_frame;
+      cut_short   <= early_start & ~reached_decision;
       frame_error <= early_start;
       line_error  <= accept & ((beat_index == LAST_BEAT) != pin_last);
       late_in_row <= next_in_frame & (next_line[4:0] >= 5'd30);
     end
   end
 
-  assign frame_start   = start_pulse;
-  assign frame_started = start_pulse;
+  assign frame_start     = start_pulse;
+  assign frame_started   = start_pulse;
+  assign frame_cut_short = cut_short;
+  assign frame_streaming = in_frame;
 
   // Delay each frame end for the labeler
-  // A frame end that comes while the timer runs waits its turn, so that no
-  // end is lost when two frames end within the delay.
-  assign timer_free = end_timer == 7'd0 || end_timer == 7'd1;
-
+  // Only a frame that reached line 31 has tiles in flight, and two such ends are at least 31 lines apart,
+  // so the timer is always free when an end comes. A frame that ends on its decision line gets its end pass
+  // from the labeler's last slot, but still runs the timer, which tells the labeler that an end is on its way.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       end_timer       <= '0;
-      end_waiting     <= '0;
+      end_signalled   <= 1'b0;
       frame_end_event <= 1'b0;
     end else begin
-      frame_end_event <= end_timer == 7'd1;
-      if (!timer_free) begin
+      frame_end_event <= end_timer == 7'd1 && end_signalled;
+      if (long_end) begin
+        end_timer     <= END_DELAY;
+        end_signalled <= end_trigger;
+      end else if (end_timer != 7'd0) begin
         end_timer <= end_timer - 7'd1;
-        if (end_trigger && end_waiting != 2'd3) begin
-          end_waiting <= end_waiting + 2'd1;
-        end
-      end else if (end_waiting != 2'd0) begin
-        end_timer   <= END_DELAY;
-        end_waiting <= end_waiting - 2'd1 + {1'b0, end_trigger};
-      end else if (end_trigger) begin
-        end_timer <= END_DELAY;
-      end else begin
-        end_timer <= '0;
       end
     end
   end
+
+  assign frame_ending = end_timer != 7'd0 || frame_end_event;
 
   // Keep the site clocks running until the pipeline drains
   always_ff @(posedge clk or negedge rst_n) begin

@@ -15,6 +15,9 @@ module region_labeler (
   input  logic [15:0]  class_edge,
   input  logic         class_excluded,
   input  logic         frame_start,
+  input  logic         frame_cut_short,
+  input  logic         frame_streaming,
+  input  logic         frame_ending,
   input  logic         frame_end_event,
   input  logic         late_in_row,
   input  logic         copy_valid,
@@ -24,7 +27,8 @@ module region_labeler (
   output logic [63:0]  record_word,
   input  logic         fifo_full,
   output logic         tile_drop,
-  output logic         region_drop
+  output logic         region_drop,
+  output logic         group_drop
 );
 
   // Region record as kept in REC, bits 53:7 of the record word
@@ -117,8 +121,7 @@ module region_labeler (
 
   // Closing pass
   logic        normal_queued;
-  logic [1:0]  end_count;
-  logic        end_due;
+  logic        end_waiting;
   logic        pass_start;
   logic        pass_start_end;
   logic        labels_live;
@@ -148,7 +151,9 @@ module region_labeler (
   logic        pending_issue;
 
   // Frame control and parameter records
-  logic [1:0]  start_count;
+  logic [2:0]  start_count;
+  logic        start_skip;
+  logic        open_at_swap;
   logic        frame_open;
   logic        swap_ready;
   logic [3:0]  frame_count;
@@ -156,6 +161,7 @@ module region_labeler (
   logic        parameter_pending;
   logic [1:0]  parameter_class;
   logic        parameter_due;
+  logic        parameter_last;
   logic [47:0] parameter_set;
 
   // Record issue
@@ -558,21 +564,20 @@ module region_labeler (
     end
   end
 
-  // Queue the closing passes; an end pass waits for the swap of its own frame, unless no copy has arrived
+  // Queue the closing passes
+  // Only frames that reached a decision line have an end pass, and their ends are at least 31 lines apart,
+  // while each end pass is over before the next frame's first decision slot, so one end waits at most.
   assign pass_start_end = !normal_queued;
-  assign end_due        = end_count != 2'd0 && (frame_open || start_count == 2'd0 || !copy_valid);
-  assign pass_start     = (normal_queued || end_due)
+  assign pass_start     = (normal_queued || end_waiting)
                           && !pass_active
                           && !slot_active
                           && !init_active
-                          && !parameter_pending
-                          && !swap_ready
-                          && !swap;
+                          && !parameter_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       normal_queued <= 1'b0;
-      end_count     <= '0;
+      end_waiting   <= 1'b0;
     end else begin
       if (step_store && tile_column == 6'd63 && !tile_last_row) begin
         normal_queued <= 1'b1;
@@ -580,11 +585,9 @@ module region_labeler (
         normal_queued <= 1'b0;
       end
       if (frame_end_event || (step_store && tile_column == 6'd63 && tile_last_row)) begin
-        if (!(pass_start && pass_start_end) && end_count != 2'd3) begin
-          end_count <= end_count + 2'd1;
-        end
+        end_waiting <= 1'b1;
       end else if (pass_start && pass_start_end) begin
-        end_count <= end_count - 2'd1;
+        end_waiting <= 1'b0;
       end
     end
   end
@@ -676,37 +679,53 @@ module region_labeler (
   end
 
   // Open and close frames
-  assign swap_ready = start_count != 2'd0
+  // A swap waits for the previous frame's end pass and for every frame end on its way, so that an end pass
+  // always belongs to the open frame or to a frame that ended before its swap. Only the newest frame, still
+  // streaming, is opened; the older waiting frames have ended before their first decision line.
+  assign swap_ready = start_count != 3'd0
                       && copy_valid
                       && !frame_open
                       && !pass_active
                       && !normal_queued
-                      && !swap;
+                      && !end_waiting
+                      && !frame_ending
+                      && (!parameter_pending || parameter_last);
+
+  assign open_at_swap = start_count == 3'd1 && !frame_start && frame_streaming;
+
+  // Pass over the oldest waiting frame when a sixth would wait; its parameter records count as drops
+  assign start_skip = frame_start && !swap_ready && start_count == 3'd5;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_count   <= '0;
-      frame_open    <= 1'b0;
-      swap          <= 1'b0;
-      frame_count   <= '0;
+      start_count <= '0;
+      frame_open  <= 1'b0;
+      swap        <= 1'b0;
+      frame_count <= '0;
+      group_drop  <= 1'b0;
     end else begin
-      swap <= swap_ready;
-      if (frame_start && !swap_ready && start_count != 2'd3) begin
-        start_count <= start_count + 2'd1;
+      swap       <= swap_ready;
+      group_drop <= start_skip;
+      if (frame_start && !swap_ready && !start_skip) begin
+        start_count <= start_count + 3'd1;
       end else if (swap_ready && !frame_start) begin
-        start_count <= start_count - 2'd1;
+        start_count <= start_count - 3'd1;
+      end
+      if (swap_ready || start_skip) begin
+        frame_count <= frame_count + 4'd1;
       end
       if (swap_ready) begin
-        frame_open  <= 1'b1;
-        frame_count <= frame_count + 4'd1;
-      end else if (pass_done && pass_end) begin
+        frame_open <= open_at_swap;
+      end else if ((pass_done && pass_end) || (frame_start && frame_cut_short && start_count == 3'd0)) begin
         frame_open <= 1'b0;
       end
     end
   end
 
   // Queue the parameter records
-  assign parameter_due = parameter_pending && !swap;
+  // The active set changes at the end of the swap cycle, so the records start in the cycle after it.
+  assign parameter_due  = parameter_pending && !swap;
+  assign parameter_last = parameter_due && wait_issue && parameter_class == 2'd3;
   assign parameter_set = threshold_sets[48 * parameter_class +: 48];
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -74,6 +74,9 @@ module segmenter #(
   logic        tag_last_row;
   logic        late_in_row;
   logic        frame_start;
+  logic        frame_cut_short;
+  logic        frame_streaming;
+  logic        frame_ending;
   logic        frame_end_event;
   logic        line_error;
   logic        frame_error;
@@ -124,6 +127,7 @@ module segmenter #(
   logic        fifo_full;
   logic        tile_drop;
   logic        region_drop;
+  logic        group_drop;
 
   // Synchronize the resets
   reset_sync u_core_reset (
@@ -178,6 +182,9 @@ module segmenter #(
     .tag_last_row      (tag_last_row),
     .late_in_row       (late_in_row),
     .frame_start       (frame_start),
+    .frame_cut_short   (frame_cut_short),
+    .frame_streaming   (frame_streaming),
+    .frame_ending      (frame_ending),
     .frame_end_event   (frame_end_event),
     .line_error        (line_error),
     .frame_error       (frame_error),
@@ -452,6 +459,9 @@ module segmenter #(
     .class_edge      (class_edge),
     .class_excluded  (class_excluded),
     .frame_start     (frame_start),
+    .frame_cut_short (frame_cut_short),
+    .frame_streaming (frame_streaming),
+    .frame_ending    (frame_ending),
     .frame_end_event (frame_end_event),
     .late_in_row     (late_in_row),
     .copy_valid      (copy_valid),
@@ -461,7 +471,8 @@ module segmenter #(
     .record_word     (record_word),
     .fifo_full       (fifo_full),
     .tile_drop       (tile_drop),
-    .region_drop     (region_drop)
+    .region_drop     (region_drop),
+    .group_drop      (group_drop)
   );
 
   // Record output
@@ -494,6 +505,7 @@ module segmenter #(
     .frame_started        (frame_started),
     .tile_drop            (tile_drop),
     .region_drop          (region_drop),
+    .group_drop           (group_drop),
     .swap                 (swap),
     .copy_valid           (copy_valid),
     .frame_lines          (frame_lines),
