@@ -204,31 +204,31 @@ table, or with bits 1:0 not zero, reads 0 and answers with ``apb_pslverr``
 high; a write to a read-only register does the same and changes nothing.
 Writes take effect at the end of the setup cycle.
 
-=======  ================  ====  ============  ==============================================
-addr     name              type  reset         function
-=======  ================  ====  ============  ==============================================
-0x000    ``ID``            RO    0x53470200    block identity: 15:8 function version, 7:0 metal revision
-0x004    ``FRAME_LINES``   RW    0x400         11:0, lines in a frame (32 to 4095)
-0x008    ``CONTRAST_MIN``  RW    64            15:0, blank below this contrast ...
-0x00C    ``EDGE_MIN``      RW    64            15:0, ... and below this edge energy
-0x010    ``PERIOD_MATCH``  RW    1024          15:0, most difference at a period
-0x014    ``PERIOD_RISE``   RW    2048          15:0, least rise ahead of a period
-0x018    ``WINDOW_SLOPE``  RW    0             7:0 A, 15:8 B, both signed (Tile window)
-0x01C    ``WINDOW_OFFSET`` RW    0             15:0 D, signed
-0x020    ``SET0_LOW``      RW    0             31:0, blank class threshold set, low part
-0x024    ``SET0_HIGH``     RW    0             15:0, blank class threshold set, high part
-0x028    ``SET1_LOW``      RW    0             logic class, low part
-0x02C    ``SET1_HIGH``     RW    0             logic class, high part
-0x030    ``SET2_LOW``      RW    0             array class, low part
-0x034    ``SET2_HIGH``     RW    0             array class, high part
-0x040    ``COMMIT``        WO    --            a write with bit 0 high commits; reads 0
-0x044    ``STATUS``        RO    0             see below
-0x048    ``TILE_DROPS``    RO    0             15:0, tile and merge records dropped
-0x04C    ``REGION_DROPS``  RO    0             15:0, region and parameter records dropped
-0x050    ``LINE_ERRORS``   RO    0             15:0, line errors
-0x054    ``FRAME_ERRORS``  RO    0             15:0, early frame starts
-0x058    ``FRAMES``        RO    0             15:0, frames started
-=======  ================  ====  ============  ==============================================
+=======  ==================  ====  ============  ==============================================
+addr     name                type  reset         function
+=======  ==================  ====  ============  ==============================================
+0x000    ``ID``              RO    0x53470200    block identity: 15:8 function version, 7:0 metal revision
+0x004    ``FRAME_LINES``     RW    0x400         11:0, lines in a frame (32 to 4095)
+0x008    ``CONTRAST_MIN``    RW    64            15:0, blank below this contrast ...
+0x00C    ``EDGE_MIN``        RW    64            15:0, ... and below this edge energy
+0x010    ``PERIOD_MATCH``    RW    1024          15:0, most difference at a period
+0x014    ``PERIOD_RISE``     RW    2048          15:0, least rise ahead of a period
+0x018    ``WINDOW_SLOPE``    RW    0             7:0 A, 15:8 B, both signed (Tile window)
+0x01C    ``WINDOW_OFFSET``   RW    0             15:0 D, signed
+0x020    ``SET0_LOW``        RW    0             31:0, blank class threshold set, low part
+0x024    ``SET0_HIGH``       RW    0             15:0, blank class threshold set, high part
+0x028    ``SET1_LOW``        RW    0             logic class, low part
+0x02C    ``SET1_HIGH``       RW    0             logic class, high part
+0x030    ``SET2_LOW``        RW    0             array class, low part
+0x034    ``SET2_HIGH``       RW    0             array class, high part
+0x040    ``COMMIT``          WO    --            a write with bit 0 high commits; reads 0
+0x044    ``STATUS``          RO    0             see below
+0x048    ``TILE_DROPS``      RO    0             15:0, tile and merge records dropped
+0x04C    ``REGION_DROPS``    RO    0             15:0, region and parameter records dropped
+0x050    ``LINE_ERRORS``     RO    0             15:0, line errors
+0x054    ``FRAME_ERRORS``    RO    0             15:0, early frame starts
+0x058    ``FRAMES``          RO    0             15:0, frames started
+=======  ==================  ====  ============  ==============================================
 
 Read-write registers read back what was written, in the bits listed; the other
 bits read 0. ``COMMIT`` is write-only and reads 0 without an error. The
