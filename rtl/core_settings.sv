@@ -32,6 +32,7 @@ module core_settings (
   localparam logic [251:0] SETTINGS_RESET = {176'd0, 16'd2048, 16'd1024, 16'd64, 16'd64, 12'h400};
 
   localparam int COUNTERS = 5;
+  localparam int REGION_DROP_COUNTER = 1;
 
   logic                   request_synced;
   logic                   settings_load;
@@ -130,7 +131,8 @@ module core_settings (
   end
 
   // Count events up to saturation
-  // A frame passed over in the labeler's queue drops its four parameter records in one cycle.
+  // A frame passed over in the labeler's queue drops its four parameter records in one cycle, so the
+  // region drop counter takes a step of up to five.
   assign steps = {3'(frame_started), 3'(frame_error), 3'(line_error), {group_drop, 1'b0, region_drop},
                   3'(tile_drop)};
 
@@ -141,7 +143,12 @@ module core_settings (
     logic [15:0] count;
 
     assign step = steps[3*index +: 3];
-    assign sum  = {1'b0, count} + {14'd0, step};
+
+    if (index == REGION_DROP_COUNTER) begin : g_step
+      assign sum = {1'b0, count} + {14'd0, step};
+    end else begin : g_increment
+      assign sum = {1'b0, count} + 17'd1;
+    end
 
     clock_gate u_gate (
       .clk         (clk),
