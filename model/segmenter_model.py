@@ -50,6 +50,15 @@ QUIET_BEATS = 1024
 PASS_BEATS = 400
 RESUME_BEATS = 1024
 
+# Beats after the model's swap within which the RTL's swap can still come
+SWAP_BEATS = 1024
+
+# Frames that can wait for their swaps
+WAITING_FRAMES = 5
+
+# First decision line of a frame
+DECISION_LINE = TILE - 1
+
 
 # Lines of a case's .counts file: the five counters, then STATUS bit 5
 COUNT_NAMES = ("TILE_DROPS", "REGION_DROPS", "LINE_ERRORS", "FRAME_ERRORS", "FRAMES", "WAITING")
@@ -325,6 +334,8 @@ class Segmenter:
         self.labeler = Labeler()
         self.last_end_pass = None
         self.reset_time = index
+        if index:
+            self.reset_times.append(index)
 
     def apply(self, action):
         index, address, data = action
@@ -368,9 +379,9 @@ class Segmenter:
             if event["time"] < index + 1:
                 raise ModelError("%s at beat %d falls within %d beats of a record" % (what, index, QUIET_BEATS))
 
-    def emit(self, time, word):
+    def emit(self, time, word, frame=None):
         """Queues a record produced after the beat at index time."""
-        self.events.append({"time": time, "word": word, "kind": record_type(word)})
+        self.events.append({"time": time, "word": word, "kind": record_type(word), "frame": frame})
 
     def run(self, beats, actions):
         beats = np.asarray(beats, dtype=np.uint64)
@@ -387,6 +398,7 @@ class Segmenter:
         self.window_start = None
         self.commits = []
         self.frame_starts = []
+        self.reset_times = []
         self.late_zones = []
         self.line_errors = []
         self.frame_errors = []
@@ -412,7 +424,7 @@ class Segmenter:
             if self.last_end_pass is not None:
                 swap_time = max(swap_time, self.last_end_pass + 0.1)
             for word in parameter_records(self.frame_number, self.active):
-                self.emit(swap_time, word)
+                self.emit(swap_time, word, len(self.frame_starts) - 1)
             self.frame_number = (self.frame_number + 1) & 15
             self.last_end_pass = None
 
@@ -498,8 +510,8 @@ class Segmenter:
                         self.emit(pass_time, word)
             row += 1
 
-        # end pass against an empty row
-        if ending in ("length", "early") and not single_pass:
+        # end pass against an empty row, only once the first decision line has started
+        if ending in ("length", "early") and not single_pass and complete >= DECISION_LINE:
             pass_time = end - 1 + 0.6
             for word in self.labeler.frame_done():
                 self.emit(pass_time, word)
@@ -536,11 +548,16 @@ class Segmenter:
                                      % (window_start, QUIET_BEATS))
 
         held = {}
-        swaps = []
+        swaps = {}
+        queue = FrameQueue(self.frame_starts, self.reset_times)
         for event in self.events:
             time = max(event["time"], stall)
-            if event["word"] >> 60 == 0xC:
-                swaps.append(time)
+            frame = event["frame"]
+            if frame is not None and frame not in swaps:
+                swaps[frame] = time
+                region_drops.extend(queue.swap(frame, time))
+            if frame in queue.passed_over:
+                continue
             window = None
             for window_start, window_end in windows:
                 if window_start <= time < window_end:
@@ -576,7 +593,8 @@ class Segmenter:
 
         # commits away from frame starts and from swaps that waited for a stalled end pass
         for commit in self.commits:
-            for start, swap in zip(self.frame_starts, swaps):
+            for frame, start in enumerate(self.frame_starts):
+                swap = start if frame in queue.passed_over else swaps[frame]
                 if start - QUIET_BEATS < commit < swap + QUIET_BEATS:
                     raise ModelError("commit at beat %d within %d beats of the frame start at beat %d or its swap "
                                      "at beat %.1f" % (commit, QUIET_BEATS, start, swap))
@@ -595,6 +613,53 @@ class Segmenter:
             "WAITING": int(self.waiting),
         }
         return records, counters
+
+
+class FrameQueue:
+    """Frames that started and wait for their swaps, in the order of the model's swaps.
+
+    Swaps come in frame order at the model's times, and the RTL's swap follows the model's within
+    SWAP_BEATS. A frame surely waits at a later start that comes before its swap, and surely has its swap
+    once SWAP_BEATS have passed.
+    """
+
+    def __init__(self, starts, resets):
+        self.starts = starts
+        self.resets = resets
+        self.next_start = 0
+        self.waiting = []
+        self.swapped = []
+        self.passed_over = set()
+
+    def swap(self, frame, time):
+        """Takes the frame starts before the swap at time; returns the times of the drops they gave."""
+        drops = []
+        while self.next_start <= frame or (self.next_start < len(self.starts) and self.starts[self.next_start] < time):
+            drops.extend(self.start(self.next_start))
+            self.next_start += 1
+        if frame in self.waiting:
+            self.waiting.remove(frame)
+            self.swapped.append(time)
+        return drops
+
+    def start(self, frame):
+        begin = self.starts[frame]
+
+        # a core reset clears the count
+        if any(self.starts[older] < reset <= begin for older in self.waiting for reset in self.resets):
+            self.waiting = [older for older in self.waiting
+                            if not any(self.starts[older] < reset <= begin for reset in self.resets)]
+        recent = sum(1 for time in self.swapped if time <= begin < time + SWAP_BEATS)
+        drops = []
+        if len(self.waiting) == WAITING_FRAMES:
+            oldest = self.waiting.pop(0)
+            self.passed_over.add(oldest)
+            drops = [begin] * 4
+        elif recent and len(self.waiting) + recent >= WAITING_FRAMES:
+            raise ModelError("frame start at beat %d may find %d frames waiting, depending on when %d swaps "
+                             "before it came" % (begin, WAITING_FRAMES, recent))
+        self.waiting.append(frame)
+        return drops
 
 
 def run_case(beats, actions, lags=LAGS):

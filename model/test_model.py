@@ -465,3 +465,56 @@ def test_commit_before_a_late_swap_is_refused():
     with pytest.raises(model.ModelError):
         model.run_case(beats, actions + [(second + 20 * LINE, model.COMMIT, 1)])
     model.run_case(beats, actions + [(second + 40 * LINE, model.COMMIT, 1)])
+
+
+def test_no_end_pass_before_the_decision_line():
+    # a frame cut before line 31 has no label, so no end pass orders the next swap
+    image = np.random.default_rng(8).integers(0, 256, (40, 2048)).astype(np.uint8)
+    beats = frame_beats(image)
+    last = ((beats >> np.uint64(33)) & np.uint64(1)).astype(bool)
+    pixels = (beats & np.uint64(0xFFFFFFFF)).astype(np.uint32).view(np.uint8).reshape(-1, 4)
+    segmenter = model.Segmenter()
+    segmenter.events = []
+    segmenter.late_zones = []
+    segmenter.line_errors = []
+    segmenter.power_up()
+    for lines, has_end_pass in ((30, False), (31, True), (40, True)):
+        segmenter.last_end_pass = None
+        end = lines * LINE
+        segmenter.frame(0, end, "early", 64, pixels[:end], last[:end])
+        assert (segmenter.last_end_pass is not None) == has_end_pass
+
+
+def stalled_queue(short_frames):
+    """A 64-line frame stalls its end pass under rec_tready low, then short frames and a long frame start."""
+    image = np.random.default_rng(9).integers(0, 256, (64, 2048)).astype(np.uint8)
+    idle = np.zeros(1024, dtype=np.uint64)
+    short = [frame_beats(image[:1])[:300] for _ in range(short_frames)]
+    beats = np.concatenate([idle, frame_beats(image)] + short + [frame_beats(image)])
+    last_start = len(beats) - 64 * LINE
+    actions = commit(FRAME_LINES=64) + [(1024 + 40 * LINE, model.READY_LOW, 0),
+                                        (last_start + 2 * LINE, model.READY_NORMAL, 0)]
+    return beats, actions
+
+
+def test_queue_passes_over_the_oldest_waiting_frame():
+    # eight frames start behind the stall: the sixth, seventh and eighth pass over frames 1, 2 and 3
+    records, counters = model.run_case(*stalled_queue(7))
+    numbers = [(word >> 56) & 15 for word in records if word >> 60 == 0xC]
+    assert numbers == [0, 4, 5, 6, 7, 8]
+    assert counters["REGION_DROPS"] == 12 and counters["FRAMES"] == 9
+
+    # four short frames and the long one wait, so every frame keeps its records
+    records, counters = model.run_case(*stalled_queue(4))
+    assert [(word >> 56) & 15 for word in records if word >> 60 == 0xC] == [0, 1, 2, 3, 4, 5]
+    assert counters["REGION_DROPS"] == 0
+
+
+def test_queue_bound_near_free_swaps_is_refused():
+    # with rec_tready high the swaps follow the starts by a few cycles, so a sixth quick start is refused
+    image = np.zeros((32, 2048), dtype=np.uint8)
+    idle = np.zeros(1024, dtype=np.uint64)
+    quick = [frame_beats(image[:1])[:100] for _ in range(6)]
+    model.run_case(np.concatenate([idle] + quick[:5] + [idle, frame_beats(image)]), commit(FRAME_LINES=32))
+    with pytest.raises(model.ModelError):
+        model.run_case(np.concatenate([idle] + quick + [idle, frame_beats(image)]), commit(FRAME_LINES=32))
