@@ -17,7 +17,7 @@ LINE = cases.LINE
 
 
 def overlap_case(short_frames, ready_line, longest):
-    """Frame 0 stalls its passes, short frames queue end passes, and the last frame's line 30 drains them."""
+    """Frame 0 stalls its passes, short frames wait for their swaps, and the last frame's line 30 drains them."""
     rng = np.random.default_rng(700 + short_frames + 10 * longest)
     name = "overlap_%s%d" % ("longest" if longest else "wafer", short_frames)
     stream = cases.Stream(name, "passes queued to line 30 behind %d short frames" % short_frames)
@@ -58,9 +58,12 @@ def main():
     parser.add_argument("--ready-line", type=int, default=33)
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
+
+    # Up to four short frames wait behind the stall, and from the fifth on each start passes over the oldest
     for longest in (False, True):
-        for short_frames in (0, 1, 2):
+        for short_frames in (0, 1, 2, 3, 4):
             cases.write_case(overlap_case(short_frames, arguments.ready_line, longest), arguments.out)
+    cases.write_case(overlap_case(7, arguments.ready_line, True), arguments.out)
 
 
 if __name__ == "__main__":

@@ -92,6 +92,26 @@ module overlap_tb;
     end
   end
 
+  // Measure the spare cycles from the end of the labeler's queue to the next tile slot
+  // The queue holds passes, swaps and the records that wait for the FIFO, parameter records included,
+  // since a parameter record still waiting at a slot would leave after the slot's tile record.
+  longint queue_end = -1;
+  longint least_queue_spare = -1;
+  longint least_queue_slot = -1;
+  always @(posedge clk) begin
+    if (rst_n && (dut.u_labeler.pass_active || dut.u_labeler.swap || dut.u_labeler.parameter_pending
+                  || dut.u_labeler.pending_valid)) begin
+      queue_end = cycle;
+    end
+    if (rst_n && dut.u_labeler.class_valid && queue_end >= 0) begin
+      if (least_queue_spare < 0 || cycle - queue_end < least_queue_spare) begin
+        least_queue_spare = cycle - queue_end;
+        least_queue_slot = cycle;
+      end
+      queue_end = -1;
+    end
+  end
+
   // Compare every record that leaves
   logic [63:0] expected [$];
   int          expected_index = 0;
@@ -221,6 +241,8 @@ module overlap_tb;
     end
     $display("%0d records checked, %0d overlap cycles, %0d cycles at least from a pass end or swap to the next slot",
              expected_index, overlap_cycles, least_spare);
+    $display("queue ends %0d cycles before the tile slot at cycle %0d, the least in the case",
+             least_queue_spare, least_queue_slot);
     if (failures == 0) $display("OVERLAP PASS");
     else $display("OVERLAP FAIL %0d failures", failures);
     $finish;
