@@ -1520,10 +1520,32 @@ cycles. The queue drains from line 30 of the next frame, so with one or two
 such frames the passes ran 180 and 374 cycles into line 31's tile slots in
 release 1.6, which took PAR and REC from them. An end pass with no label
 allocated since the last end pass now ends in the next cycle (one flop,
-``labels_live``), so the queue ends 26, 18 and 10 cycles before the first
-slot with 0, 1 and 2 short frames, the most that three waiting frame ends
-allow. ``tests/overlap`` checks six such cases against the model and fails
-on release 1.6's labeler (``make overlap-test``).
+``labels_live``), so in release 2.0 the queue ended 26, 18 and 10 cycles
+before the first slot with 0, 1 and 2 short frames.
+
+A frame cut before its first decision line now gets no end pass and only
+waits for its swap, which takes about five cycles at line 30 with the FIFO
+full. The table gives the spare cycles from the last pass end or swap to the
+first slot of the next full frame, from ``make overlap-test`` on the RTL of
+the frame queue. With seven short frames the three oldest are passed over,
+so five frames wait, as with four.
+
+============  ====================  ==================
+short frames  ``overlap_longestN``  ``overlap_waferN``
+============  ====================  ==================
+0             26                    284
+1             21                    279
+2             16                    267
+3             11                    269
+4             6                     257
+7             6
+============  ====================  ==================
+
+The last swap's four parameter records are issued in the four cycles after
+it, so the queue with its records ends 2 cycles before the slot in the worst
+case, still ahead of the slot's first record two cycles later.
+``tests/overlap`` checks these eleven cases against the model and fails on
+release 1.6's labeler (``make overlap-test``).
 
 The model still expects every queued pass to end within 400 beats of line
 30. The RTL needs about 530 cycles for a stalled normal pass and an end
