@@ -1523,7 +1523,7 @@ allocated since the last end pass now ends in the next cycle (one flop,
 ``labels_live``), so in release 2.0 the queue ended 26, 18 and 10 cycles
 before the first slot with 0, 1 and 2 short frames.
 
-A frame cut before its first decision line now gets no end pass and only
+A frame cut before its first decision line gets no end pass and only
 waits for its swap, which takes about five cycles at line 30 with the FIFO
 full. The table gives the spare cycles from the last pass end or swap to the
 first slot of the next full frame, from ``make overlap-test`` on the RTL of
