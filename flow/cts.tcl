@@ -191,6 +191,48 @@ foreach group $sram_groups {
       break
     }
   }
+  # Try the other nets of the tree when the branch's nets in the window are full
+  # The narrowed revision of the frame-queue RTL filled both nets of the first
+  # line-buffer pair's branch that lay in the window with two other pairs.
+  if {$chosen eq ""} {
+    set others {}
+    foreach net [$block getNets] {
+      if {![string match clknet_* [$net getName]] || $net in $taps || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      if {[tap_loads $net] >= $sram_tap_fanout} {
+        continue
+      }
+      $buffer_input connect $net
+      set leads [group_leads $mean $names]
+      $buffer_input disconnect
+      if {$leads ne ""} {
+        lappend others [list $net $leads]
+      }
+    }
+    foreach window $sram_lead_windows {
+      lassign $window low high
+      set best ""
+      foreach try $others {
+        lassign $try tap leads
+        if {[tcl::mathfunc::min {*}$leads] < $low || [tcl::mathfunc::max {*}$leads] > $high} {
+          continue
+        }
+        set distance [tcl::mathfunc::max {*}[lmap lead $leads {expr {abs($lead - $sram_lead_aim)}}]]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+          set chosen $tap
+        }
+      }
+      if {$chosen ne ""} {
+        break
+      }
+    }
+    if {$chosen ne ""} {
+      puts "cts: $pin_name takes [$chosen getName] outside its branch, whose nets in the window are full"
+      lappend taps $chosen
+    }
+  }
   if {$chosen eq ""} {
     error "cts: no tap with room gives $pin_name a lead within $low to $high ns: [lmap try $tried {format {%s %s %d} [[lindex $try 0] getName] [lindex $try 1] [tap_loads [lindex $try 0]]}]"
   }
