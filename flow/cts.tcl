@@ -40,6 +40,20 @@ proc tap_loads {net} {
   return $loads
 }
 
+# Nets of the tree outside a branch that can take one more load
+proc tree_nets_with_room {block branch} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]] || $net in $branch || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    if {[tap_loads $net] < $::sram_tap_fanout} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 # Read the constraints against the built tree
 # Port delays follow the mean register arrival once the tree stands.
 set ::clock_tree_built 1
@@ -196,13 +210,7 @@ foreach group $sram_groups {
   # line-buffer pair's branch that lay in the window with two other pairs.
   if {$chosen eq ""} {
     set others {}
-    foreach net [$block getNets] {
-      if {![string match clknet_* [$net getName]] || $net in $taps || [llength [$net getBTerms]] > 0} {
-        continue
-      }
-      if {[tap_loads $net] >= $sram_tap_fanout} {
-        continue
-      }
+    foreach net [tree_nets_with_room $block $taps] {
       $buffer_input connect $net
       set leads [group_leads $mean $names]
       $buffer_input disconnect
@@ -309,13 +317,34 @@ for {set round 0} {$round < 4} {incr round} {
       }
       set distance [tcl::mathfunc::max {*}[lmap lead $leads {expr {abs($lead - $sram_lead_aim)}}]]
       if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance $tap]
+        set best [list $distance $tap branch]
       }
     }
     if {$best eq ""} {
       error "cts: no tap below the clock port for [join $names { and }]"
     }
+
+    # Try the other nets of the tree when no net of the branch is in the window
+    # In the narrowed revision of the frame-queue RTL, ACC2 left the port's net
+    # for the best net of its branch at 0.64 ns.
     $buffer_input disconnect
+    $buffer_input connect [lindex $best 1]
+    set leads [group_leads $mean $names]
+    $buffer_input disconnect
+    if {[tcl::mathfunc::min {*}$leads] < 0.7 || [tcl::mathfunc::max {*}$leads] > 1.4} {
+      foreach net [tree_nets_with_room $block $taps] {
+        $buffer_input connect $net
+        set leads [group_leads $mean $names]
+        $buffer_input disconnect
+        if {$leads eq "" || [tcl::mathfunc::min {*}$leads] < 0.7 || [tcl::mathfunc::max {*}$leads] > 1.4} {
+          continue
+        }
+        set distance [tcl::mathfunc::max {*}[lmap lead $leads {expr {abs($lead - $sram_lead_aim)}}]]
+        if {$distance < [lindex $best 0] || [lindex $best 2] eq "branch"} {
+          set best [list $distance $net other]
+        }
+      }
+    }
     $buffer_input connect [lindex $best 1]
     estimate_parasitics -placement
     puts [format "cts: %s moved to %s after repair, round %d, lead %s ns" [join $names " and "] \
