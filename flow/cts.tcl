@@ -41,13 +41,13 @@ proc tap_loads {net} {
 }
 
 # Nets of the tree outside a branch that can take one more load
-proc tree_nets_with_room {block branch} {
+proc tree_nets_with_room {block branch fanout} {
   set nets {}
   foreach net [$block getNets] {
     if {![string match clknet_* [$net getName]] || $net in $branch || [llength [$net getBTerms]] > 0} {
       continue
     }
-    if {[tap_loads $net] < $::sram_tap_fanout} {
+    if {[tap_loads $net] < $fanout} {
       lappend nets $net
     }
   }
@@ -210,7 +210,7 @@ foreach group $sram_groups {
   # line-buffer pair's branch that lay in the window with two other pairs.
   if {$chosen eq ""} {
     set others {}
-    foreach net [tree_nets_with_room $block $taps] {
+    foreach net [tree_nets_with_room $block $taps $sram_tap_fanout] {
       $buffer_input connect $net
       set leads [group_leads $mean $names]
       $buffer_input disconnect
@@ -332,7 +332,7 @@ for {set round 0} {$round < 4} {incr round} {
     set leads [group_leads $mean $names]
     $buffer_input disconnect
     if {[tcl::mathfunc::min {*}$leads] < 0.7 || [tcl::mathfunc::max {*}$leads] > 1.4} {
-      foreach net [tree_nets_with_room $block $taps] {
+      foreach net [tree_nets_with_room $block $taps $sram_tap_fanout] {
         $buffer_input connect $net
         set leads [group_leads $mean $names]
         $buffer_input disconnect
