@@ -498,7 +498,7 @@ revision-signoff: $(FINAL_DEF) $(FINAL_GDS) $(GLOBAL_PLACE_DEF) $(REFERENCE_DEF)
 
 # Floorplan picture of the revision's final layout, committed as
 # runs/layout_base.svg, runs/layout_narrow.svg and runs/layout_column.svg
-LAYOUT_RELEASE := 2.0
+LAYOUT_RELEASE := 2.1
 REVISION_TITLE := $(if $(filter base,$(REVISION)),base revision,$(if $(filter narrow,$(REVISION)),narrowed revision,column revision))
 
 picture: $(FINAL_DEF)

@@ -43,6 +43,29 @@ against a goal of at most 2,671,233 um2. Every signal pin of each revision
 equals its list in ``pins/`` to the nanometre (the pin check of ``make
 signoff``).
 
+Frame queue (release 2.1)
+-------------------------
+
+Release 2.1 mends the way the core handles frame starts that wait for their
+swaps (``doc/plan.rst``, Shadow swap and parameter records), and every
+revision is laid out again on every layer with release 2.0's outlines, pins,
+supply feed points and scan ports. ``ID`` still reads ``0x53470200``. What
+the chip sees change from release 2.0:
+
+* Every frame gets its swap and its four parameter records, in frame order,
+  also when starts come close together and when ``presetn`` holds back the
+  core's first copy after ``rst_n``. In release 2.0 a fourth waiting start
+  was lost, and frames that ended before that first copy made every later
+  frame's records come one frame late until the next ``rst_n``.
+* The frame number in the parameter records is the number of frames started
+  since ``rst_n`` before that frame, modulo 16.
+* Up to five frames wait for their swaps. A frame start that finds five
+  waiting passes over the oldest: its four parameter records are counted in
+  ``REGION_DROPS`` and its frame number is missing from the stream.
+
+The table below gives release 2.1's utilization and flop count, and the
+sign-off figures are in ``runs/release_2_1.rst``.
+
 Second spin (release 2.0)
 -------------------------
 
@@ -64,9 +87,9 @@ die box (um)                   (0, 0) to (1,678.08,    (0, 0) to (1,606.08,    (
 core size (um)                 1,657.92 x 1,640.52     1,585.92 x 1,640.52     1,179.84 x 2,373.84
 die area (um2)                 2,790,983               2,671,233               2,875,824
 release 1.6 die (um2)          2,895,565               2,775,814               2,893,968
-utilization                    51.7%                   56.4%                   49.3%
+utilization                    51.7%                   56.1%                   49.3%
 supply feed points, VDD / VSS  242 / 230               231 / 220               251 / 250
-flops                          7,314                   7,314                   7,314
+flops                          7,315                   7,315                   7,315
 =============================  ======================  ======================  ======================
 
 Against release 1.6 the west pins and the south pins keep their positions.
@@ -79,7 +102,7 @@ the crossings of the chip's TopMetal2 straps at the base's pitch with the
 block's TopMetal1 straps, and they are the IR sources of each revision's
 sign-off configuration (``signoff/NAME.power.toml``). The clock, port,
 reset and scan tables below give release 1.4's or 1.6's figures where they
-say so; release 2.0's sign-off figures are in ``runs/release_2_0.rst``.
+say so; release 2.1's sign-off figures are in ``runs/release_2_1.rst``.
 
 Column revision (release 1.5)
 -----------------------------

@@ -73,3 +73,6 @@ spin2_base_area_at_52,2026-12-25,routed,,,,1221,0,819270,52.2
 release_2_0_base,2026-12-25,signoff,0.664,0,0.068,293,0,813466,51.7
 release_2_0_narrow,2026-12-25,signoff,0.520,0,0.008,199,0,820795,56.4
 release_2_0_column,2026-12-25,signoff,0.143,0,0.084,1340,0,815584,49.3
+release_2_1_base,2026-12-25,signoff,0.736,0,0.081,428,0,813463,51.7
+release_2_1_narrow,2026-12-25,signoff,0.469,0,0.063,1034,0,816734,56.1
+release_2_1_column,2026-12-25,signoff,0.387,0,0.076,1587,0,815985,49.3
