@@ -293,7 +293,7 @@ hold:
 * the new frame's start has been seen (``pix_tuser``).
 
 At the swap the frame number (4 bits; the first frame after a core reset is
-0, and the count goes up after each swap) is taken, and the parameter records
+0) is taken, and the parameter records
 with the new active set are queued: class 0, 1 and 2, and from CR2 the
 window record (Change requests, CR2). They wait for FIFO space like region records, until
 line 30 of the frame's first tile row, and then are dropped and counted. The
