@@ -8,6 +8,27 @@ sign-off with the 20 worst endpoints of each, for release 1.4's layouts.
 Release 1.1's tables are in this file at commit ``c1141d0``, release 1.3's
 endpoint tables at commit ``27fb503``.
 
+Release 2.1
+-----------
+
+The flow's reading of each routed layout of release 2.1 against its
+clean-checkout sign-off (``make correlation``, worst slack in ns, mode
+func):
+
+===========================  ==============  ==============  ==============
+check                        base            narrowed        column
+===========================  ==============  ==============  ==============
+setup, slow corner           0.734 / 0.736   0.494 / 0.469   0.392 / 0.387
+hold, slow corner            0.247 / 0.241   0.227 / 0.224   0.286 / 0.272
+setup, fast corner           1.997 / 1.998   2.011 / 2.020   1.958 / 1.957
+hold, fast corner            0.081 / 0.081   0.053 / 0.063   0.081 / 0.076
+===========================  ==============  ==============  ==============
+
+Each cell gives the flow's slack, then sign-off's. At the binding checks
+every difference is within the aim of 50 ps: the narrowed revision's flow
+reads setup 25 ps high and hold 10 ps low, and the others differ by 5 ps or
+less.
+
 Release 2.0
 -----------
 
