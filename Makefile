@@ -51,7 +51,7 @@ else ifeq ($(REVISION),column)
 REVISION_NAME := $(DESIGN)_column
 # The chip fixes the column's width and its macro tiers fix the height, so
 # its rows are the fewest that the tiers and the supply allow and utilization
-# follows from the cell area: 49.4% at release 2.0's (doc/plan.rst, Second
+# follows from the cell area: 49.3% in releases 2.0 and 2.1 (doc/plan.rst, Second
 # spin), where the other revisions' outlines are set at 52% and 56%.
 UTILIZATION_TARGET := 50
 CORE_WIDTH := 1179.84
