@@ -91,7 +91,7 @@ run                                 base                       narrowed         
 clone                               ``7aabcf1``                ``d86ade1``                ``7aabcf1``
 ``signoff run``, whole              SIGNOFF PASS, 28 passed    SIGNOFF PASS, 29 passed    SIGNOFF PASS, 29 passed
 own checks                          all pass                   all pass                   all pass
-``signoff run --release``           PASS, 5,608 s              not finished at landing     not finished at landing
+``signoff run --release``           PASS, 5,608 s              not finished at landing     PASS, 5,654 s
 ==================================  =========================  =========================  =========================
 
 In the first clone ``make signoff`` took 7,276 s and ended with an error
