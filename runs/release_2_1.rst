@@ -158,6 +158,9 @@ Weaknesses and what was not run
 * Sign-off's equivalence check of the base rests 18 of 25,534 compare points
   (the classifier's ``product``) on 20,000 random cycles rather than a proof,
   against 14 of 25,527 in release 2.0.
+* ``signoff run --release`` on the narrowed revision, started after its
+  record, had passed every check group through ``bench`` at 3,320 s when the
+  records landed, and its verdict is not part of this record.
 * The kit's extra DRC rules, which sign-off leaves out for a block of over
   10,000 cells, were not run on release 2.1's GDS; sign-off's DRC of the main
   rules passed with 0 markers on all three.
