@@ -287,11 +287,28 @@ def case_stripes():
     return stream
 
 
+# Rise boundary of the period rule: a noise-free tile of stripes with a pitch that divides 32 has a lag
+# of 0 at its period, and at half the period every pixel differs from its neighbour by the swing S, so
+# the peak ahead of the period is 32 lines of (32 * S) / 4, that is 256 * S. Each group is four tiles
+# wide; the first tile of a group also reads its west neighbour's pixels, the other three only their own.
+# Vertical stripes are searched along the lines, horizontal stripes down them from tile row 1.
+RISE_EDGE = 256 * 150
+RISE_GROUPS = [
+    # first column, texture, pitch, swing step from RISE_EDGE / 256
+    (1, stripes_x, 2, 0), (5, stripes_x, 4, 0), (9, stripes_x, 8, 0), (13, stripes_x, 16, 0),
+    (17, stripes_x, 4, -1), (21, stripes_x, 16, -1), (25, stripes_x, 8, 1),
+    (30, stripes_y, 2, 0), (34, stripes_y, 4, 0), (38, stripes_y, 8, 0),
+    (43, stripes_y, 4, -1), (47, stripes_y, 8, -1), (51, stripes_y, 2, 1),
+]
+
+
 def case_period():
     rng = np.random.default_rng(105)
     stream = Stream("period", "vertical stripes 4 at 50 and 4 at 200 beside tiles holding one vertical "
                     "edge 50|200, horizontal stripes of period 8 beside one horizontal edge, with noise; "
-                    "then noise-free patterns with equal minima at every multiple of the period")
+                    "then noise-free patterns with equal minima at every multiple of the period, then "
+                    "noise-free stripes whose rise ahead of the period equals PERIOD_RISE or passes it by 256 "
+                    "either way")
     stream.commit(0, FRAME_LINES=64, PERIOD_MATCH=8000, PERIOD_RISE=4000, CONTRAST_MIN=100, EDGE_MIN=100)
     stream.idle(2 * LINE)
     lines = 64
@@ -333,6 +350,16 @@ def case_period():
             image[:, area] = cells(lines, (3, 5, 6, 7)[group], (2, 4, 5, 3)[group], 50, 200)[:, area]
         else:
             image[:, area] = ((x[None, :] * 37 + y[:, None] * 11) % 5 * 40 + 40)[:, area]
+    second = stream.frame(clip(image))
+
+    # noise-free stripes whose rise ahead of the period equals PERIOD_RISE, or passes it by 256 either way
+    stream.commit(second + 30 * LINE, FRAME_LINES=64, PERIOD_MATCH=0, PERIOD_RISE=RISE_EDGE, CONTRAST_MIN=100,
+                  EDGE_MIN=100)
+    image = np.full((lines, WIDTH), 100.0)
+    for first, texture, pitch, step in RISE_GROUPS:
+        area = slice(first * TILE, first * TILE + 4 * TILE)
+        swing = RISE_EDGE // 256 + step
+        image[:, area] = texture(lines, pitch, 100, 100 + swing)[:, area]
     stream.frame(clip(image))
     return stream
 
